@@ -1,0 +1,325 @@
+Interface of the receive reorder engine
+=======================================
+
+The block ``rob`` takes 64-byte cells from the cell deframer, puts the cells of
+each source back into sequence order and hands them to the transport engine. It
+also counts the cells of each flow and reports a completion record when the last
+cell of a flow leaves. This document gives everything that can be seen at the
+ports and through the configuration cells. The numbers in it are the ones that a
+testbench needs. ``NUM_SOURCES`` is the build parameter (48 to 64) and ``N``
+below stands for it.
+
+Ports
+-----
+
+=====================  =====  =====  ========  ===========================================
+Port                   Dir    Width  Clock     Use
+=====================  =====  =====  ========  ===========================================
+``clk_core``           in     1                core clock, 850 MHz
+``rst_core_n``         in     1      clk_core  core reset, active low, synchronous
+``clk_ts``             in     1                time-sync clock, 312.5 MHz, asynchronous
+``rst_ts_n``           in     1      clk_ts    time-sync reset, active low, synchronous
+``ts_slot_gray``       in     32     clk_ts    slot counter, Gray coded
+``s_axis_tdata``       in     256    clk_core  input cell stream, data
+``s_axis_tvalid``      in     1      clk_core  input cell stream, valid
+``s_axis_tready``      out    1      clk_core  input cell stream, ready
+``s_axis_tlast``       in     1      clk_core  input cell stream, last beat of a cell
+``m_axis_tdata``       out    256    clk_core  output cell stream, data
+``m_axis_tvalid``      out    1      clk_core  output cell stream, valid
+``m_axis_tready``      in     1      clk_core  output cell stream, ready
+``m_axis_tlast``       out    1      clk_core  output cell stream, last beat of a cell
+``cmp_data``           out    64     clk_core  completion record
+``cmp_valid``          out    1      clk_core  completion record valid
+``cmp_ready``          in     1      clk_core  completion record ready
+``scan_en``            in     1      clk_core  scan shift enable, 0 in functional mode
+``scan_mode``          in     1                scan test mode, 0 in functional mode
+``scan_in``            in     16               scan chain inputs
+``scan_out``           out    16               scan chain outputs
+=====================  =====  =====  ========  ===========================================
+
+Both streams follow AXI4-Stream. A beat moves on a rising edge of ``clk_core``
+at which valid and ready are both high. Once ``m_axis_tvalid`` or ``cmp_valid``
+is high, it stays high and the data stays unchanged until the beat moves.
+``s_axis_tready`` may be low while a cell waits, and the deframer must then hold
+its beat. ``scan_en`` and ``scan_mode`` must be 0 in functional operation.
+``scan_out`` is 0 in functional mode.
+
+Cells
+-----
+
+A cell is two beats, beat 0 then beat 1, and ``tlast`` is set on beat 1 only.
+The header is the low 64 bits of beat 0. It travels with the payload, so a data
+cell leaves the block exactly as it came in.
+
+=========  ==========  ===========================================================
+Bits       Field       Meaning
+=========  ==========  ===========================================================
+[3:0]      type        1 data, 2 configuration write, 3 configuration read,
+                       4 configuration response (output only). Any other value
+                       is invalid
+[4]        path        0 direct circuit, 1 two-hop relay
+[5]        first       first cell of its flow
+[6]        last        last cell of its flow
+[7]                    reserved
+[13:8]     source      sending node, 0 to 63
+[15:14]                reserved
+[24:16]    flow        flow ID, 0 to 511
+[31:25]                reserved
+[47:32]    sequence    per-source sequence number, counting modulo 2^16
+[63:48]                reserved
+=========  ==========  ===========================================================
+
+Framing
+~~~~~~~
+
+Cells are framed on ``tlast`` and never by counting beats. A beat is a first
+beat when it follows a beat with ``tlast`` set, or is the first beat after a
+core reset. Two cases are malformed, and both are dropped and counted in
+``DROP_MALFORMED``:
+
+* a first beat with ``tlast`` set (a one-beat packet), which is dropped alone;
+* a second beat without ``tlast``, which drops the cell and every later beat up
+  to and including the next beat with ``tlast``.
+
+A well-formed cell of invalid type, or a data cell whose source is ``N`` or
+more, is dropped and counted in ``DROP_INVALID``. Reserved header bits are
+ignored.
+
+Sequence window
+~~~~~~~~~~~~~~~
+
+Each source ``s`` has an expected sequence number ``E`` (the head), a 16-bit
+presence bitmap ``B`` (bit ``i`` stands for sequence ``E + i``), a drop marker
+(a sequence number ``D`` and a valid bit) and a fresh flag. A data cell with
+sequence ``q`` has the offset ``k = (q - E) mod 2^16`` and is classed by the
+first row that matches.
+
+=================================  =====================  ======================
+Condition                          Outcome                Counter
+=================================  =====================  ======================
+k < 16 and ``B[k]`` clear          accepted, ``B[k]`` set ``CELLS_IN``
+k < 16 and ``B[k]`` set            dropped as duplicate   ``DROP_DUPLICATE``
+fresh flag set                     dropped beyond window  ``DROP_WINDOW``
+16 <= k < 2^15                     dropped beyond window  ``DROP_WINDOW``
+k >= 2^15                          dropped as duplicate   ``DROP_DUPLICATE``
+=================================  =====================  ======================
+
+An accepted cell clears the fresh flag. A cell dropped beyond the window sets the
+drop marker to its own sequence number when the marker is not valid, when the
+fresh flag is set, or when ``(q - D) mod 2^16`` is below 2^15 (the new cell is
+later than the marked one). The marker is cleared whenever the head moves past
+it, that is when ``(D - E) mod 2^16`` becomes 2^15 or more while the fresh flag is
+clear.
+
+A core reset sets the fresh flag of every source with ``E = 0``. While it is set,
+every cell that is not inside the window is taken as a sign that the sender has
+moved on, never as a duplicate, so a sender that was not reset resynchronizes
+through the loss rule below wherever its sequence numbers are.
+
+Release
+~~~~~~~
+
+A source whose bit ``B[0]`` is set can release its head cell. A round-robin
+arbiter picks one releasing source at a time, the head cell leaves on the output
+stream, ``E`` advances by one and ``B`` shifts right by one. Cells of one source
+leave in sequence order. Between sources the order is free. A source that streams
+at the full rate gets a release every two cycles, so one source alone can
+sustain the block's rate.
+
+Holes and loss
+~~~~~~~~~~~~~~
+
+Source ``s`` has a hole when ``B[0]`` is clear and either some other bit of ``B``
+is set or the drop marker is valid. The schedule SRAM holds the fabric's slot
+rotation, one entry per slot, with the direct source and the relay source of the
+slot. After the hole opens, the hole timer watches the slots that start. The
+missing cell can come by either path, so its last predicted arrival is the first
+slot at or after which both a slot with ``s`` as direct source and a slot with
+``s`` as relay source have started (they may be the same slot). Counting from the
+end of that slot, the hole is declared lost once ``MARGIN`` further slots have
+started. For example, with ``MARGIN = 2`` and the last predicted slot 10, the
+hole is lost at the start of slot 13. With ``MARGIN = 0`` it is lost at the start
+of slot 11.
+
+A lost hole is skipped. With a cell present in the window, ``E`` jumps to the
+first present cell and the skipped sequence numbers are counted in
+``CELLS_LOST``. With an empty bitmap and a valid drop marker, ``E`` becomes
+``D + 1``, the marker is cleared and the ``D + 1 - E`` numbers (taken modulo
+2^16) are counted as lost. A cell filled in before the deadline cancels the hole.
+Whenever ``E`` moves or the hole closes, a hole that is still or newly open
+starts its watch again from the next slot. A source that is never both a direct
+and a relay source in the schedule never times out.
+
+Slot counter
+~~~~~~~~~~~~
+
+``ts_slot_gray`` is a Gray-coded count of fabric slots in the clk_ts domain. It
+changes by at most one count at a time and by at most one count in any two clk_ts
+cycles. A slot starts when the count is seen to rise by exactly one. Any other
+change (a jump of the time-sync block, a reset) is taken as a new baseline and
+starts no slot. Slot ``t`` uses schedule entry ``t mod 256``.
+
+Configuration cells
+~~~~~~~~~~~~~~~~~~~
+
+A configuration cell carries its request in beat 0 and ignores beat 1. Every
+well-formed configuration write or read is answered by exactly one response cell
+on the output stream, in the order the requests came in.
+
+==========  =========  =======================================================
+Bits        Field      Request (types 2 and 3)
+==========  =========  =======================================================
+[3:0]       type       2 write, 3 read
+[15:8]      tag        returned in the response
+[31:16]     address    32-bit word address
+[63:32]     data       write data (ignored by a read)
+==========  =========  =======================================================
+
+==========  =========  =======================================================
+Bits        Field      Response (type 4)
+==========  =========  =======================================================
+[3:0]       type       4
+[4]         error      1 for an unmapped address or a write to a read-only one
+[15:8]      tag        the request's tag
+[31:16]     address    the request's address
+[63:32]     data       read data; for a write, the data as written; 0 on error
+==========  =========  =======================================================
+
+All other bits of a response cell, beat 1 included, are zero. A response goes out
+at the next cell boundary of the output stream, ahead of data cells that are
+waiting. A data cell and a response are never interleaved.
+
+Registers
+---------
+
+Addresses are word addresses. Counters are 32 bits, wrap, and are cleared by a
+write of any value (the write response returns the data as written).
+
+============  ================  ====  ======  ==========================================
+Address       Name              Acc.  Reset   Contents
+============  ================  ====  ======  ==========================================
+0x0000        ``ID``            RO            [31:8] 0x524F42, [7:0] ``N``
+0x0001        ``MARGIN``        RW    8       [7:0] hole margin in slots
+0x0002        ``STATUS``        RO            [0] initialization done, [1] slot counter
+                                              alive, [2] some hole open
+0x0010        ``CELLS_IN``      RC    0       data cells accepted into the window
+0x0011        ``CELLS_OUT``     RC    0       data cells released (last beat sent)
+0x0012        ``DROP_DUPLICATE``RC    0       duplicates dropped
+0x0013        ``DROP_WINDOW``   RC    0       cells dropped beyond the window
+0x0014        ``DROP_MALFORMED``RC    0       malformed cells and packets
+0x0015        ``DROP_INVALID``  RC    0       cells of invalid type or source
+0x0016        ``CELLS_LOST``    RC    0       sequence numbers skipped as lost
+0x0017        ``RECORDS``       RC    0       completion records sent
+0x0018        ``CONFIG_CELLS``  RC    0       configuration requests answered
+0x0019        ``RELAY_CELLS``   RC    0       accepted data cells that came by relay
+0x0100-01FF   ``SCHEDULE[t]``   RW    0       [5:0] direct source, [13:8] relay source
+                                              of slot t; all 32 bits read back
+0x0400-07FF   ``FLOW[f][h]``    RW    0       flow f at 0x400 + 2f + h; h = 0 low word,
+                                              h = 1 high word of the flow entry
+0x1000-103F   ``TRACKER[s]``    RW    0       [15:0] ``E``, [31:16] ``B`` of source s
+============  ================  ====  ======  ==========================================
+
+Writes to other addresses and to ``ID`` or ``STATUS`` return the error bit. A
+``TRACKER`` address of source ``N`` or above is unmapped.
+
+A write to either word of ``FLOW[f]`` clears the whole 64-bit entry of flow f.
+A write to ``TRACKER[s]`` sets ``E`` to data[15:0] and clears ``B``, the drop
+marker, the fresh flag and the hole watch of source s. Cells of s still in the
+buffer are abandoned.
+
+Flow entries and completion records
+-----------------------------------
+
+=========  ==============================================================
+Bits       Flow entry (64 bits)
+=========  ==============================================================
+[31:0]     cells of the flow released so far
+[47:32]    sequence number of the flow's first cell
+[53:48]    source of the flow's first cell
+[62:54]    zero
+[63]       open: a first cell has been released since the entry was cleared
+=========  ==============================================================
+
+Each data cell updates its flow's entry when its last output beat moves. A cell
+with the first flag sets the count to 1, stores its sequence number and source
+and sets the open bit. Any other cell adds one to the count. A cell with the last
+flag (after that update) emits a completion record and clears the entry. A cell
+with both flags gives a record with a count of 1.
+
+=========  ==============================================================
+Bits       Completion record (``cmp_data``)
+=========  ==============================================================
+[8:0]      flow ID
+[14:9]     source of the last cell
+[15]       open bit of the entry (0 when the flow's first cell was lost)
+[31:16]    sequence number of the flow's first cell (0 when not open)
+[63:32]    cell count of the flow
+=========  ==============================================================
+
+A record leaves only after the last output beat of its flow's last cell has
+moved. The block holds eight records. While ``cmp_ready`` is low and the records
+are full, data cells wait in the buffer, and no record is ever lost. A flow whose
+last cell is lost emits no record. Its entry stays open until the next first
+cell of that flow ID restarts the count.
+
+Where requests meet
+-------------------
+
+====================================  =============================================
+Requests                              Outcome
+====================================  =============================================
+arrival and release of one source     the arrival is checked against the head after
+in one cycle                          the release
+arrival and loss skip of one source   the arrival is checked against the head after
+                                      the skip
+two cells of one source back to back  the second sees the first as present
+``TRACKER[s]`` write and traffic of   the write takes effect between the cells
+source s                              around it in the input stream. A head cell
+                                      whose release had already begun is still
+                                      sent, and does not advance the written entry
+``TRACKER[s]`` read                   returns ``E`` and ``B`` after every cell
+                                      ahead of it in the input stream
+write and read of one buffer bank     the write goes first and the read follows
+in one cycle                          one cycle later
+two cells of one flow                 the second cell's update sees the first one
+``FLOW[f]`` write and a data update   applied in the order in which the cell's last
+of flow f                             beat and the request's response were sent
+``SCHEDULE[t]`` access and the timer  the timer's read goes first. The request is
+reading entry t in one cycle          served in the next free cycle, so a timer
+                                      read of entry t at the same edge sees the
+                                      old value
+counter clear and a count in one      the count is lost; the counter reads 0
+cycle
+====================================  =============================================
+
+Resets
+------
+
+Both resets are synchronous and active low. Each is brought into its own domain
+through a two-flop synchronizer, so the reset takes effect two to three cycles
+after the pin falls and ends two to three cycles after it rises.
+
+==============  ==================  ============================================
+Reset           Minimum low time    Effect
+==============  ==================  ============================================
+``rst_core_n``  16 clk_core cycles  clears every register of the core domain,
+                                    then clears the flow table and the schedule
+                                    (256 cycles). ``s_axis_tready``,
+                                    ``m_axis_tvalid`` and ``cmp_valid`` are low
+                                    from the edge at which the reset takes
+                                    effect until ``STATUS[0]`` is set. Every
+                                    source becomes fresh with ``E = 0``, and
+                                    ``MARGIN`` returns to 8. The slot counter
+                                    capture in the clk_ts domain is not touched
+``rst_ts_n``    8 clk_ts cycles     clears the capture of the slot counter and
+                                    drops the alive flag. The core holds the
+                                    hole timer (no slot starts and no hole
+                                    expires) until the flag has risen again and
+                                    the captured count has been seen unchanged
+                                    in two consecutive core cycles, and then
+                                    takes the count as a new baseline. Cells,
+                                    holes and records are kept
+==============  ==================  ============================================
+
+After ``STATUS[0]`` is set the first input beat may be presented at once. Beats
+presented while ``s_axis_tready`` is low are not taken.
