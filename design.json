@@ -26,7 +26,27 @@
   ],
   "reset": {"port": "rst_core_n", "active": "low", "sync": true},
   "more_resets": [{"port": "rst_ts_n", "active": "low", "sync": true}],
-  "bench": null,
+  "bench": {
+    "top": "rob_tb",
+    "files": ["tb/rob_ref.sv", "tb/rob_tb.sv"],
+    "inc": ["tb"],
+    "data": [],
+    "seconds": 40,
+    "plusargs": [
+      "+test=workload",
+      "+test=latency",
+      "+test=single_source",
+      "+test=window",
+      "+test=holes",
+      "+test=config",
+      "+test=backpressure",
+      "+test=malformed",
+      "+test=reset_core",
+      "+test=reset_ts",
+      "+test=reset_both +verilator+rand+reset+2 +verilator+seed+7",
+      "+test=idle"
+    ]
+  },
   "spec": "doc/spec.rst",
   "model": "tb/rob_ref.sv",
   "macros": ["fakeram_256x128", "fakeram_256x64", "fakeram7_256x32"],

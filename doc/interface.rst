@@ -42,7 +42,8 @@ at which valid and ready are both high. Once ``m_axis_tvalid`` or ``cmp_valid``
 is high, it stays high and the data stays unchanged until the beat moves.
 ``s_axis_tready`` may be low while a cell waits, and the deframer must then hold
 its beat. ``scan_en`` and ``scan_mode`` must be 0 in functional operation.
-``scan_out`` is 0 in functional mode.
+``scan_out`` carries the last flop of each scan chain and has no meaning while
+``scan_en`` is 0.
 
 Cells
 -----

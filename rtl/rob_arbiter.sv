@@ -1,0 +1,141 @@
+// Round-robin release arbiter. Requests are picked in two levels, eight groups
+// of eight, starting after the last winner. A grant is registered and blocks
+// the next cycle, and that idle cycle is used to build the priority mask for
+// the following pick, so the pick itself starts from a registered mask.
+module rob_arbiter #(
+  parameter int NUM_SOURCES = 64
+) (
+  input  logic                          clk,
+  input  logic                          rst_n,
+
+  input  logic [NUM_SOURCES-1:0]        release_request,
+  input  logic [NUM_SOURCES-1:0][3:0]   release_slot,
+  input  logic [NUM_SOURCES-1:0]        skip_request,
+  input  logic                          egress_credit,
+  input  logic                          record_credit,
+
+  output logic                          rd_req,
+  output logic [5:0]                    rd_source,
+  output logic [3:0]                    rd_slot,
+  output logic [NUM_SOURCES-1:0]        grant_onehot,
+  output logic                          skip_grant
+);
+
+  localparam int GROUPS = (NUM_SOURCES + 7) / 8;
+  localparam int PADDED = GROUPS * 8;
+
+  function automatic logic [7:0] first_of_eight(input logic [7:0] request);
+    first_of_eight = request & ~{request[6:0], 1'b0} & ~{request[5:0], 2'b0} & ~{request[4:0], 3'b0}
+                   & ~{request[3:0], 4'b0} & ~{request[2:0], 5'b0} & ~{request[1:0], 6'b0} & ~{request[0], 7'b0};
+  endfunction
+
+  logic                         credit;
+  logic                         blocked;
+  logic [PADDED-1:0]            request;
+  logic [PADDED-1:0]            skip_padded;
+  logic [PADDED-1:0][3:0]       slot_padded;
+  logic [PADDED-1:0]            mask_q;
+  logic [PADDED-1:0]            masked;
+  logic [GROUPS-1:0]            group_masked;
+  logic [GROUPS-1:0]            group_any;
+  logic [7:0]                   group_vector;
+  logic [7:0]                   group_first;
+  logic                         use_masked;
+  logic [GROUPS-1:0][7:0]       local_masked;
+  logic [GROUPS-1:0][7:0]       local_any;
+  logic [PADDED-1:0]            winner;
+  logic                         winner_skip;
+  logic [5:0]                   winner_source;
+  logic [3:0]                   winner_slot;
+  logic [PADDED-1:0]            grant_padded;
+  logic [PADDED-1:0]            mask_next;
+
+  // requests
+  assign credit = egress_credit & record_credit;
+  assign blocked = rd_req | skip_grant;
+
+  always_comb begin
+    request = '0;
+    skip_padded = '0;
+    slot_padded = '0;
+    request[NUM_SOURCES-1:0] = skip_request | (release_request & {NUM_SOURCES{credit}});
+    skip_padded[NUM_SOURCES-1:0] = skip_request;
+    slot_padded[NUM_SOURCES-1:0] = release_slot;
+  end
+
+  assign masked = request & mask_q;
+
+  // two-level pick
+  always_comb begin
+    for (int g = 0; g < GROUPS; g++) begin
+      group_masked[g] = |masked[8 * g +: 8];
+      group_any[g] = |request[8 * g +: 8];
+      local_masked[g] = first_of_eight(masked[8 * g +: 8]);
+      local_any[g] = first_of_eight(request[8 * g +: 8]);
+    end
+  end
+
+  assign use_masked = |group_masked;
+
+  always_comb begin
+    group_vector = '0;
+    group_vector[GROUPS-1:0] = use_masked ? group_masked : group_any;
+  end
+
+  assign group_first = first_of_eight(group_vector);
+
+  always_comb begin
+    for (int g = 0; g < GROUPS; g++) begin
+      winner[8 * g +: 8] = {8{group_first[g]}} & (use_masked ? local_masked[g] : local_any[g]);
+    end
+  end
+
+  // winner source and slot
+  always_comb begin
+    winner_source = '0;
+    winner_slot = '0;
+    winner_skip = 1'b0;
+    for (int s = 0; s < PADDED; s++) begin
+      winner_source = winner_source | (6'(s) & {6{winner[s]}});
+      winner_slot = winner_slot | (slot_padded[s] & {4{winner[s]}});
+      winner_skip = winner_skip | (skip_padded[s] & winner[s]);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      rd_req <= 1'b0;
+      skip_grant <= 1'b0;
+      grant_padded <= '0;
+      rd_source <= '0;
+      rd_slot <= '0;
+    end else begin
+      rd_req <= ~blocked & (|request) & ~winner_skip;
+      skip_grant <= ~blocked & winner_skip;
+      grant_padded <= blocked ? '0 : winner;
+      rd_source <= winner_source;
+      rd_slot <= winner_slot;
+    end
+  end
+
+  assign grant_onehot = grant_padded[NUM_SOURCES-1:0];
+
+  // Priority mask for the next pick: every source above the last winner.
+  always_comb begin
+    for (int s = 0; s < PADDED; s++) begin
+      mask_next[s] = 6'(s) > rd_source;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      mask_q <= '1;
+    end else if (blocked) begin
+      mask_q <= mask_next;
+    end
+  end
+
+  ap_one_grant: assert property (@(posedge clk) disable iff (!rst_n) (grant_padded & (grant_padded - 1'b1)) == '0);
+  ap_grant_kind: assert property (@(posedge clk) disable iff (!rst_n) !(rd_req && skip_grant));
+
+endmodule

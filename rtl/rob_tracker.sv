@@ -1,0 +1,515 @@
+// Per-source sequence tracker. Each source keeps its expected sequence number,
+// presence bitmap, drop marker and fresh flag in flops behind its own clock
+// gate. An arriving cell reads its entry in cycle R and is classed in cycle W
+// against the entry corrected for any release or skip of that source that
+// commits at the R or W edge. Releases commit at the macro read edge (rd_fire)
+// and skips two cycles after their grant, through one shared commit bus.
+module rob_tracker #(
+  parameter int NUM_SOURCES = 64
+) (
+  input  logic                          clk,
+  input  logic                          rst_n,
+  input  logic                          scan_en,
+
+  // arrival and configuration, cycle R and W
+  input  logic [5:0]                    hdr_index,
+  input  logic [15:0]                   hdr_seq,
+  input  logic                          arr_valid,
+  input  logic                          trk_cfg_valid,
+  input  logic                          trk_cfg_write,
+  input  logic [15:0]                   trk_cfg_wdata,
+  output logic                          wr_en,
+  output logic [31:0]                   trk_cfg_rdata,
+
+  // release and skip
+  output logic [NUM_SOURCES-1:0]        release_request,
+  output logic [NUM_SOURCES-1:0][3:0]   release_slot,
+  output logic [NUM_SOURCES-1:0]        skip_request,
+  input  logic                          rd_req,
+  input  logic [5:0]                    rd_source,
+  input  logic [NUM_SOURCES-1:0]        grant_onehot,
+  input  logic                          skip_grant,
+  input  logic                          rd_fire,
+
+  // hole timer
+  output logic [NUM_SOURCES-1:0]        hole_open,
+  output logic [NUM_SOURCES-1:0]        hole_restart,
+  input  logic [NUM_SOURCES-1:0]        hole_lost,
+
+  // statistics
+  output logic                          stat_accept,
+  output logic                          stat_duplicate,
+  output logic                          stat_window,
+  output logic                          stat_lost,
+  output logic [16:0]                   stat_lost_count
+);
+
+  typedef struct packed {
+    logic        fresh;
+    logic        marker_valid;
+    logic [15:0] marker;
+    logic [15:0] bitmap;
+    logic [15:0] expected;
+  } entry_t;
+
+  // what the shared read port and the commit bus carry
+  typedef struct packed {
+    logic        marker_valid;
+    logic [15:0] marker;
+    logic [15:0] bitmap;
+    logic [15:0] expected;
+  } view_t;
+
+  typedef struct packed {
+    logic        marker_valid;
+    logic [15:0] bitmap;
+    logic [15:0] expected;
+  } commit_t;
+
+  localparam entry_t ENTRY_RESET = '{fresh: 1'b1, marker_valid: 1'b0, marker: 16'd0, bitmap: 16'd0, expected: 16'd0};
+
+  // The distance d, taken after the head moves on by shift, lies behind the
+  // head ((d - shift) mod 2^16 >= 2^15). Written on the bits of d so that no
+  // subtractor sits behind the one that forms d.
+  function automatic logic behind(input logic [15:0] distance, input logic [3:0] shift);
+    logic low_under;
+    low_under = distance[3:0] < shift;
+    behind = (distance[15:4] == 12'd0 && low_under) || (distance[15] && !(distance[14:4] == 11'd0 && low_under));
+  endfunction
+
+  // The offset k0 against the old head lies inside the window after the head
+  // moves on by shift.
+  function automatic logic window_hit(input logic [15:0] offset, input logic [3:0] shift);
+    logic [5:0] low;
+    logic [5:0] lower_bound;
+    low = {1'b0, offset[4:0]};
+    lower_bound = {2'b00, shift};
+    window_hit = offset[15:5] == 11'd0 && low >= lower_bound && low < lower_bound + 6'd16;
+  endfunction
+
+  // minuend - subtrahend - borrow as a Kogge-Stone prefix, because the W
+  // window check sits right behind these differences
+  function automatic logic [15:0] subtract(input logic [15:0] minuend, input logic [15:0] subtrahend, input logic borrow);
+    logic [15:0] propagate_bits;
+    logic [15:0] carry_generate;
+    logic [15:0] carry_propagate;
+    propagate_bits = minuend ^ ~subtrahend;
+    carry_generate = minuend & ~subtrahend;
+    carry_generate[0] = carry_generate[0] | (propagate_bits[0] & ~borrow);
+    carry_propagate = propagate_bits;
+    for (int span = 1; span < 16; span = span * 2) begin
+      carry_generate = carry_generate | (carry_propagate & (carry_generate << span));
+      carry_propagate = carry_propagate & (carry_propagate << span);
+    end
+    subtract = propagate_bits ^ {carry_generate[14:0], ~borrow};
+  endfunction
+
+  // expected + shift with the upper increment formed beside the low sum
+  function automatic logic [15:0] advance(input logic [15:0] expected, input logic [3:0] shift);
+    logic [4:0]  low;
+    logic [11:0] upper_next;
+    low = {1'b0, expected[3:0]} + {1'b0, shift};
+    upper_next = expected[15:4] + 12'd1;
+    advance = {low[4] ? upper_next : expected[15:4], low[3:0]};
+  endfunction
+
+  // Trailing zeros of a bitmap whose bit 0 is clear
+  function automatic logic [3:0] first_present(input logic [15:0] bitmap);
+    first_present = 4'd0;
+    for (int i = 15; i >= 1; i--) begin
+      if (bitmap[i]) begin
+        first_present = 4'(i);
+      end
+    end
+  endfunction
+
+  entry_t entry_q [NUM_SOURCES];
+  logic [NUM_SOURCES-1:0] entry_enable;
+  logic [NUM_SOURCES-1:0] entry_clk;
+
+  // in-flight release
+  logic                   held_q;
+  logic [NUM_SOURCES-1:0] held_onehot_q;
+  logic [5:0]             held_source_q;
+  logic                   kill_q;
+  logic                   pending_valid;
+  logic [NUM_SOURCES-1:0] pending_onehot;
+  logic [5:0]             pending_source;
+  logic                   release_commit;
+
+  // shared read port for release and skip
+  logic [NUM_SOURCES-1:0] read_onehot;
+  view_t                  read_entry;
+  commit_t                release_value;
+
+  // skip pipeline
+  logic                   skip_valid_q;
+  logic [NUM_SOURCES-1:0] skip_onehot_q;
+  logic [5:0]             skip_source_q;
+  view_t                  skip_entry_q;
+  commit_t                skip_value;
+  logic [15:0]            skip_lost;
+  logic                   skip_moves;
+  logic                   skip_here;
+  logic                   skip_absorb;
+
+  // commit bus
+  logic [NUM_SOURCES-1:0] commit_onehot;
+  commit_t                commit_value;
+
+  // stage R
+  logic [NUM_SOURCES-1:0] index_onehot;
+  entry_t                 read_r;
+  entry_t                 snap_q;
+  logic [NUM_SOURCES-1:0] w_onehot_q;
+  logic                   release_before_q;
+  logic                   skip_before_q;
+
+  // stage W
+  logic                   w_active;
+  logic                   cfg_write_w;
+  logic                   do_skip;
+  logic                   hole_in_window;
+  logic                   hole_at_marker;
+  logic [3:0]             shift_skip;
+  logic                   release_late;
+  logic                   release_late_ready;
+  logic [15:0]            offset;
+  logic [15:0]            offset_marker;
+  logic [15:0]            marker_distance;
+  logic                   marker_later;
+  logic [2:0]             case_accept;
+  logic [2:0]             case_duplicate;
+  logic [2:0]             case_beyond;
+  logic [2:0]             case_head;
+  entry_t [2:0]           case_corrected;
+  entry_t [2:0]           case_value;
+  logic [1:0]             case_select;
+  logic                   accept;
+  logic                   duplicate;
+  logic                   beyond;
+  logic                   head_filled;
+  entry_t                 w_value;
+  logic                   w_restart;
+  logic [NUM_SOURCES-1:0] w_select;
+  logic [NUM_SOURCES-1:0] cfg_block;
+  logic [NUM_SOURCES-1:0] skip_busy;
+  logic [NUM_SOURCES-1:0] restart_q;
+
+  // in-flight release
+  // The arbiter grants at most once in two cycles and the buffer slips a read
+  // by at most one cycle, so at most one release is ever outstanding.
+  assign pending_valid = rd_req | held_q;
+  assign pending_onehot = (rd_req ? grant_onehot : '0) | held_onehot_q;
+  assign pending_source = rd_req ? rd_source : held_source_q;
+  assign release_commit = rd_fire & pending_valid & ~kill_q;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      held_q <= 1'b0;
+      held_onehot_q <= '0;
+      held_source_q <= '0;
+      kill_q <= 1'b0;
+    end else begin
+      held_q <= pending_valid & ~rd_fire;
+      held_onehot_q <= rd_fire ? '0 : pending_onehot;
+      held_source_q <= pending_source;
+      kill_q <= ~rd_fire & (kill_q | (cfg_write_w & |(pending_onehot & w_onehot_q)));
+    end
+  end
+
+  // shared read port
+  assign read_onehot = grant_onehot | held_onehot_q;
+
+  always_comb begin
+    read_entry = '0;
+    for (int s = 0; s < NUM_SOURCES; s++) begin
+      read_entry = read_entry | (view_t'(entry_q[s][$bits(view_t)-1:0]) & {$bits(view_t){read_onehot[s]}});
+    end
+  end
+
+  always_comb begin
+    release_value.expected = advance(read_entry.expected, 4'd1);
+    release_value.bitmap = {1'b0, read_entry.bitmap[15:1]};
+    release_value.marker_valid = read_entry.marker_valid & (read_entry.marker != read_entry.expected);
+  end
+
+  // skip pipeline
+  assign skip_absorb = skip_grant & w_active & (rd_source == hdr_index);
+  assign skip_here = skip_valid_q & (skip_source_q == hdr_index);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      skip_valid_q <= 1'b0;
+      skip_onehot_q <= '0;
+      skip_source_q <= '0;
+    end else begin
+      skip_valid_q <= skip_grant & ~skip_absorb;
+      skip_onehot_q <= skip_grant ? grant_onehot : '0;
+      skip_source_q <= rd_source;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    skip_entry_q <= read_entry;
+  end
+
+  always_comb begin
+    logic [3:0] distance;
+    logic       window_case;
+    logic       marker_case;
+    skip_value.expected = skip_entry_q.expected;
+    skip_value.bitmap = skip_entry_q.bitmap;
+    skip_value.marker_valid = skip_entry_q.marker_valid;
+    skip_lost = 16'd0;
+    distance = first_present(skip_entry_q.bitmap);
+    window_case = !skip_entry_q.bitmap[0] && skip_entry_q.bitmap != 16'd0;
+    marker_case = skip_entry_q.bitmap == 16'd0 && skip_entry_q.marker_valid;
+    if (window_case) begin
+      skip_value.expected = advance(skip_entry_q.expected, distance);
+      skip_value.bitmap = skip_entry_q.bitmap >> distance;
+      skip_value.marker_valid = skip_entry_q.marker_valid & ~behind(skip_entry_q.marker - skip_entry_q.expected, distance);
+      skip_lost = {12'd0, distance};
+    end else if (marker_case) begin
+      skip_value.expected = skip_entry_q.marker + 16'd1;
+      skip_value.marker_valid = 1'b0;
+      skip_lost = skip_entry_q.marker - skip_entry_q.expected + 16'd1;
+    end
+    skip_moves = window_case | marker_case;
+  end
+
+  // commit bus
+  // A release and a skip never commit at one edge, because both follow grants
+  // at least two cycles apart and a skip is not requested while a release of
+  // its source is outstanding.
+  assign commit_onehot = (pending_onehot & {NUM_SOURCES{release_commit}}) | (skip_onehot_q & {NUM_SOURCES{skip_valid_q}});
+  assign commit_value = skip_valid_q ? skip_value : release_value;
+
+  // stage R
+  always_comb begin
+    index_onehot = '0;
+    for (int s = 0; s < NUM_SOURCES; s++) begin
+      index_onehot[s] = hdr_index == 6'(s);
+    end
+  end
+
+  always_comb begin
+    read_r = '0;
+    for (int s = 0; s < NUM_SOURCES; s++) begin
+      read_r = read_r | (entry_q[s] & {$bits(entry_t){index_onehot[s]}});
+    end
+  end
+
+  // The differences against the sequence number and the first present cell
+  // are formed here in R, where the read leaves time, and not in W.
+  always_ff @(posedge clk) begin
+    snap_q <= read_r;
+    offset <= subtract(hdr_seq, read_r.expected, 1'b0);
+    offset_marker <= subtract(hdr_seq, read_r.marker, 1'b1);
+    marker_distance <= subtract(read_r.marker, read_r.expected, 1'b0);
+    marker_later <= ~behind(subtract(hdr_seq, read_r.marker, 1'b0), 4'd0);
+    hole_in_window <= ~read_r.bitmap[0] & (read_r.bitmap[15:1] != 15'd0);
+    hole_at_marker <= (read_r.bitmap == 16'd0) & read_r.marker_valid;
+    shift_skip <= first_present(read_r.bitmap);
+  end
+
+  always_ff @(posedge clk) begin
+    w_onehot_q <= index_onehot;
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      release_before_q <= 1'b0;
+      skip_before_q <= 1'b0;
+    end else begin
+      release_before_q <= release_late;
+      skip_before_q <= skip_here;
+    end
+  end
+
+  // stage W corrections
+  // The snapshot was read before the R edge. A release or skip of this source
+  // at the R edge or at the W edge is applied here first, then the cell.
+  assign w_active = arr_valid | trk_cfg_valid;
+  assign cfg_write_w = trk_cfg_valid & trk_cfg_write;
+  assign do_skip = skip_before_q | skip_here | skip_absorb;
+
+  // W is worked out for three cases: no skip and no release at the W edge, a
+  // release at the W edge, and a skip. rd_fire from the cell buffer and the
+  // skip grant arrive late, so they only pick the case at the end.
+  for (genvar late = 0; late < 3; late++) begin : g_case
+    logic [3:0] shift;
+    logic       marker_mode;
+    logic       in_window;
+    logic       bit_present;
+    logic       offset_old;
+    logic       accept_here;
+    logic       fresh_next;
+    logic [3:0] slot;
+
+    assign shift = late == 2 ? (hole_in_window ? shift_skip : 4'd0) : {3'd0, release_before_q} + 4'(late);
+    assign marker_mode = late == 2 && hole_at_marker;
+
+    // classification
+    always_comb begin
+      if (marker_mode) begin
+        in_window = offset_marker[15:4] == 12'd0;
+        bit_present = 1'b0;
+        offset_old = offset_marker[15];
+        slot = offset_marker[3:0];
+      end else begin
+        in_window = window_hit(offset, shift);
+        bit_present = offset[15:4] == 12'd0 && snap_q.bitmap[offset[3:0]];
+        offset_old = behind(offset, shift);
+        slot = offset[3:0] - shift;
+      end
+    end
+
+    assign accept_here = arr_valid & in_window & ~bit_present;
+    assign case_accept[late] = accept_here;
+    assign case_duplicate[late] = (in_window & bit_present) | (~in_window & ~snap_q.fresh & offset_old);
+    assign case_beyond[late] = ~in_window & (snap_q.fresh | ~offset_old);
+    assign case_head[late] = accept_here & (slot == 4'd0);
+    assign fresh_next = snap_q.fresh & ~accept_here;
+
+    // corrected entry and write value
+    always_comb begin
+      case_corrected[late] = snap_q;
+      if (marker_mode) begin
+        case_corrected[late].expected = snap_q.marker + 16'd1;
+        case_corrected[late].bitmap = 16'd0;
+        case_corrected[late].marker_valid = 1'b0;
+      end else begin
+        case_corrected[late].expected = advance(snap_q.expected, shift);
+        case_corrected[late].bitmap = snap_q.bitmap >> shift;
+        case_corrected[late].marker_valid = snap_q.marker_valid & ~(~fresh_next & behind(marker_distance, shift));
+      end
+    end
+
+    always_comb begin
+      case_value[late] = case_corrected[late];
+      case_value[late].fresh = fresh_next;
+      if (cfg_write_w) begin
+        case_value[late].expected = trk_cfg_wdata;
+        case_value[late].bitmap = 16'd0;
+        case_value[late].marker_valid = 1'b0;
+        case_value[late].fresh = 1'b0;
+      end else if (accept_here) begin
+        case_value[late].bitmap[slot] = 1'b1;
+      end else if (arr_valid && case_beyond[late]) begin
+        if (!case_corrected[late].marker_valid || snap_q.fresh || marker_later) begin
+          case_value[late].marker = hdr_seq;
+          case_value[late].marker_valid = 1'b1;
+        end
+      end
+    end
+  end
+
+  // A release and a skip of one source never meet in W, so the late case
+  // never adds to a skip.
+  assign release_late_ready = pending_valid & ~kill_q & (pending_source == hdr_index);
+  assign release_late = rd_fire & release_late_ready;
+  assign case_select = do_skip ? 2'd2 : {1'b0, release_late};
+  assign accept = case_accept[case_select];
+  assign duplicate = case_duplicate[case_select];
+  assign beyond = case_beyond[case_select];
+  assign head_filled = case_head[case_select];
+  assign w_value = case_value[case_select];
+  assign wr_en = accept;
+
+  assign trk_cfg_rdata = {case_corrected[case_select].bitmap, case_corrected[case_select].expected};
+  assign w_restart = cfg_write_w | skip_absorb | head_filled;
+  assign w_select = w_onehot_q & {NUM_SOURCES{w_active}};
+
+  // entries
+  for (genvar s = 0; s < NUM_SOURCES; s++) begin : g_entry
+    assign entry_enable[s] = w_select[s] | pending_onehot[s] | (skip_onehot_q[s] & skip_valid_q) | ~rst_n;
+
+    rob_icg u_gate (
+      .clk(clk),
+      .enable(entry_enable[s]),
+      .test_enable(scan_en),
+      .gated_clk(entry_clk[s])
+    );
+
+    // Marker and fresh flag change only in W, so the commit bus leaves them out.
+    entry_t state_q;
+    entry_t state_next;
+
+    always_comb begin
+      state_next = state_q;
+      if (!rst_n) begin
+        state_next = ENTRY_RESET;
+      end else if (w_select[s]) begin
+        state_next = w_value;
+      end else if (commit_onehot[s]) begin
+        state_next.expected = commit_value.expected;
+        state_next.bitmap = commit_value.bitmap;
+        state_next.marker_valid = commit_value.marker_valid;
+      end
+    end
+
+    always_ff @(posedge entry_clk[s]) begin
+      state_q <= state_next;
+    end
+
+    assign entry_q[s] = state_q;
+
+    // requests
+    assign hole_open[s] = ~entry_q[s].bitmap[0] & ((entry_q[s].bitmap[15:1] != 15'd0) | entry_q[s].marker_valid);
+    assign release_request[s] = (pending_onehot[s] ? entry_q[s].bitmap[1] : entry_q[s].bitmap[0]) & ~cfg_block[s] & ~skip_busy[s];
+    assign release_slot[s] = entry_q[s].expected[3:0] + {3'd0, pending_onehot[s]};
+    assign skip_request[s] = hole_lost[s] & hole_open[s] & ~pending_onehot[s] & ~skip_busy[s] & ~restart_q[s] & ~cfg_block[s];
+  end
+
+  // A source whose entry is being rewritten by configuration must not be
+  // granted on requests formed from its old state.
+  assign cfg_block = w_onehot_q & {NUM_SOURCES{cfg_write_w}};
+  assign skip_busy = (grant_onehot & {NUM_SOURCES{skip_grant}}) | (skip_onehot_q & {NUM_SOURCES{skip_valid_q}});
+
+  // hole watch restart
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      restart_q <= '0;
+    end else begin
+      restart_q <= commit_onehot | (w_select & {NUM_SOURCES{w_restart}});
+    end
+  end
+
+  assign hole_restart = restart_q;
+
+  // statistics
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      stat_accept <= 1'b0;
+      stat_duplicate <= 1'b0;
+      stat_window <= 1'b0;
+      stat_lost <= 1'b0;
+      stat_lost_count <= '0;
+    end else begin
+      stat_accept <= wr_en;
+      stat_duplicate <= arr_valid & duplicate;
+      stat_window <= arr_valid & beyond;
+      if (skip_valid_q) begin
+        stat_lost <= skip_moves;
+        stat_lost_count <= {1'b0, skip_lost};
+      end else if (skip_absorb) begin
+        stat_lost <= hole_in_window | hole_at_marker;
+        stat_lost_count <= hole_at_marker ? {1'b0, marker_distance + 16'd1} : {13'd0, shift_skip & {4{hole_in_window}}};
+      end else begin
+        stat_lost <= 1'b0;
+        stat_lost_count <= '0;
+      end
+    end
+  end
+
+  // hazards
+  ap_one_outstanding: assert property (@(posedge clk) disable iff (!rst_n) !(rd_req && held_q));
+  ap_fire_has_request: assert property (@(posedge clk) disable iff (!rst_n) !rd_fire || pending_valid);
+  ap_held_fires: assert property (@(posedge clk) disable iff (!rst_n) !held_q || rd_fire);
+  ap_commit_exclusive: assert property (@(posedge clk) disable iff (!rst_n) !(release_commit && skip_valid_q));
+  ap_skip_not_held: assert property (@(posedge clk) disable iff (!rst_n) !(skip_grant && held_q));
+  ap_one_w: assert property (@(posedge clk) disable iff (!rst_n) !(arr_valid && trk_cfg_valid));
+  ap_no_release_skip_mix: assert property (@(posedge clk) disable iff (!rst_n) !(w_active && do_skip && (release_before_q || release_late)));
+
+endmodule

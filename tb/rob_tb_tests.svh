@@ -1,0 +1,916 @@
+  // Runs of rob_tb, included into the stimulus class
+
+    real figure_from_ns;
+    real figure_to_ns;
+
+    function real cycles_per_cell(ref longint edges [$]);
+      int first;
+      int last;
+      if (edges.size() < 16) return 99.0;
+      first = edges.size() / 4;
+      last = (3 * edges.size()) / 4;
+      return real'(edges[last] - edges[first]) / real'(last - first);
+    endfunction
+
+    // Next in-order cell of one source, as a one-cell flow unless told otherwise
+    task send_next_cell(int source, int gap = 0, bit first = 1, bit last = 1, bit path = 0);
+      send_data(source, send_next[source], source * 8, first, last, path, gap);
+      send_next[source]++;
+    endtask
+
+    task set_margin(int value);
+      config_write(16'h0001, value);
+    endtask
+
+    task set_head(int source, bit [15:0] head);
+      config_write(16'h1000 + source[15:0], {16'h0, head});
+      send_next[source] = head;
+    endtask
+
+    task wait_hole_closed(int source, int limit = 20000);
+      int waited;
+      waited = 0;
+      while (model.hole[source] || model.has_hole(source)) begin
+        wait_cycles(1);
+        waited++;
+        if (waited > limit) begin
+          model.fail($sformatf("source %0d: hole never closed", source));
+          finish_run();
+        end
+      end
+    endtask
+
+    task wait_slot_start();
+      bit [31:0] start;
+      start = slot_count;
+      while (slot_count == start) wait_ts_cycles(1);
+    endtask
+
+    // Copy of the rotation as the bench programmed it, for the hand check
+    function bit [31:0] rotation_entry(bit [31:0] t);
+      bit [31:0] entry;
+      entry = 0;
+      entry[5:0] = 6'(t % 8);
+      entry[13:8] = 6'((t + 3) % 8);
+      if (t % 16 == 5) begin
+        entry[5:0] = 6'd9;
+        entry[13:8] = 6'd9;
+      end
+      return entry;
+    endfunction
+
+    // Slot at whose start a hole opened during slot v is lost
+    function bit [31:0] loss_slot(int source, bit [31:0] v, int margin);
+      bit direct;
+      bit relay;
+      direct = 0;
+      relay = 0;
+      for (bit [31:0] t = v + 1; t < v + 600; t++) begin
+        bit [31:0] entry;
+        entry = rotation_entry(t);
+        if (entry[5:0] == source[5:0]) direct = 1;
+        if (entry[13:8] == source[5:0]) relay = 1;
+        if (direct && relay) return t + margin + 1;
+      end
+      return 0;
+    endfunction
+
+    // The cell behind a hole must leave within the first part of slot X
+    task check_loss_at(int source, bit [31:0] slot, string label);
+      real start;
+      start = slot_time[slot % 1024];
+      if (last_out_time[source] < start || last_out_time[source] > start + 64 * period_ns) begin
+        model.fail($sformatf("%s: source %0d hole released at %0t ns, slot %0d started at %0t ns",
+                             label, source, last_out_time[source], slot, start));
+      end
+    endtask
+
+    // Opens a hole at sequence E of a source in the middle of a slot and returns that slot
+    task open_hole_mid_slot(int source, int phase_mod8, output bit [31:0] slot);
+      wait_slot_start();
+      if (phase_mod8 >= 0) begin
+        while (slot_count % 8 != phase_mod8) wait_slot_start();
+      end
+      slot = slot_count;
+      wait_ts_cycles(slot_period / 2);
+      send_data(source, send_next[source] + 1, source * 8, 1, 1, 1);
+    endtask
+
+    // Workload: spray over all sources at the full input rate
+    task test_workload();
+      start_run();
+      slot_period = 4;
+      for (int t = 0; t < 32; t++) begin
+        bit [31:0] entry;
+        entry = 0;
+        entry[5:0] = 6'((t * 3 + 1) % num_sources);
+        entry[13:8] = 6'((t * 7 + 2) % num_sources);
+        config_write(16'h0100 + t[15:0], entry);
+      end
+      set_margin(200);
+      wait_drained();
+      relay_percent = 50;
+      flow_length_max = 6;
+      figure_from_ns = $realtime;
+      measure_on = 1;
+
+      // The output waits for the first cells so that reordering never leaves
+      // it without a releasable head; it is never back-pressured after that
+      out_ready_percent = 0;
+      spray(120, 0, num_sources, 4);
+      out_ready_percent = 100;
+      spray(1880, 0, num_sources, 4);
+      spray_flush();
+      close_flows(0, num_sources);
+      wait_drained();
+      measure_on = 0;
+      figure_to_ns = $realtime;
+      begin
+        real in_rate;
+        real out_rate;
+        in_rate = cycles_per_cell(in_edges);
+        out_rate = cycles_per_cell(out_edges);
+        $display("FIGURE in_cycles_per_cell %0.3f", in_rate);
+        $display("FIGURE out_cycles_per_cell %0.3f", out_rate);
+        $display("output idle for %0d cycles while a head cell waited", idle_with_work);
+        $display("FIGURE workload_from_ns %0.1f", figure_from_ns);
+        $display("FIGURE workload_to_ns %0.1f", figure_to_ns);
+        if (in_rate > 2.0) model.fail($sformatf("input rate %0.3f cycles per cell, above 2.0", in_rate));
+        if (out_rate > 2.0) model.fail($sformatf("output rate %0.3f cycles per cell, above 2.0", out_rate));
+      end
+      read_all_counters();
+    endtask
+
+    // Latency: uncontended in-order head cells, one at a time
+    task test_latency();
+      int worst;
+      start_run();
+      set_margin(255);
+      wait_drained();
+      worst = 0;
+      for (int i = 0; i < 48; i++) begin
+        int source;
+        int latency;
+        longint count;
+        source = (i * 13) % num_sources;
+        count = data_out_count;
+        send_next_cell(source, i % 3, 1, 1, i % 2);
+        wait_drained();
+        if (data_out_count != count + 1) begin
+          model.fail($sformatf("latency cell %0d of source %0d did not come out", i, source));
+          continue;
+        end
+        latency = int'(data_first_edge - in_last_edge);
+        if (latency > worst) worst = latency;
+      end
+      $display("FIGURE head_latency_cycles %0d", worst);
+      if (worst > 12) model.fail($sformatf("head latency %0d cycles, above 12", worst));
+      read_all_counters();
+    endtask
+
+    // One source alone at the full rate, then a head cell chased by seq+16
+    task test_single_source();
+      start_run();
+      set_margin(255);
+      wait_drained();
+      flow_length_max = 8;
+      relay_percent = 30;
+      measure_on = 1;
+      spray(600, 5, 1, 1, 6);
+      close_flows(5, 1);
+      wait_drained();
+      measure_on = 0;
+      begin
+        real in_rate;
+        real out_rate;
+        in_rate = cycles_per_cell(in_edges);
+        out_rate = cycles_per_cell(out_edges);
+        $display("single source: %0.3f cycles per cell in, %0.3f out", in_rate, out_rate);
+        if (in_rate > 2.0) model.fail($sformatf("single source input at %0.3f cycles per cell", in_rate));
+        if (out_rate > 2.0) model.fail($sformatf("single source output at %0.3f cycles per cell", out_rate));
+      end
+
+      // Head cell followed directly by seq+16, with and without a bank collision
+      for (int variant = 0; variant < 8; variant++) begin
+        int source;
+        bit [15:0] e;
+        bit [511:0] race;
+        source = 3 + variant % 2;
+        e = send_next[source];
+        if (variant >= 4) set_head(20, e + 16'd8);
+        wait_drained();
+        model.allow_race = 1;
+        send_data(source, e, source * 8, 1, 1, 0);
+        if (variant >= 4) begin
+          // Another source writes the head's bank in the cycle of its read
+          send_data(20, send_next[20], 160, 1, 1, 0, variant % 2);
+          send_next[20]++;
+        end
+        race = data_cell(source, e + 16'd16, source * 8 + 1, 1, 1, 1);
+        push_cell(race, variant % 4 == 3 ? 1 : variant % 3);
+        for (int i = 1; i < 16; i++) send_data(source, e + i[15:0], source * 8 + 2, 1, 1, 0);
+        wait_input_idle();
+        model.allow_race = 0;
+        push_cell(race);
+        send_next[source] = e + 16'd17;
+        wait_drained();
+      end
+      read_all_counters();
+      check_race_counters();
+    endtask
+
+    // Window rules: offsets, wrap, duplicates, overrun and resynchronization
+    task test_window();
+      bit [31:0] value;
+      start_run();
+      slot_period = 24;
+      model.strict_loss_timing = 1;
+      set_margin(1);
+      wait_drained();
+
+      // Offsets 15, 16 and 2^15 from the head
+      send_next_cell(2);
+      wait_drained();
+      send_data(2, 16'd16, 16, 1, 1, 0);
+      send_data(2, 16'd17, 16, 1, 1, 0);
+      send_data(2, 16'd1 + 16'h8000, 16, 1, 1, 0);
+      send_data(2, 16'd1 + 16'h7FFF, 16, 1, 1, 0);
+      send_data(2, 16'd21, 16, 1, 1, 0);
+      config_read(16'h1002);
+      for (int i = 15; i >= 1; i--) send_data(2, i[15:0], 16, 1, 1, i % 2);
+      wait_drained();
+      config_read(16'h1002);
+      set_head(2, 16'd500);
+      wait_drained();
+
+      // Sequence wrap with reordering
+      set_head(3, 16'hFFF8);
+      wait_drained();
+      spray(28, 3, 1, 4);
+      spray_flush();
+      close_flows(3, 1);
+      wait_drained();
+      config_read(16'h1003);
+
+      // Duplicates inside the window and behind the head
+      set_head(4, 16'd100);
+      send_data(4, 16'd102, 32, 1, 1, 0);
+      send_data(4, 16'd102, 32, 1, 1, 1);
+      send_data(4, 16'd100, 32, 1, 1, 0);
+      send_data(4, 16'd101, 32, 1, 1, 0);
+      wait_drained();
+      send_data(4, 16'd101, 32, 1, 1, 0);
+      send_data(4, 16'd99, 32, 1, 1, 0);
+      send_data(4, 16'd103 + 16'h8000, 32, 1, 1, 0);
+      wait_drained();
+
+      // A loss followed by a long burst from the same source
+      set_head(0, 16'd200);
+      wait_drained();
+      for (int q = 201; q <= 240; q++) send_data(0, q[15:0], 1, q == 201, q == 240, q % 2);
+      wait_drained();
+      wait_hole_closed(0);
+      if (model.head[0] != 16'd241) model.fail($sformatf("source 0 head %0d after the burst, expected 241", model.head[0]));
+      for (int q = 241; q <= 260; q++) send_data(0, q[15:0], 2, q == 241, q == 260, 0);
+      wait_drained();
+
+      // A whole window lost
+      for (int q = 277; q <= 280; q++) send_data(0, q[15:0], 3, 1, 1, 0);
+      wait_drained();
+      wait_hole_closed(0);
+      for (int q = 281; q <= 290; q++) send_data(0, q[15:0], 3, 1, 1, 0);
+      wait_drained();
+
+      // Resync after overrun with the first two cells out of order (18 then 17)
+      set_head(0, 16'd291);
+      send_data(0, 16'd307, 4, 1, 1, 0);
+      wait_drained();
+      wait_hole_closed(0);
+      if (model.head[0] != 16'd308) model.fail($sformatf("source 0 head %0d after the overrun, expected 308", model.head[0]));
+      send_data(0, 16'd309, 4, 0, 1, 1);
+      send_data(0, 16'd308, 4, 1, 0, 0);
+      wait_drained();
+      config_read(16'h1000);
+      read_all_counters();
+    endtask
+
+    // Holes against a programmed rotation
+    task test_holes();
+      bit [31:0] v;
+      bit [31:0] expected;
+      start_run();
+      slot_period = 32;
+      model.strict_loss_timing = 1;
+      program_schedule_rotation();
+      config_read(16'h0105);
+      config_read(16'h0106);
+      wait_drained();
+
+      // Programmed schedule and margin 2
+      set_margin(2);
+      wait_drained();
+      open_hole_mid_slot(1, -1, v);
+      expected = loss_slot(1, v, 2);
+      wait_cycles(40);
+      config_read(16'h0002);
+      wait_hole_closed(1);
+      wait_drained();
+      check_loss_at(1, expected, "margin 2");
+      send_next[1] += 2;
+
+      // Margin 0: lost at the start of the slot after the last predicted one
+      set_margin(0);
+      wait_drained();
+      open_hole_mid_slot(2, -1, v);
+      expected = loss_slot(2, v, 0);
+      wait_hole_closed(2);
+      wait_drained();
+      check_loss_at(2, expected, "margin 0");
+      send_next[2] += 2;
+
+      // Direct slot later than the relay slot, then the reverse order
+      set_margin(1);
+      wait_drained();
+      open_hole_mid_slot(3, 7, v);
+      expected = loss_slot(3, v, 1);
+      if (expected != v + 4 + 2) model.fail("bench: rotation does not put the direct slot last");
+      wait_hole_closed(3);
+      wait_drained();
+      check_loss_at(3, expected, "direct after relay");
+      send_next[3] += 2;
+      open_hole_mid_slot(3, 2, v);
+      expected = loss_slot(3, v, 1);
+      if (expected != v + 6 + 2) model.fail("bench: rotation does not put the relay slot last");
+      wait_hole_closed(3);
+      wait_drained();
+      check_loss_at(3, expected, "relay after direct");
+      send_next[3] += 2;
+
+      // Direct and relay source in one slot
+      open_hole_mid_slot(9, -1, v);
+      expected = loss_slot(9, v, 1);
+      wait_hole_closed(9);
+      wait_drained();
+      check_loss_at(9, expected, "direct and relay in one slot");
+      send_next[9] += 2;
+
+      // A single loss on a quiet fabric is declared lost at its deadline
+      set_margin(4);
+      wait_drained();
+      open_hole_mid_slot(6, -1, v);
+      expected = loss_slot(6, v, 4);
+      wait_hole_closed(6);
+      wait_drained();
+      check_loss_at(6, expected, "quiet fabric");
+      send_next[6] += 2;
+
+      // A filled hole cancels the watch; the next hole starts its own
+      set_margin(1);
+      wait_drained();
+      open_hole_mid_slot(5, -1, v);
+      wait_slot_start();
+      send_data(5, send_next[5], 40, 1, 1, 0);
+      wait_drained();
+      send_next[5] += 2;
+      open_hole_mid_slot(5, -1, v);
+      expected = loss_slot(5, v, 1);
+      wait_hole_closed(5);
+      wait_drained();
+      check_loss_at(5, expected, "second hole after a fill");
+      send_next[5] += 2;
+
+      // Lost last cell of a flow, then a new flow on the same flow ID
+      begin
+        bit [15:0] e;
+        e = send_next[4];
+        send_data(4, e, 37, 1, 0, 0);
+        send_data(4, e + 16'd1, 37, 0, 0, 1);
+        send_data(4, e + 16'd3, 37, 1, 0, 0);
+        send_data(4, e + 16'd4, 37, 0, 1, 1);
+        wait_hole_closed(4);
+        wait_drained();
+        // Lost first cell: the record has the open bit clear
+        send_data(4, e + 16'd6, 38, 0, 0, 0);
+        send_data(4, e + 16'd7, 38, 0, 1, 0);
+        wait_hole_closed(4);
+        wait_drained();
+        send_next[4] = e + 16'd8;
+      end
+
+      // Arrivals of the same source straddling its loss skip, each accepted
+      // whether it lands before or after the skip
+      set_margin(1);
+      wait_drained();
+      for (int trial = 0; trial < 3; trial++) begin
+        bit [15:0] e;
+        e = send_next[1];
+        open_hole_mid_slot(1, -1, v);
+        expected = loss_slot(1, v, 1);
+        while (slot_count != expected - 1) wait_ts_cycles(1);
+        wait_ts_cycles(slot_period - 2);
+        wait_cycles(trial);
+        for (int i = 2; i < 15; i++) send_data(1, e + i[15:0], 8, 1, 1, i % 2);
+        send_data(1, e + 16'd3, 8, 1, 1, 0);
+        wait_hole_closed(1);
+        wait_drained();
+        send_next[1] = e + 16'd15;
+      end
+
+      // Late duplicates straddling a loss skip past the drop marker
+      begin
+        bit [15:0] e;
+        e = send_next[1];
+        wait_slot_start();
+        v = slot_count;
+        wait_ts_cycles(slot_period / 2);
+        send_data(1, e + 16'd16, 8, 1, 1, 0);
+        expected = loss_slot(1, v, 1);
+        while (slot_count != expected - 1) wait_ts_cycles(1);
+        wait_ts_cycles(slot_period - 2);
+        for (int i = 1; i < 14; i++) send_data(1, e - i[15:0], 8, 1, 1, 0);
+        wait_hole_closed(1);
+        wait_drained();
+        send_next[1] = e + 16'd17;
+      end
+
+      // Two holes in a row are lost one after the other
+      send_data(7, send_next[7] + 16'd1, 56, 1, 1, 0);
+      send_data(7, send_next[7] + 16'd3, 56, 1, 1, 0);
+      wait_hole_closed(7);
+      wait_drained();
+      send_next[7] += 4;
+      config_read(16'h0002);
+      read_all_counters();
+    endtask
+
+    // Configuration: every register, table access and error case
+    task test_config();
+      bit [15:0] unmapped [12];
+      start_run();
+      set_margin(255);
+      config_read(16'h0001);
+      config_read(16'h0002);
+      config_write(16'h0001, 32'h0000_002A);
+      config_read(16'h0001);
+      set_margin(255);
+      config_read(16'h0001);
+
+      // Read-only registers refuse writes
+      config_write(16'h0000, 32'h1234_5678);
+      config_write(16'h0002, 32'h0000_0007);
+      config_read(16'h0000);
+
+      // Schedule entries keep all 32 bits
+      config_write(16'h0100, 32'hA5A5_0102);
+      config_write(16'h0101, $urandom);
+      config_write(16'h014D, $urandom);
+      config_write(16'h01FF, 32'hFFFF_FFFF);
+      config_read(16'h0100);
+      config_read(16'h0101);
+      config_read(16'h014D);
+      config_read(16'h01FF);
+      config_read(16'h0180);
+      wait_drained();
+
+      // Flow entry of an open flow, then cleared by a write
+      send_data(6, 16'd0, 49, 1, 0, 0);
+      send_data(6, 16'd1, 49, 0, 0, 1);
+      send_next[6] = 2;
+      wait_drained();
+      config_read(16'h0400 + 2 * 49);
+      config_read(16'h0400 + 2 * 49 + 1);
+      config_write(16'h0400 + 2 * 49, 32'hDEAD_0001);
+      config_read(16'h0400 + 2 * 49);
+      config_read(16'h0400 + 2 * 49 + 1);
+      wait_drained();
+      send_data(6, 16'd2, 49, 0, 1, 0);
+      send_next[6] = 3;
+      config_read(16'h07FF);
+      config_write(16'h07FF, 32'h0);
+      config_read(16'h07FE);
+      wait_drained();
+
+      // Flow entry written while cells of that flow stream out
+      for (int i = 0; i < 24; i++) begin
+        send_data(7, i[15:0], 300, i == 0, i == 23, i % 2);
+        if (i == 11) config_write(16'h0400 + 2 * 300 + 1, 32'h5555_0000);
+      end
+      send_next[7] = 24;
+      wait_drained();
+
+      // Flow-table requests between data updates on the same macro
+      for (int i = 0; i < 40; i++) begin
+        while (!window_open(8, i[15:0])) wait_cycles(1);
+        send_data(8, i[15:0], 64 + i % 3, 1, i % 3 == 2, 0);
+        if (i % 3 == 0) config_read(16'h0400 + 16'(2 * (64 + i % 3)) + 16'(i % 4 == 0));
+        if (i % 3 == 1) config_write(16'h0400 + 16'(2 * (100 + i)), $urandom);
+      end
+      send_next[8] = 40;
+      wait_drained();
+
+      // Flow-table requests while data updates of the same macro drain
+      for (int round = 0; round < 6; round++) begin
+        for (int i = 0; i < 8; i++) begin
+          while (!window_open(8, send_next[8])) wait_cycles(1);
+          send_data(8, send_next[8], 64 + i % 3, 1, i % 3 == 2, 0);
+          send_next[8]++;
+        end
+        config_read(16'h0400 + 16'(2 * (64 + round % 3)));
+        config_write(16'h0400 + 16'(2 * (120 + round)), $urandom, round % 3);
+      end
+      wait_drained();
+
+      // Tracker accesses between cells of the same source
+      set_head(10, 16'd100);
+      send_data(10, 16'd101, 80, 1, 1, 0);
+      config_read(16'h100A);
+      send_data(10, 16'd103, 80, 1, 1, 0);
+      config_write(16'h100A, 32'hFFFF_00C8);
+      send_data(10, 16'd201, 81, 1, 1, 0);
+      send_data(10, 16'd102, 81, 1, 1, 0);
+      config_read(16'h100A);
+      send_data(10, 16'd200, 81, 1, 1, 0);
+      wait_drained();
+      config_read(16'h100A);
+
+      // Tracker write right behind a head cell whose release may have begun
+      send_data(10, 16'd202, 82, 1, 1, 0);
+      config_write(16'h100A, 32'd400);
+      send_data(10, 16'd400, 82, 1, 1, 0);
+      wait_drained();
+      config_read(16'h100A);
+      config_read(16'h1000 + num_sources[15:0] - 1);
+      send_next[10] = 401;
+
+      // Some drops of each kind, then every counter read and cleared
+      send_data(11, 16'd0, 88, 1, 1, 1);
+      send_data(11, 16'd0, 88, 1, 1, 1);
+      send_data(11, 16'd40, 88, 1, 1, 1);
+      push_beat(random_bits(), 1'b1);
+      begin
+        bit [511:0] invalid;
+        invalid = random_bits();
+        invalid[3:0] = 4'd9;
+        push_cell(invalid);
+      end
+      send_next[11] = 1;
+      read_all_counters();
+      for (int i = 0; i < COUNTERS; i++) config_write(16'h0010 + i[15:0], $urandom);
+      read_all_counters();
+
+      // Unmapped addresses answer with the error bit
+      unmapped = '{16'h0003, 16'h000F, 16'h001A, 16'h00FF, 16'h0200, 16'h03FF,
+                   16'h0800, 16'h0FFF, 16'h1040, 16'h8000, 16'hFFFF, 16'h1000};
+      unmapped[11] = 16'h1000 + num_sources[15:0];
+      foreach (unmapped[i]) begin
+        config_read(unmapped[i]);
+        config_write(unmapped[i], $urandom);
+      end
+
+      // Requests back to back in a data stream
+      for (int i = 0; i < 40; i++) begin
+        send_next_cell(12 + i % 4, 0, 1, 1, i % 2);
+        if (i % 3 == 0) config_read(16'h0010 + 16'(i % 10));
+      end
+      wait_drained();
+      read_all_counters();
+    endtask
+
+    // Back-pressure on both outputs, record FIFO full, flow-table neighbours
+    task test_backpressure();
+      bit [31:0] value;
+      start_run();
+      set_margin(255);
+      wait_drained();
+      out_ready_percent = 60;
+      cmp_ready_percent = 50;
+      spray(600, 0, 16, 4);
+      spray_flush();
+      close_flows(0, 16);
+
+      // Completion port held low under one-cell flows, then released
+      cmp_ready_percent = 0;
+      out_ready_percent = 100;
+      flow_length_max = 1;
+      spray(80, 16, 8, 1);
+      wait_input_idle();
+      wait_cycles(400);
+      if (model.records.size() != 8) begin
+        model.fail($sformatf("%0d records waiting while cmp_ready is low, expected all eight places used",
+                             model.records.size()));
+      end
+      cmp_ready_percent = 100;
+      wait_drained();
+
+      // Back-to-back cells of flows on one flow-table macro, with bank slips
+      flow_length_max = 3;
+      out_ready_percent = 100;
+      spray(400, 1, 2, 3, 6);
+      spray_flush();
+      close_flows(1, 2);
+      spray(300, 40, 2, 2, 6);
+      spray_flush();
+      close_flows(40, 2);
+      wait_drained();
+
+      // Random back-pressure with requests in the stream
+      out_ready_percent = 50;
+      cmp_ready_percent = 30;
+      flow_length_max = 4;
+      for (int i = 0; i < 8; i++) begin
+        spray(40, 24, 8, 3);
+        config_read(16'h0011);
+        config_read(16'h0400 + 16'(2 * (24 * 8 + 1)));
+      end
+      spray_flush();
+      close_flows(24, 8);
+      out_ready_percent = 100;
+      cmp_ready_percent = 100;
+      read_all_counters();
+    endtask
+
+    // Framing errors, invalid types and sources among good cells
+    task test_malformed();
+      start_run();
+      set_margin(255);
+      wait_drained();
+
+      // One-beat packet between good cells
+      send_next_cell(11);
+      push_beat(random_bits(), 1'b1);
+      send_next_cell(12);
+
+      // Three-beat and four-beat packets
+      push_beat(random_bits(), 1'b0);
+      push_beat(random_bits(), 1'b0);
+      push_beat(random_bits(), 1'b1);
+      send_next_cell(11);
+      for (int i = 0; i < 3; i++) push_beat(random_bits(), 1'b0);
+      push_beat(random_bits(), 1'b1);
+      send_next_cell(13);
+
+      // Second beat without tlast: the cell and every beat up to the next tlast go
+      begin
+        bit [511:0] frame;
+        frame = data_cell(11, send_next[11], 88, 1, 1, 0);
+        push_beat(frame[255:0], 1'b0);
+        push_beat(frame[511:256], 1'b0);
+        for (int i = 0; i < 5; i++) push_beat(random_bits(), 1'b0);
+        push_beat(random_bits(), 1'b1);
+      end
+      send_next_cell(11);
+
+      // One-beat packets back to back
+      push_beat(random_bits(), 1'b1);
+      push_beat(random_bits(), 1'b1);
+      push_beat(random_bits(), 1'b1);
+      send_next_cell(12);
+
+      // Invalid types, well framed
+      for (int t = 0; t < 16; t++) begin
+        bit [511:0] frame;
+        if (t >= 1 && t <= 4) continue;
+        frame = data_cell(14, send_next[14], 112, 1, 1, 0);
+        frame[3:0] = t[3:0];
+        push_cell(frame);
+        send_next_cell(14);
+      end
+
+      // Sources outside the build
+      for (int s = num_sources; s < 64; s++) begin
+        send_data(s, 16'd0, 0, 1, 1, 0);
+        send_next_cell(15);
+      end
+
+      // Valid dropped between the beats of good cells
+      for (int i = 0; i < 6; i++) begin
+        bit [511:0] frame;
+        frame = data_cell(16, send_next[16], 128, 1, 1, i % 2);
+        send_next[16]++;
+        push_beat(frame[255:0], 1'b0, i % 3);
+        push_beat(frame[511:256], 1'b1, 1 + i % 4);
+      end
+
+      // A request cut short is not answered; the next one is
+      begin
+        bit [511:0] frame;
+        frame = config_cell(0, 16'h0001, 0, 8'hEE);
+        push_beat(frame[255:0], 1'b1);
+      end
+      config_read(16'h0001);
+      send_next_cell(11);
+      wait_drained();
+      read_all_counters();
+    endtask
+
+    // Core reset alone: mid-traffic, mid-cell, first access, sender not reset
+    task test_reset_core();
+      start_run();
+      set_margin(255);
+      wait_drained();
+
+      // Mid-traffic at the minimum length, records waiting
+      out_ready_percent = 80;
+      cmp_ready_percent = 30;
+      fork
+        spray(400, 1, 12, 3);
+        begin
+          wait_cycles(300 + $urandom_range(0, 200));
+          spray_stop = 1;
+        end
+      join
+      in_queue.delete();
+      core_reset(16);
+      spray_stop = 0;
+      if (in_presenting && !bus.s_axis_tlast) push_beat(random_bits(), 1'b1);
+      reset_senders();
+      wait_init();
+      out_ready_percent = 100;
+      cmp_ready_percent = 100;
+      read_all_counters();
+      spray(200, 1, 12, 3);
+      spray_flush();
+      close_flows(1, 12);
+      wait_drained();
+
+      // Reset between beat 0 and beat 1, with accesses waiting for the first ready cycle
+      begin
+        bit [511:0] frame;
+        frame = data_cell(12, send_next[12], 96, 1, 1, 0);
+        push_beat(frame[255:0], 1'b0);
+        wait_input_idle();
+        fork
+          core_reset(16);
+          begin
+            wait_cycles(2);
+            push_beat(frame[511:256], 1'b1);
+            config_read(16'h0002);
+            config_read(16'h0014);
+          end
+        join
+      end
+      reset_senders();
+      send_next_cell(12);
+      wait_init();
+      wait_drained();
+      read_all_counters();
+
+      // A sender that is not reset carries on at 40000 and recovers
+      set_head(0, 16'd39990);
+      for (int i = 0; i < 21; i++) send_next_cell(0, 0, i == 0, i == 20, 0);
+      wait_drained();
+      core_reset(16);
+      wait_init();
+      for (int i = 0; i < 3; i++) send_next_cell(0);
+      wait_drained();
+      wait_hole_closed(0, 40000);
+      if (model.head[0] != send_next[0]) model.fail($sformatf("source 0 head %0d after the core reset, expected %0d",
+                                                              model.head[0], send_next[0]));
+      for (int i = 0; i < 20; i++) send_next_cell(0, 0, i == 0, i == 19, i % 2);
+      wait_drained();
+      config_read(16'h1000);
+      read_all_counters();
+    endtask
+
+    // Time-sync reset alone
+    task test_reset_ts();
+      bit [31:0] v;
+      start_run();
+      slot_period = 32;
+      model.strict_loss_timing = 1;
+      program_schedule_rotation();
+      set_margin(3);
+      wait_drained();
+
+      // Mid-traffic, with an armed hole, at the minimum length
+      open_hole_mid_slot(1, -1, v);
+      fork
+        spray(300, 20, 8, 3, 4, 40);
+        begin
+          while (!model.armed[1][1]) wait_cycles(1);
+          ts_reset(8);
+        end
+      join
+      spray_flush();
+      close_flows(20, 8);
+      wait_hole_closed(1);
+      wait_drained();
+      send_next[1] += 2;
+
+      // Asserted in each clk_ts cycle after a change of the slot count; the last
+      // three phases put the next change in the first cycle after the reset ends
+      set_margin(1);
+      wait_drained();
+      for (int trial = 0; trial < 9; trial++) begin
+        int phase;
+        int source;
+        phase = trial < 6 ? trial : slot_period - 8 - 8 + trial;
+        source = 2 + trial % 2;
+        open_hole_mid_slot(source, -1, v);
+        open_hole_mid_slot(source + 2, -1, v);
+        ts_reset(8, phase);
+        wait_hole_closed(source);
+        wait_hole_closed(source + 2);
+        wait_drained();
+        send_next[source] += 2;
+        send_next[source + 2] += 2;
+      end
+
+      // A long reset: the alive flag is low in the middle
+      open_hole_mid_slot(6, -1, v);
+      fork
+        ts_reset(40);
+        begin
+          wait_ts_cycles(14);
+          model.alive_expected = 0;
+          config_read(16'h0002);
+          wait_cycles(12);
+          model.alive_expected = 2;
+        end
+      join
+      wait_hole_closed(6);
+      wait_drained();
+      send_next[6] += 2;
+      config_read(16'h0002);
+
+      // A jump of the count is a new baseline, not a slot start: the hole is
+      // armed with margin 0 and must last until the first start after the jump
+      set_margin(0);
+      wait_drained();
+      open_hole_mid_slot(3, 7, v);
+      while (slot_count != v + 4) wait_ts_cycles(1);
+      wait_ts_cycles(slot_period / 2);
+      slot_jump_to = 32'h0000_5000;
+      slot_jump = 1;
+      wait_hole_closed(3);
+      wait_drained();
+      check_loss_at(3, 32'h0000_5001, "jump of the slot count");
+      send_next[3] += 2;
+
+      // A reset that clears the capture from all ones must not read as plus one;
+      // the countdown is at one in slot FFFFFFFF when the reset hits
+      set_margin(4);
+      wait_drained();
+      open_hole_mid_slot(3, -1, v);
+      wait_ts_cycles(6);
+      slot_jump_to = 32'hFFFF_FFF7;
+      slot_jump = 1;
+      while (slot_count != 32'hFFFF_FFFE) wait_ts_cycles(1);
+      ts_reset(8, 2);
+      wait_hole_closed(3);
+      wait_drained();
+      send_next[3] += 2;
+      read_all_counters();
+    endtask
+
+    // Both resets together, from a random start and in mid-traffic
+    task test_reset_both();
+      start_run(16, 8);
+      set_margin(255);
+      wait_drained();
+      for (int round = 0; round < 2; round++) begin
+        out_ready_percent = 70;
+        cmp_ready_percent = 60;
+        fork
+          spray(300, 1, 10, 3);
+          begin
+            wait_cycles(150 + $urandom_range(0, 300));
+            spray_stop = 1;
+          end
+        join
+        in_queue.delete();
+        fork
+          core_reset(16);
+          ts_reset(8);
+        join
+        spray_stop = 0;
+        if (in_presenting && !bus.s_axis_tlast) push_beat(random_bits(), 1'b1);
+        reset_senders();
+        wait_init();
+        out_ready_percent = 100;
+        cmp_ready_percent = 100;
+        read_all_counters();
+        set_margin(255);
+        spray(200, 1, 10, 3);
+        spray_flush();
+        close_flows(1, 10);
+        wait_drained();
+      end
+      read_all_counters();
+    endtask
+
+    // Idle: no traffic, slot counter running
+    task test_idle();
+      start_run();
+      slot_period = 2;
+      wait_drained();
+      idle_run_quiet = 1;
+      figure_from_ns = $realtime;
+      wait_cycles(3000);
+      figure_to_ns = $realtime;
+      idle_run_quiet = 0;
+      $display("FIGURE idle_from_ns %0.1f", figure_from_ns);
+      $display("FIGURE idle_to_ns %0.1f", figure_to_ns);
+      config_read(16'h0002);
+      read_all_counters();
+    endtask
