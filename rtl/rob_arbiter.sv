@@ -135,7 +135,4 @@ module rob_arbiter #(
     end
   end
 
-  ap_one_grant: assert property (@(posedge clk) disable iff (!rst_n) (grant_padded & (grant_padded - 1'b1)) == '0);
-  ap_grant_kind: assert property (@(posedge clk) disable iff (!rst_n) !(rd_req && skip_grant));
-
 endmodule

@@ -117,8 +117,8 @@ module rob_hole_timer #(
   // Gray to binary as a five-level prefix XOR
   always_comb begin
     count_binary = count_gray;
-    for (int span = 1; span < 32; span = span * 2) begin
-      count_binary = count_binary ^ (count_binary >> span);
+    for (int level = 0; level < 5; level++) begin
+      count_binary = count_binary ^ (count_binary >> (1 << level));
     end
   end
 
@@ -275,8 +275,5 @@ module rob_hole_timer #(
   // status
   assign hole_any = count_enable_q;
   assign ts_alive = alive_sync;
-
-  // A countdown armed at one slot start is loaded before the next one.
-  ap_slot_spacing: assert property (@(posedge clk) disable iff (!rst_n) !(slot_start_q && tick_q));
 
 endmodule

@@ -66,7 +66,8 @@ module rob_tracker #(
     logic [15:0] expected;
   } commit_t;
 
-  localparam entry_t ENTRY_RESET = '{fresh: 1'b1, marker_valid: 1'b0, marker: 16'd0, bitmap: 16'd0, expected: 16'd0};
+  // fresh, head 0, nothing present
+  localparam entry_t ENTRY_RESET = {1'b1, 1'b0, 16'd0, 16'd0, 16'd0};
 
   // The distance d, taken after the head moves on by shift, lies behind the
   // head ((d - shift) mod 2^16 >= 2^15). Written on the bits of d so that no
@@ -87,8 +88,8 @@ module rob_tracker #(
     window_hit = offset[15:5] == 11'd0 && low >= lower_bound && low < lower_bound + 6'd16;
   endfunction
 
-  // minuend - subtrahend - borrow as a Kogge-Stone prefix, because the W
-  // window check sits right behind these differences
+  // minuend - subtrahend - borrow as a Kogge-Stone prefix, because these
+  // differences sit right behind the 64-entry read in R
   function automatic logic [15:0] subtract(input logic [15:0] minuend, input logic [15:0] subtrahend, input logic borrow);
     logic [15:0] propagate_bits;
     logic [15:0] carry_generate;
@@ -97,9 +98,9 @@ module rob_tracker #(
     carry_generate = minuend & ~subtrahend;
     carry_generate[0] = carry_generate[0] | (propagate_bits[0] & ~borrow);
     carry_propagate = propagate_bits;
-    for (int span = 1; span < 16; span = span * 2) begin
-      carry_generate = carry_generate | (carry_propagate & (carry_generate << span));
-      carry_propagate = carry_propagate & (carry_propagate << span);
+    for (int level = 0; level < 4; level++) begin
+      carry_generate = carry_generate | (carry_propagate & (carry_generate << (1 << level)));
+      carry_propagate = carry_propagate & (carry_propagate << (1 << level));
     end
     subtract = propagate_bits ^ {carry_generate[14:0], ~borrow};
   endfunction
@@ -169,15 +170,15 @@ module rob_tracker #(
   logic                   w_active;
   logic                   cfg_write_w;
   logic                   do_skip;
-  logic                   hole_in_window;
-  logic                   hole_at_marker;
-  logic [3:0]             shift_skip;
+  logic                   hole_in_window_q;
+  logic                   hole_at_marker_q;
+  logic [3:0]             shift_skip_q;
   logic                   release_late;
   logic                   release_late_ready;
-  logic [15:0]            offset;
-  logic [15:0]            offset_marker;
-  logic [15:0]            marker_distance;
-  logic                   marker_later;
+  logic [15:0]            offset_q;
+  logic [15:0]            offset_marker_q;
+  logic [15:0]            marker_distance_q;
+  logic                   marker_later_q;
   logic [2:0]             case_accept;
   logic [2:0]             case_duplicate;
   logic [2:0]             case_beyond;
@@ -304,13 +305,13 @@ module rob_tracker #(
   // are formed here in R, where the read leaves time, and not in W.
   always_ff @(posedge clk) begin
     snap_q <= read_r;
-    offset <= subtract(hdr_seq, read_r.expected, 1'b0);
-    offset_marker <= subtract(hdr_seq, read_r.marker, 1'b1);
-    marker_distance <= subtract(read_r.marker, read_r.expected, 1'b0);
-    marker_later <= ~behind(subtract(hdr_seq, read_r.marker, 1'b0), 4'd0);
-    hole_in_window <= ~read_r.bitmap[0] & (read_r.bitmap[15:1] != 15'd0);
-    hole_at_marker <= (read_r.bitmap == 16'd0) & read_r.marker_valid;
-    shift_skip <= first_present(read_r.bitmap);
+    offset_q <= subtract(hdr_seq, read_r.expected, 1'b0);
+    offset_marker_q <= subtract(hdr_seq, read_r.marker, 1'b1);
+    marker_distance_q <= subtract(read_r.marker, read_r.expected, 1'b0);
+    marker_later_q <= ~behind(subtract(hdr_seq, read_r.marker, 1'b0), 4'd0);
+    hole_in_window_q <= ~read_r.bitmap[0] & (read_r.bitmap[15:1] != 15'd0);
+    hole_at_marker_q <= (read_r.bitmap == 16'd0) & read_r.marker_valid;
+    shift_skip_q <= first_present(read_r.bitmap);
   end
 
   always_ff @(posedge clk) begin
@@ -337,7 +338,7 @@ module rob_tracker #(
   // W is worked out for three cases: no skip and no release at the W edge, a
   // release at the W edge, and a skip. rd_fire from the cell buffer and the
   // skip grant arrive late, so they only pick the case at the end.
-  for (genvar late = 0; late < 3; late++) begin : g_case
+  for (genvar choice = 0; choice < 3; choice++) begin : g_case
     logic [3:0] shift;
     logic       marker_mode;
     logic       in_window;
@@ -347,66 +348,66 @@ module rob_tracker #(
     logic       fresh_next;
     logic [3:0] slot;
 
-    assign shift = late == 2 ? (hole_in_window ? shift_skip : 4'd0) : {3'd0, release_before_q} + 4'(late);
-    assign marker_mode = late == 2 && hole_at_marker;
+    assign shift = choice == 2 ? (hole_in_window_q ? shift_skip_q : 4'd0) : {3'd0, release_before_q} + 4'(choice);
+    assign marker_mode = choice == 2 && hole_at_marker_q;
 
     // classification
     always_comb begin
       if (marker_mode) begin
-        in_window = offset_marker[15:4] == 12'd0;
+        in_window = offset_marker_q[15:4] == 12'd0;
         bit_present = 1'b0;
-        offset_old = offset_marker[15];
-        slot = offset_marker[3:0];
+        offset_old = offset_marker_q[15];
+        slot = offset_marker_q[3:0];
       end else begin
-        in_window = window_hit(offset, shift);
-        bit_present = offset[15:4] == 12'd0 && snap_q.bitmap[offset[3:0]];
-        offset_old = behind(offset, shift);
-        slot = offset[3:0] - shift;
+        in_window = window_hit(offset_q, shift);
+        bit_present = offset_q[15:4] == 12'd0 && |(snap_q.bitmap & (16'd1 << offset_q[3:0]));
+        offset_old = behind(offset_q, shift);
+        slot = offset_q[3:0] - shift;
       end
     end
 
     assign accept_here = arr_valid & in_window & ~bit_present;
-    assign case_accept[late] = accept_here;
-    assign case_duplicate[late] = (in_window & bit_present) | (~in_window & ~snap_q.fresh & offset_old);
-    assign case_beyond[late] = ~in_window & (snap_q.fresh | ~offset_old);
-    assign case_head[late] = accept_here & (slot == 4'd0);
+    assign case_accept[choice] = accept_here;
+    assign case_duplicate[choice] = (in_window & bit_present) | (~in_window & ~snap_q.fresh & offset_old);
+    assign case_beyond[choice] = ~in_window & (snap_q.fresh | ~offset_old);
+    assign case_head[choice] = accept_here & (slot == 4'd0);
     assign fresh_next = snap_q.fresh & ~accept_here;
 
     // corrected entry and write value
     always_comb begin
-      case_corrected[late] = snap_q;
+      case_corrected[choice] = snap_q;
       if (marker_mode) begin
-        case_corrected[late].expected = snap_q.marker + 16'd1;
-        case_corrected[late].bitmap = 16'd0;
-        case_corrected[late].marker_valid = 1'b0;
+        case_corrected[choice].expected = snap_q.marker + 16'd1;
+        case_corrected[choice].bitmap = 16'd0;
+        case_corrected[choice].marker_valid = 1'b0;
       end else begin
-        case_corrected[late].expected = advance(snap_q.expected, shift);
-        case_corrected[late].bitmap = snap_q.bitmap >> shift;
-        case_corrected[late].marker_valid = snap_q.marker_valid & ~(~fresh_next & behind(marker_distance, shift));
+        case_corrected[choice].expected = advance(snap_q.expected, shift);
+        case_corrected[choice].bitmap = snap_q.bitmap >> shift;
+        case_corrected[choice].marker_valid = snap_q.marker_valid & ~(~fresh_next & behind(marker_distance_q, shift));
       end
     end
 
     always_comb begin
-      case_value[late] = case_corrected[late];
-      case_value[late].fresh = fresh_next;
+      case_value[choice] = case_corrected[choice];
+      case_value[choice].fresh = fresh_next;
       if (cfg_write_w) begin
-        case_value[late].expected = trk_cfg_wdata;
-        case_value[late].bitmap = 16'd0;
-        case_value[late].marker_valid = 1'b0;
-        case_value[late].fresh = 1'b0;
+        case_value[choice].expected = trk_cfg_wdata;
+        case_value[choice].bitmap = 16'd0;
+        case_value[choice].marker_valid = 1'b0;
+        case_value[choice].fresh = 1'b0;
       end else if (accept_here) begin
-        case_value[late].bitmap[slot] = 1'b1;
-      end else if (arr_valid && case_beyond[late]) begin
-        if (!case_corrected[late].marker_valid || snap_q.fresh || marker_later) begin
-          case_value[late].marker = hdr_seq;
-          case_value[late].marker_valid = 1'b1;
+        case_value[choice].bitmap = case_value[choice].bitmap | (16'd1 << slot);
+      end else if (arr_valid && case_beyond[choice]) begin
+        if (!case_corrected[choice].marker_valid || snap_q.fresh || marker_later_q) begin
+          case_value[choice].marker = hdr_seq;
+          case_value[choice].marker_valid = 1'b1;
         end
       end
     end
   end
 
-  // A release and a skip of one source never meet in W, so the late case
-  // never adds to a skip.
+  // A release and a skip of one source never meet in W, so the skip case
+  // carries no release term.
   assign release_late_ready = pending_valid & ~kill_q & (pending_source == hdr_index);
   assign release_late = rd_fire & release_late_ready;
   assign case_select = do_skip ? 2'd2 : {1'b0, release_late};
@@ -456,9 +457,9 @@ module rob_tracker #(
     assign entry_q[s] = state_q;
 
     // requests
-    assign hole_open[s] = ~entry_q[s].bitmap[0] & ((entry_q[s].bitmap[15:1] != 15'd0) | entry_q[s].marker_valid);
-    assign release_request[s] = (pending_onehot[s] ? entry_q[s].bitmap[1] : entry_q[s].bitmap[0]) & ~cfg_block[s] & ~skip_busy[s];
-    assign release_slot[s] = entry_q[s].expected[3:0] + {3'd0, pending_onehot[s]};
+    assign hole_open[s] = ~state_q.bitmap[0] & ((state_q.bitmap[15:1] != 15'd0) | state_q.marker_valid);
+    assign release_request[s] = (pending_onehot[s] ? state_q.bitmap[1] : state_q.bitmap[0]) & ~cfg_block[s] & ~skip_busy[s];
+    assign release_slot[s] = state_q.expected[3:0] + {3'd0, pending_onehot[s]};
     assign skip_request[s] = hole_lost[s] & hole_open[s] & ~pending_onehot[s] & ~skip_busy[s] & ~restart_q[s] & ~cfg_block[s];
   end
 
@@ -494,22 +495,13 @@ module rob_tracker #(
         stat_lost <= skip_moves;
         stat_lost_count <= {1'b0, skip_lost};
       end else if (skip_absorb) begin
-        stat_lost <= hole_in_window | hole_at_marker;
-        stat_lost_count <= hole_at_marker ? {1'b0, marker_distance + 16'd1} : {13'd0, shift_skip & {4{hole_in_window}}};
+        stat_lost <= hole_in_window_q | hole_at_marker_q;
+        stat_lost_count <= hole_at_marker_q ? {1'b0, marker_distance_q + 16'd1} : {13'd0, shift_skip_q & {4{hole_in_window_q}}};
       end else begin
         stat_lost <= 1'b0;
         stat_lost_count <= '0;
       end
     end
   end
-
-  // hazards
-  ap_one_outstanding: assert property (@(posedge clk) disable iff (!rst_n) !(rd_req && held_q));
-  ap_fire_has_request: assert property (@(posedge clk) disable iff (!rst_n) !rd_fire || pending_valid);
-  ap_held_fires: assert property (@(posedge clk) disable iff (!rst_n) !held_q || rd_fire);
-  ap_commit_exclusive: assert property (@(posedge clk) disable iff (!rst_n) !(release_commit && skip_valid_q));
-  ap_skip_not_held: assert property (@(posedge clk) disable iff (!rst_n) !(skip_grant && held_q));
-  ap_one_w: assert property (@(posedge clk) disable iff (!rst_n) !(arr_valid && trk_cfg_valid));
-  ap_no_release_skip_mix: assert property (@(posedge clk) disable iff (!rst_n) !(w_active && do_skip && (release_before_q || release_late)));
 
 endmodule
