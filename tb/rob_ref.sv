@@ -36,7 +36,6 @@ package rob_ref_pkg;
     logic [4:0]       choices;
     logic [17:0][31:0] choice;
     logic [31:0]      data;
-    logic [63:0]      arrived_edge;
   } response_t;
 
   typedef struct packed {
@@ -98,8 +97,6 @@ package rob_ref_pkg;
     bit [7:0]   margin;
     bit [31:0]  schedule [256];
     bit [63:0]  flow_entry [512];
-    bit [63:0]  flow_before [512][4];
-    longint     flow_updated_edge [512][4];
 
     // Counters, exact at quiescent points
     bit [31:0]  counter [COUNTERS];
@@ -146,16 +143,11 @@ package rob_ref_pkg;
         hole[s] = 0;
         late_reported[s] = 0;
         head_reported[s] = 0;
+        clear_passes(s);
       end
       margin = 8;
       for (int t = 0; t < 256; t++) schedule[t] = 0;
-      for (int f = 0; f < 512; f++) begin
-        flow_entry[f] = 0;
-        for (int i = 0; i < 4; i++) begin
-          flow_before[f][i] = 0;
-          flow_updated_edge[f][i] = -1;
-        end
-      end
+      for (int f = 0; f < 512; f++) flow_entry[f] = 0;
       for (int c = 0; c < COUNTERS; c++) counter[c] = 0;
       responses.delete();
       records.delete();
@@ -369,6 +361,41 @@ package rob_ref_pkg;
     int head_wait_cycles = 3000;
     bit head_reported [64];
 
+    // Round-robin fairness, counted in cells seen on the output. When a head
+    // cell arrives, up to five cells may already be granted ahead of it (the
+    // four egress cell slots and one whose last beat moves at that edge), and
+    // one more grant can go out before its bitmap write reaches the arbiter.
+    // From then on, round robin over 64 sources grants every other requesting
+    // source at most once before the waiting head. So no source passes a
+    // waiting head more than 5 + 1 + 1 = 7 times, and a head waits for at most
+    // 63 + 6 = 69 other cells.
+    localparam int PASS_LIMIT = 7;
+    localparam int WAIT_IN_FLIGHT = 6;
+    int         pass_count [64][64];
+    int         wait_count [64];
+
+    function void clear_passes(int s);
+      wait_count[s] = 0;
+      for (int x = 0; x < 64; x++) pass_count[s][x] = 0;
+    endfunction
+
+    // A cell of source x leaves: it passes every head that is waiting
+    function void count_passes(int x);
+      for (int s = 0; s < num_sources; s++) begin
+        if (s == x || !bitmap[s][0]) continue;
+        pass_count[s][x]++;
+        wait_count[s]++;
+        if (pass_count[s][x] == PASS_LIMIT + 1) begin
+          fail($sformatf("round robin: head %0d of source %0d passed %0d times by source %0d",
+                         head[s], s, pass_count[s][x], x));
+        end
+        if (wait_count[s] == int'(num_sources) - 1 + WAIT_IN_FLIGHT + 1) begin
+          fail($sformatf("round robin: head %0d of source %0d waited %0d cells", head[s], s, wait_count[s]));
+        end
+      end
+      clear_passes(x);
+    endfunction
+
     // Called once per core cycle
     function void tick();
       for (int s = 0; s < num_sources; s++) begin
@@ -516,6 +543,7 @@ package rob_ref_pkg;
             if (data[4]) count_up(RELAY_CELLS);
             return;
           end
+          if (k == 0) clear_passes(s);
           bitmap[s][k[3:0]] = 1;
           slot_cell[s][q[3:0]] = data;
           slot_at[s][q[3:0]] = time_now;
@@ -544,12 +572,6 @@ package rob_ref_pkg;
       bit [63:0] entry;
       f = data[24:16];
       entry = flow_entry[f];
-      for (int i = 3; i > 0; i--) begin
-        flow_before[f][i] = flow_before[f][i - 1];
-        flow_updated_edge[f][i] = flow_updated_edge[f][i - 1];
-      end
-      flow_before[f][0] = entry;
-      flow_updated_edge[f][0] = edge_now;
       if (data[5]) begin
         entry = 0;
         entry[31:0] = 1;
@@ -592,6 +614,7 @@ package rob_ref_pkg;
         fail($sformatf("output cell of source %0d, outside the build", s));
         return;
       end
+      count_passes(s);
       if (orphans[s] > 0 && data == orphan_cell[s][0]) begin
         orphan_cell[s][0] = orphan_cell[s][1];
         orphans[s]--;
@@ -719,7 +742,6 @@ package rob_ref_pkg;
       r.address = address;
       r.write = write;
       r.serial = request_serial[31:0];
-      r.arrived_edge = edge_now;
       r.low = write ? data : 0;
       r.high = r.low;
       request_serial++;
@@ -793,6 +815,7 @@ package rob_ref_pkg;
             end
           end
           head[s] = data[15:0];
+          clear_passes(s);
           bitmap[s] = 0;
           marker_valid[s] = 0;
           fresh[s] = 0;
@@ -845,13 +868,11 @@ package rob_ref_pkg;
       end else if (r.flow_read) begin
         int f;
         f = (r.address - 16'h0400) >> 1;
-        // Any value the entry held since the request came in
-        ok = data == flow_word(flow_entry[f], r.address[0]);
-        for (int i = 0; i < 4; i++) begin
-          if (flow_updated_edge[f][i] >= longint'(r.arrived_edge)) begin
-            ok = ok || data == flow_word(flow_before[f][i], r.address[0]);
-          end
-        end
+        // The entry as every data cell whose last beat moved before this
+        // response left it, and no later one
+        r.low = flow_word(flow_entry[f], r.address[0]);
+        r.high = r.low;
+        ok = data == r.low;
       end else if (r.choices != 0) begin
         ok = 0;
         for (int i = 0; i < r.choices; i++) if (data == r.choice[i]) ok = 1;

@@ -96,6 +96,74 @@
       send_data(source, send_next[source] + 1, source * 8, 1, 1, 1);
     endtask
 
+    // Random rotation over every source: source order[i] is direct in the
+    // slots equal to i modulo 64 and relay 32 slots later. Unused bits are random.
+    task program_schedule_spread();
+      int order [$];
+      for (int s = 0; s < 64; s++) order.push_back(s);
+      order.shuffle();
+      for (int t = 0; t < 256; t++) begin
+        bit [31:0] entry;
+        entry = $urandom;
+        entry[5:0] = 6'(order[t % 64]);
+        entry[13:8] = 6'(order[(t + 32) % 64]);
+        config_write(16'h0100 + t[15:0], entry);
+      end
+    endtask
+
+    // Fully random rotation; a source that is not both direct and relay
+    // somewhere never times out, so it gets no hole
+    task program_schedule_random(output bit eligible [64]);
+      bit direct [64];
+      bit relay [64];
+      for (int s = 0; s < 64; s++) begin
+        direct[s] = 0;
+        relay[s] = 0;
+      end
+      for (int t = 0; t < 256; t++) begin
+        bit [31:0] entry;
+        entry = $urandom;
+        entry[5:0] = 6'($urandom_range(0, num_sources - 1));
+        entry[13:8] = 6'($urandom_range(0, num_sources - 1));
+        direct[entry[5:0]] = 1;
+        relay[entry[13:8]] = 1;
+        config_write(16'h0100 + t[15:0], entry);
+      end
+      for (int s = 0; s < 64; s++) eligible[s] = direct[s] && relay[s] && s < num_sources;
+    endtask
+
+    // Holes on many sources at once. Each source gets a run of cells after a
+    // gap and one more cell after a second gap, so two losses with skips of
+    // different lengths follow one another. The model checks every loss
+    // against its deadline slot.
+    task loss_round(bit eligible [64], int margin, int open_phase);
+      set_margin(margin);
+      wait_drained();
+      if (open_phase >= 0) begin
+        wait_slot_start();
+        while (slot_count % 64 != open_phase) wait_slot_start();
+      end
+      for (int s = 0; s < num_sources; s++) begin
+        bit [15:0] e;
+        int first;
+        int run;
+        int gap;
+        int offsets [$];
+        if (!eligible[s]) continue;
+        e = send_next[s];
+        first = $urandom_range(1, 11);
+        run = $urandom_range(1, 2);
+        gap = $urandom_range(1, 14 - first - run);
+        for (int k = 0; k < run; k++) offsets.push_back(first + k);
+        offsets.push_back(first + run + gap);
+        offsets.shuffle();
+        foreach (offsets[j]) send_data(s, e + 16'(offsets[j]), 8 * s + 3, 1, 1, $urandom_range(0, 1));
+        send_next[s] = e + 16'(first + run + gap + 1);
+      end
+      for (int s = 0; s < num_sources; s++) if (eligible[s]) wait_hole_closed(s, 40000);
+      wait_drained();
+    endtask
+
     // Workload: spray over all sources at the full input rate
     task test_workload();
       start_run();
@@ -440,6 +508,21 @@
       wait_drained();
       send_next[7] += 4;
       config_read(16'h0002);
+
+      // Random rotations over every source, with holes on all sources at once.
+      // The two spread rounds open their holes half a rotation apart, so most
+      // sources see their direct slot first in one round and their relay slot
+      // first in the other.
+      slot_period = 8;
+      begin
+        bit eligible [64];
+        for (int s = 0; s < 64; s++) eligible[s] = s < num_sources;
+        program_schedule_spread();
+        loss_round(eligible, $urandom_range(1, 3), 0);
+        loss_round(eligible, $urandom_range(1, 3), 32);
+        program_schedule_random(eligible);
+        loss_round(eligible, 0, -1);
+      end
       read_all_counters();
     endtask
 
@@ -573,6 +656,40 @@
         if (i % 3 == 0) config_read(16'h0010 + 16'(i % 10));
       end
       wait_drained();
+
+      // Requests back to back with the output blocked: every one is answered,
+      // in order, once the output opens
+      out_ready_percent = 0;
+      wait_cycles(4);
+      for (int i = 0; i < 10; i++) config_read(16'(i % 2));
+      wait_cycles(150);
+      out_ready_percent = 100;
+      wait_drained();
+
+      // Flow-table requests while a cell of that flow waits on the blocked
+      // output: the cell's update lands first, then the request
+      out_ready_percent = 0;
+      send_data(20, send_next[20], 77, 1, 0, 0);
+      send_next[20]++;
+      wait_input_idle();
+      wait_cycles(30);
+      config_read(16'h0400 + 2 * 77);
+      config_read(16'h0400 + 2 * 77 + 1);
+      wait_cycles(60);
+      out_ready_percent = 100;
+      wait_drained();
+      out_ready_percent = 0;
+      send_data(20, send_next[20], 77, 0, 0, 1);
+      send_next[20]++;
+      wait_input_idle();
+      wait_cycles(30);
+      config_write(16'h0400 + 2 * 77, 32'h0);
+      wait_cycles(60);
+      out_ready_percent = 100;
+      wait_drained();
+      send_data(20, send_next[20], 77, 0, 1, 0);
+      send_next[20]++;
+      wait_drained();
       read_all_counters();
     endtask
 
@@ -611,6 +728,18 @@
       spray(300, 40, 2, 2, 6);
       spray_flush();
       close_flows(40, 2);
+      wait_drained();
+
+      // Heads of every source wait behind the blocked output, then leave in
+      // round-robin turn
+      wait_drained();
+      out_ready_percent = 0;
+      for (int i = 0; i < 12; i++) begin
+        for (int s = 0; s < num_sources; s++) send_next_cell(s, 0, 1, 1, i % 2);
+      end
+      wait_input_idle();
+      wait_cycles(40);
+      out_ready_percent = 100;
       wait_drained();
 
       // Random back-pressure with requests in the stream
