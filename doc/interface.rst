@@ -95,27 +95,35 @@ presence bitmap ``B`` (bit ``i`` stands for sequence ``E + i``), a drop marker
 sequence ``q`` has the offset ``k = (q - E) mod 2^16`` and is classed by the
 first row that matches.
 
-=================================  =====================  ======================
-Condition                          Outcome                Counter
-=================================  =====================  ======================
-k < 16 and ``B[k]`` clear          accepted, ``B[k]`` set ``CELLS_IN``
-k < 16 and ``B[k]`` set            dropped as duplicate   ``DROP_DUPLICATE``
-fresh flag set                     dropped beyond window  ``DROP_WINDOW``
-16 <= k < 2^15                     dropped beyond window  ``DROP_WINDOW``
-k >= 2^15                          dropped as duplicate   ``DROP_DUPLICATE``
-=================================  =====================  ======================
+=================================  ======================  ======================
+Condition                          Outcome                 Counter
+=================================  ======================  ======================
+k < 16 and ``B[k]`` clear          accepted, ``B[k]`` set  ``CELLS_IN``
+k < 16 and ``B[k]`` set            dropped as duplicate    ``DROP_DUPLICATE``
+fresh flag set                     dropped beyond window   ``DROP_WINDOW``
+16 <= k < 2^15                     dropped beyond window   ``DROP_WINDOW``
+k >= 2^15                          dropped as duplicate    ``DROP_DUPLICATE``
+=================================  ======================  ======================
 
 An accepted cell clears the fresh flag. A cell dropped beyond the window sets the
 drop marker to its own sequence number when the marker is not valid, when the
 fresh flag is set, or when ``(q - D) mod 2^16`` is below 2^15 (the new cell is
-later than the marked one). The marker is cleared whenever the head moves past
-it, that is when ``(D - E) mod 2^16`` becomes 2^15 or more while the fresh flag is
-clear.
+later than the marked one). While the fresh flag is clear, the marker is cleared
+whenever the head comes within the window of it or moves past it, that is when
+``(D - E) mod 2^16`` is below 16 or at least 2^15. A marker inside the window
+would otherwise let its expiry skip cells that are still on time. The cost is
+that a source which overran its window by a few cells and then went quiet waits
+for its next cell before those cells are counted lost.
 
 A core reset sets the fresh flag of every source with ``E = 0``. While it is set,
 every cell that is not inside the window is taken as a sign that the sender has
 moved on, never as a duplicate, so a sender that was not reset resynchronizes
-through the loss rule below wherever its sequence numbers are.
+through the loss rule below wherever its sequence numbers are. When the first
+cell is accepted and the fresh flag clears, the marker rule above is applied and
+the hole watch starts again. The loss skip of a fresh source (empty bitmap and a
+valid marker) also clears the fresh flag. Its count in ``CELLS_LOST`` is measured
+from ``E = 0`` and has no meaning. A remote sender that restarts its numbering
+needs a ``TRACKER`` write.
 
 Release
 ~~~~~~~
@@ -147,6 +155,9 @@ first present cell and the skipped sequence numbers are counted in
 ``CELLS_LOST``. With an empty bitmap and a valid drop marker, ``E`` becomes
 ``D + 1``, the marker is cleared and the ``D + 1 - E`` numbers (taken modulo
 2^16) are counted as lost. A cell filled in before the deadline cancels the hole.
+A skip takes effect only if the hole is still lost when it commits. A head cell
+that arrives between the grant of the skip and its commit voids the skip, and
+the head is released as usual.
 Whenever ``E`` moves or the hole closes, a hole that is still or newly open
 starts its watch again from the next slot. A source that is never both a direct
 and a relay source in the schedule never times out.
@@ -196,29 +207,26 @@ Registers
 Addresses are word addresses. Counters are 32 bits, wrap, and are cleared by a
 write of any value (the write response returns the data as written).
 
-============  ================  ====  ======  ==========================================
-Address       Name              Acc.  Reset   Contents
-============  ================  ====  ======  ==========================================
-0x0000        ``ID``            RO            [31:8] 0x524F42, [7:0] ``N``
-0x0001        ``MARGIN``        RW    8       [7:0] hole margin in slots
-0x0002        ``STATUS``        RO            [0] initialization done, [1] slot counter
-                                              alive, [2] some hole open
-0x0010        ``CELLS_IN``      RC    0       data cells accepted into the window
-0x0011        ``CELLS_OUT``     RC    0       data cells released (last beat sent)
-0x0012        ``DROP_DUPLICATE``RC    0       duplicates dropped
-0x0013        ``DROP_WINDOW``   RC    0       cells dropped beyond the window
-0x0014        ``DROP_MALFORMED``RC    0       malformed cells and packets
-0x0015        ``DROP_INVALID``  RC    0       cells of invalid type or source
-0x0016        ``CELLS_LOST``    RC    0       sequence numbers skipped as lost
-0x0017        ``RECORDS``       RC    0       completion records sent
-0x0018        ``CONFIG_CELLS``  RC    0       configuration requests answered
-0x0019        ``RELAY_CELLS``   RC    0       accepted data cells that came by relay
-0x0100-01FF   ``SCHEDULE[t]``   RW    0       [5:0] direct source, [13:8] relay source
-                                              of slot t; all 32 bits read back
-0x0400-07FF   ``FLOW[f][h]``    RW    0       flow f at 0x400 + 2f + h; h = 0 low word,
-                                              h = 1 high word of the flow entry
-0x1000-103F   ``TRACKER[s]``    RW    0       [15:0] ``E``, [31:16] ``B`` of source s
-============  ================  ====  ======  ==========================================
+============  ====================  ====  =====  ========================================================================
+Address       Name                  Acc.  Reset  Contents
+============  ====================  ====  =====  ========================================================================
+0x0000        ``ID``                RO           [31:8] 0x524F42, [7:0] ``N``
+0x0001        ``MARGIN``            RW    8      [7:0] hole margin in slots
+0x0002        ``STATUS``            RO           [0] initialization done, [1] slot counter alive, [2] some hole open
+0x0010        ``CELLS_IN``          RC    0      data cells accepted into the window
+0x0011        ``CELLS_OUT``         RC    0      data cells released (last beat sent)
+0x0012        ``DROP_DUPLICATE``    RC    0      duplicates dropped
+0x0013        ``DROP_WINDOW``       RC    0      cells dropped beyond the window
+0x0014        ``DROP_MALFORMED``    RC    0      malformed cells and packets
+0x0015        ``DROP_INVALID``      RC    0      cells of invalid type or source
+0x0016        ``CELLS_LOST``        RC    0      sequence numbers skipped as lost
+0x0017        ``RECORDS``           RC    0      completion records sent
+0x0018        ``CONFIG_CELLS``      RC    0      configuration requests answered
+0x0019        ``RELAY_CELLS``       RC    0      accepted data cells that came by relay
+0x0100-01FF   ``SCHEDULE[t]``       RW    0      [5:0] direct source, [13:8] relay source of slot t, all 32 bits read back
+0x0400-07FF   ``FLOW[f][h]``        RW    0      flow f at 0x400 + 2f + h, h = 0 low word and h = 1 high word of the entry
+0x1000-103F   ``TRACKER[s]``        RW    0      [15:0] ``E``, [31:16] ``B`` of source s
+============  ====================  ====  =====  ========================================================================
 
 Writes to other addresses and to ``ID`` or ``STATUS`` return the error bit. A
 ``TRACKER`` address of source ``N`` or above is unmapped.
@@ -273,10 +281,12 @@ arrival and release of one source     the arrival is checked against the head af
 in one cycle                          the release
 arrival and loss skip of one source   the arrival is checked against the head after
                                       the skip
+head cell arriving after a skip is    the skip is void, the head is released and
+granted and before it commits         ``CELLS_LOST`` is unchanged
 two cells of one source back to back  the second sees the first as present
 ``TRACKER[s]`` write and traffic of   the write takes effect between the cells
 source s                              around it in the input stream. A head cell
-                                      whose release had already begun is still
+                                      granted before the write's W cycle is still
                                       sent, and does not advance the written entry
 ``TRACKER[s]`` read                   returns ``E`` and ``B`` after every cell
                                       ahead of it in the input stream

@@ -52,7 +52,9 @@ Edges are numbered from the edge at which beat 1 of a cell is taken (edge 0).
 * Cycle W is the cycle that ends at edge 1. ``rob_tracker`` corrects the
   registered entry for any release or skip of the same source that committed at
   edge 0 or commits at edge 1, classes the cell and, when it is accepted, drives
-  ``wr_en``. The bitmap and the buffer are written at edge 1.
+  ``wr_en``. The bitmap and the buffer are written at edge 1. Every head move
+  also compares the drop marker with the new head, and the first accepted cell
+  of a fresh source restarts the hole watch.
 
 ``hdr_*``, ``hdr_index`` and the cell register are stable from the edge that
 took beat 0 (respectively beat 1 for the high half) through cycle W. The next
@@ -75,6 +77,15 @@ Release pipeline
   cycle whose end is the macro read edge. The tracker commits the release on that
   edge and never earlier, so a later write to the freed slot lands after the
   read.
+* A skip grant reads no bank. It commits at the end of its ``rd_req`` cycle, and
+  only if the hole is still lost then. A loss declared at an edge that also
+  moves ``E`` is dropped, and the lost flag clears on a head move, a head fill, a
+  ``TRACKER`` write or the fresh flag clearing.
+* The arbiter masks source ``hdr_index`` while ``trk_cfg_valid`` is high, so no
+  grant is taken from an entry that a ``TRACKER`` write replaces.
+* A read slips at most once, a grant and a held read never share a cycle, and at
+  most two releases of one source are in flight, so no request on ``B[2]`` is
+  needed.
 * The read word passes the bank mux into the bank read register one edge later
   (``cell_valid`` for one cycle), and ``rob_egress`` takes it into the cell slot
   that it reserved.

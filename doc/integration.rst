@@ -1,0 +1,143 @@
+Integration notes
+=================
+
+``rob`` is one flat hard block per 200G port of the NIC. This page lists what
+the owner of the NIC top needs to place it, connect it, bring it out of reset
+and configure it. The ports, registers and records themselves are specified in
+*Interface of the receive reorder engine*. Figures marked *not yet measured*
+are planned values and will be replaced by the results of the routed design.
+
+Block outline and pins
+----------------------
+
+=======================  ==========================================================
+Item                     Value
+=======================  ==========================================================
+outline                  about 300 x 200 um, wider than tall (not yet measured)
+signal layers            M1 to M7
+power                    M8 and M9 grid, supply pins are the M9 straps
+                         (``VDD``, ``VSS``)
+west edge                ``s_axis_*`` (259 pins, M4 and M6)
+east edge                ``m_axis_*`` and ``cmp_*`` (325 pins, M4 and M6)
+north edge, west half    ``clk_ts``, ``rst_ts_n``, ``ts_slot_gray[31:0]``
+north edge, centre       ``clk_core``, ``rst_core_n``
+north edge               ``scan_en``, ``scan_mode``, ``scan_in[15:0]``,
+                         ``scan_out[15:0]``
+south edge               no pins
+=======================  ==========================================================
+
+The top should not route over the block on M1 to M9. Pin coordinates come with
+the LEF abstract and are not yet measured.
+
+Clocks and timing at the ports
+------------------------------
+
+=============  =========================  =================================
+Clock          Period                     Note
+=============  =========================  =================================
+``clk_core``   1.176 ns (850 MHz)         every port except the slot counter
+``clk_ts``     3.2 ns (312.5 MHz)         from the time-sync block,
+                                          asynchronous to ``clk_core``
+both           10 ns in ``shift``         scan shift at 100 MHz
+=============  =========================  =================================
+
+The block is closed with these budgets, counted from the mean clock arrival at
+the block's registers. Every input is assumed to be driven by a
+``BUFx4_ASAP7_75t_R`` and every output to carry 10 fF.
+
+=====================================================  ========================
+Ports                                                  Budget outside the block
+=====================================================  ========================
+``s_axis_tdata``, ``s_axis_tvalid``, ``s_axis_tlast``  530 ps input delay
+``m_axis_tready``, ``cmp_ready``                       530 ps input delay
+``s_axis_tready``, ``m_axis_*`` outputs                470 ps output delay
+``cmp_data``, ``cmp_valid``                            590 ps output delay
+``ts_slot_gray`` (``clk_ts``)                          1.6 ns input delay
+scan ports in ``shift``                                4 ns
+=====================================================  ========================
+
+The top must declare ``clk_core`` and ``clk_ts`` asynchronous. The only crossing
+is inside the block: ``ts_slot_gray`` is registered on ``clk_ts`` at the pins and
+synchronized into ``clk_core`` by the block's own synchronizers. The top must
+drive ``ts_slot_gray`` from a ``clk_ts`` register, Gray coded, changing by at
+most one count at a time and at most once in any two ``clk_ts`` cycles. Any
+other change (a jump of the time-sync block) is taken as a new baseline and
+starts no slot, so holes expire late but never early.
+
+Reset sequence
+--------------
+
+Both resets are synchronous, active low and synchronized inside the block, so
+they may be driven from any register of their own clock domain and in any order.
+
+==============  =========================  =======================================
+Reset           Minimum low time           After it rises
+==============  =========================  =======================================
+``rst_core_n``  16 ``clk_core`` cycles     the block clears the flow table and
+                                           the schedule (256 cycles) and then sets
+                                           ``STATUS[0]``. ``s_axis_tready`` stays
+                                           low until then
+``rst_ts_n``    8 ``clk_ts`` cycles        the hole timer stays frozen until the
+                                           slot count has been seen stable again
+==============  =========================  =======================================
+
+Both clocks must run during their resets. After a core reset, wait for
+``s_axis_tready`` (or read ``STATUS`` until bit 0 is set) before sending cells.
+A reset of one domain alone is allowed at any time, also in mid-traffic. Its
+effect is given in the reset table of the interface document.
+
+Configuration before traffic
+----------------------------
+
+Configuration travels as cells on ``s_axis`` and is answered on ``m_axis``, so
+the NIC's own configuration path must be able to send and receive them. After
+the core reset:
+
+1. Program the 256 ``SCHEDULE`` entries with the fabric's slot rotation (the
+   direct and relay source of every slot).
+2. Program ``MARGIN`` (reset value 8 slots).
+3. Only then start data traffic.
+
+The hole timer reads the schedule entry of every slot that starts. A hole that
+opens before the schedule is written is timed against the reset contents (all
+zero, so only source 0 ever times out), which is why the schedule comes first.
+An entry may be rewritten at any time and is used from the next slot that reads
+it. Software must write ``TRACKER[s]`` when a remote sender restarts its
+sequence numbers, because the protocol cannot detect that.
+
+Hand-off views
+--------------
+
+=====================  ==================================================  ===================
+View                   Content                                             Status
+=====================  ==================================================  ===================
+GDS                    full layout of ``rob``                              not yet produced
+LEF abstract           outline, pins, M1 to M9 obstructions, M9 supply     not yet produced
+                       straps
+Liberty timing model   ``func`` mode at the slow and fast corners          not yet produced
+netlist                Verilog, after scan insertion                       not yet produced
+SPEF                   extracted parasitics of the routed block            not yet produced
+SDC                    ``func`` and ``shift`` constraints of the block     not yet produced
+technology set-up      script that builds the set-up without SLVT          not yet produced
+=====================  ==================================================  ===================
+
+The make target that builds these views is part of the block's Makefile.
+
+Power and IR drop
+-----------------
+
+The block's static IR drop is held to 2.5% per rail inside the block, taking
+3.0 mW per ``fakeram_256x128``, 1.5 mW per ``fakeram_256x64`` and 1.0 mW per
+``fakeram7_256x32``, 52 mW for the macros. The drops of the block and the top
+add, so the top's own grid must hold its share beyond these 2.5%. The total
+current is estimated at about 110 mA at 0.7 V (not yet measured). Idle power, with
+no traffic and the slot counter running, is limited to 15% of the full-load
+standard-cell power (not yet measured).
+
+Scan
+----
+
+About 16 scan chains on ``scan_in[15:0]`` and ``scan_out[15:0]``, shifted at
+100 MHz with ``scan_en`` high and ``scan_mode`` high. The ``clk_ts`` flops form a
+chain of their own. Chain lengths are not yet measured. In functional mode
+``scan_en`` and ``scan_mode`` must be 0.

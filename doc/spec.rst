@@ -1,0 +1,565 @@
+Receive reorder engine: specification and plan
+===============================================
+
+``rob`` is the receive reorder engine of one port of a circuit-fabric SmartNIC.
+Senders spray 64-byte cells to us over the direct circuit and over two-hop relay
+paths, so the cells of one source arrive out of order. The engine puts each
+source's cells back into sequence order before the transport engine sees them,
+drops duplicates, declares a missing cell lost once the fabric can no longer
+deliver it, and reports a completion record when the last cell of a flow has
+left. It is one flat block on ASAP7 (RVT and LVT, no SLVT) at 850 MHz with 19
+SRAM macros and an estimated 50,000 placed standard cells.
+
+Everything seen at the ports, the header fields, the register map, the records
+and the resets are in *Interface of the receive reorder engine*. The units,
+the pipeline edges and the signals between units are in *Microarchitecture*.
+This document explains how the pieces fit, derives the sizes and budgets, and
+records what the protocol models found.
+
+Normal operation
+----------------
+
+A cell is two 256-bit beats on ``s_axis``. Beat 0 carries the header (type,
+path, source, flow, sequence number, first and last flags). ``rob_ingress``
+assembles the 512-bit cell and hands the header to ``rob_tracker``, which holds
+for every source an expected sequence number ``E`` (the head), a 16-bit
+presence bitmap and the hole state, all in flops. The tracker classes the cell
+against the window (accept, duplicate, beyond the window). An accepted cell is
+written into the cell buffer at slot (source, seq[3:0]), so every source owns
+16 slots and no free list is needed.
+
+When the head cell of a source is present, the source asks the round-robin
+arbiter for a release. The grant reads the cell from the buffer, ``E`` moves
+on by one, and ``rob_egress`` sends the cell as two beats on ``m_axis``. The
+output cell is the input cell unchanged. When the last output beat of a data
+cell moves, ``rob_flow_table`` counts the cell for its flow, and the last cell
+of a flow emits a 64-bit record on ``cmp``.
+
+For example, source 5 sends cells 100 to 103 and they arrive as 101, 100, 103,
+102. Cell 101 sets bit 1 and waits. Cell 100 fills the head, so 100 and 101
+leave on consecutive grants. Cell 103 sets bit 1 again (``E`` is now 102), and
+102 fills the head, so 102 and 103 leave. Nothing is counted as lost.
+
+Configuration cells (types 2 and 3) pass the tracker untouched, read or write
+one register, and are answered by one response cell on ``m_axis``.
+
+Clocks, modes and resets
+------------------------
+
+=============  ============  ==========================================================
+Clock          Period        Contents
+=============  ============  ==========================================================
+``clk_core``   1.176 ns      everything except the slot counter capture
+``clk_ts``     3.2 ns        capture register of ``ts_slot_gray``, alive flag, its
+                             reset synchronizer
+=============  ============  ==========================================================
+
+The two clocks are asynchronous. The only crossing is the 32-bit Gray slot
+count, which is registered in ``clk_ts``, synchronized bit by bit into
+``clk_core`` by two-flop synchronizers (``rob_sync``) and converted to binary.
+Because ``clk_core`` is 2.7 times faster and the count changes at most once in
+two ``clk_ts`` cycles, two consecutive synchronized values differ by at most one
+count. A slot starts only when the value rises by exactly one. Any other change
+takes a new baseline and starts no slot.
+
+There are two modes. In ``func`` both clocks run at their periods above. In
+``shift`` both clock ports run at 10 ns (100 MHz) and keep their names,
+``scan_en`` opens every clock gate and the macros are held disabled. Setup and
+hold uncertainty are 35 ps and 10 ps in both modes.
+
+Both resets are synchronous and active low, and each enters its own domain
+through a two-flop reset synchronizer (``rob_rst_sync``). The minimum low times
+are given in the reset table of the interface document (16 ``clk_core``
+cycles, 8 ``clk_ts`` cycles). They are derived as follows.
+
+===================================================  ==============  ============
+Step                                                 ``rst_core_n``  ``rst_ts_n``
+===================================================  ==============  ============
+pin sampled by the first edge                        1               1
+two-flop reset synchronizer                          2               2
+clock gates see the forced enable (ICG latch)        1               1
+a read issued before the reset reaches its register  1
+slot-count synchronizer flushed (two stages)         2
+alive flag falls one cycle before the capture                        1
+core sees the alive flag low (3 core cycles)                         2
+**needed**                                           **7**           **7**
+**specified**                                        **16**          **8**
+===================================================  ==============  ============
+
+The core reset is specified at more than twice what it needs, so that a reset
+generator running from a slower clock still meets it. The 256-cycle walk that
+clears the flow table and the schedule follows the reset and is not part of its
+length. ``s_axis_tready``, ``m_axis_tvalid`` and ``cmp_valid`` are low from the
+edge at which the reset takes effect until ``STATUS[0]`` is set, so no port
+takes a transfer while the logic behind it is in reset.
+
+A core reset alone clears every core register, makes every source fresh with
+``E = 0``, returns ``MARGIN`` to 8 and walks the two SRAMs. The ``clk_ts``
+capture keeps running. The first count seen after the reset is a baseline,
+never a slot start. Cells in the fabric from before the reset are treated like
+cells of a sender that was not reset (see the fresh flag below).
+
+A ``clk_ts`` reset alone drops the alive flag and clears the capture register.
+Cells, holes and records are kept. The hole timer is frozen (no slot starts and
+no hole expires) until the flag has risen again and the captured count has been
+seen unchanged in two consecutive core cycles. The count is then a new baseline.
+A hole therefore expires late by the length of the ``clk_ts`` reset plus a few
+cycles, never early.
+
+Both resets together behave as a core reset with a frozen timer until the alive
+flag rises.
+
+Reorder rules and hole timing
+-----------------------------
+
+The window check, the drop marker, the fresh flag, the hole definition, the
+loss rule and the outcomes where requests meet are given in the sections
+Sequence window, Release, Holes and loss, and Where requests meet of the
+interface document. Three points need a word of explanation.
+
+The window is 16 and the sequence space 2^16. An offset ``k = q - E`` of 2^15
+or more is behind the head and is a duplicate. An offset from 16 to 2^15 - 1 is
+ahead of the window, is dropped and moves the drop marker ``D`` forward. With
+an empty bitmap a valid marker is a hole by itself, so a source that lost every
+cell of a window and kept sending still recovers: on expiry ``E`` becomes
+``D + 1``.
+
+After a core reset every source is fresh with ``E = 0``. A sender that was not
+reset continues wherever its numbers are (40000, say). Every cell outside the
+window is then taken as beyond the window, so the marker follows the sender and
+the first expiry resynchronizes ``E`` to ``D + 1``. The count of that first
+skip is measured from 0 and is not meaningful. A remote sender that restarts its
+own numbering is not detected by the protocol. Software must write
+``TRACKER[s]`` for it.
+
+A hole is lost once both a slot with the source as direct source and a slot with
+it as relay source have started since the hole opened (the last predicted
+arrival), and ``MARGIN`` further slots have started. The watch starts again
+whenever ``E`` moves, the hole closes, or the fresh flag clears. The protocol
+models showed that the last trigger and a further rule for the drop marker are
+needed so that no cell is declared lost before the fabric's deadline. Both are
+listed under Model results.
+
+Pipeline and release loop
+-------------------------
+
+Edges are counted from the edge that takes beat 1 of a cell (edge 0).
+
+=====  ==================================================================
+Edge   Event
+=====  ==================================================================
+< 0    beat 0 taken, header register loaded
+0      beat 1 taken, tracker entry of the source registered (stage R)
+1      stage W: entry corrected for a release or skip of the same source
+       at edge 0 or 1, cell classed, bitmap and buffer written
+2      arbiter registers the grant (``rd_req`` in the next cycle)
+3      macro read of the head cell (``rd_fire``), release committed
+4      bank read mux registered (``cell_valid``)
+5      first output beat valid, moves at edge 6 with ``m_axis_tready``
+=====  ==================================================================
+
+The release commits on the macro read edge, never at the grant, so a cell 16
+ahead of the head is still checked against the old ``E`` and dropped until the
+head cell has actually been read. If a data cell is in W for the same bank in
+the ``rd_req`` cycle, the write goes first and the read slips by one cycle. W
+cycles are at least two cycles apart, so a read slips at most once.
+
+The arbiter grants at most once in any two cycles. One source streaming alone
+must still get a grant every two cycles, although its previous release may not
+have committed yet when the next grant is due (after a slip). The source
+therefore also requests on ``B[1]`` while one release of it is in flight, and the
+grant carries ``E + 1`` as its slot. ``E`` still moves only at the read edge. The
+models confirm that a third request (on ``B[2]``) is never needed.
+
+A configuration write to ``TRACKER[s]`` is applied in its own W cycle, so it
+never overlaps an arrival in R or W. The arbiter does not grant source ``s`` in
+that cycle (see Model results, case 7). Reads granted before it still happen and
+their cells are sent, but they do not advance the written entry.
+
+Throughput and latency
+----------------------
+
+The block carries one 64-byte cell every two cycles in and out:
+512 bit x 850 MHz / 2 = 217.6 Gb/s. The input side is limited by the two beats
+of a cell and the tracker finishes R and W within them. The output side needs a
+grant every two cycles, one macro read per cell per bank port, and enough egress
+cell slots. A slot is reserved at the grant (edge 2) and freed on the registered
+handshake of the cell's last beat (edge 8 without back-pressure), a loop of six
+cycles, or eight with a bank slip. Four slots, counting the bank read register,
+cover eight cycles at one cell every two cycles.
+
+The 12-cycle bound runs from the handshake of the last input beat of an
+uncontended in-order head cell to the handshake of its first output beat.
+
+================================================  ======
+Step                                              Cycles
+================================================  ======
+W: bitmap and buffer write (edge 0 to 1)          1
+grant registered (edge 2)                         1
+macro read (edge 3)                               1
+bank mux register (edge 4)                        1
+egress beat register, first beat valid (edge 5)   1
+handshake (edge 6)                                1
+**nominal**                                       **6**
+bank slip                                         1
+left for stages added in timing closure           5
+**bound**                                         **12**
+================================================  ======
+
+Memories
+--------
+
+====================  =====  ==============  =================================
+Macro                 Count  Size (um)       Use
+====================  =====  ==============  =================================
+``fakeram_256x128``   16     16.72 x 84.0    cell buffer, four banks of four
+``fakeram_256x64``    2      16.72 x 42.0    flow table, flow ID bit 8 selects
+``fakeram7_256x32``   1      8.36 x 42.0     schedule, one entry per slot
+====================  =====  ==============  =================================
+
+Slot (source, seq) lives in bank seq[1:0] at row {source, seq[3:2]}, and bank b
+slice m holds cell bits [128m+127:128m]. Consecutive cells of a source alternate
+banks, and every macro is used at any ``NUM_SOURCES``.
+
+The macros come with a typical view only. We time them with a 10% derate at
+every corner, with a clock-to-output of 218 ps and setup and hold of 50 ps. All
+their pins are on the left edge on M4, control pins at the top of an unflipped
+macro, and M1 to M4 are blocked over them. Every figure below that depends on
+these views (read path, macro hold, macro power) is an estimate until a
+characterized view exists.
+
+Floorplan
+---------
+
+The outline is a rectangle of about 3:2, wider than tall. The sizes are derived
+from the macro area and an estimate of the cell area.
+
+================================  ==========  =========  ==================
+Item                              Each (um2)  Count      Area (um2)
+================================  ==========  =========  ==================
+``fakeram_256x128``               1,404.5     16         22,471.7
+``fakeram_256x64``                702.2       2          1,404.5
+``fakeram7_256x32``               351.1       1          351.1
+**macros**                                               **24,227**
+scan flops (``SDFHx1``)           0.365       9,000      3,285
+other cells (mean)                0.09        41,000     3,690
+**standard cells (estimate)**                            **about 7,000**
+================================  ==========  =========  ==================
+
+The flop count is 4,032 in the tracker (64 sources of 63 bits: ``E``,
+bitmap, marker, valid, fresh, two seen bits, armed, 9-bit countdown, lost flag),
+about 4,100 in the data path (cell, write data and bank read registers, three
+egress cell slots, output beat register) and about 900 in the record FIFO,
+counters, timer and crossing. At 52% starting utilization the core is
+(24,200 + 7,000) / 0.52 = 60,000 um2, which is 300 x 200 um.
+
+Macro placement follows the data flow from west to east.
+
+* Cell buffer: two rows of eight ``fakeram_256x128`` flush with the south and
+  north core edges. Each row is four facing pairs with a shared pin channel.
+  The south row is ``MY`` and ``R0``, the north row ``R180`` and ``MX``, so every
+  pin column faces its channel and the control pins face the central band. The
+  four banks of slice m sit in one x column (banks 0 and 1 south, 2 and 3 north).
+* Central band: 200 - 2 x 84 = 32 um between the rows. It holds the write data
+  registers and their fan-out, and the bank read mux and read registers of each
+  slice at the mouths of its channels. Write data enters from the west, read
+  data leaves to the east.
+* West region: ingress by the west pins, tracker, arbiter, configuration and
+  hole timer, with the schedule macro flush in the north-west corner, pins
+  facing east.
+* East region: egress by the east pins, flow table and record FIFO, with the two
+  flow macros flush with the east edge in the north-east and south-east corners,
+  pins facing west.
+
+A channel serves two macros with 2 x 266 signal pins (138 inputs and 128
+outputs each). At its mouth every one of these nets is in the channel's cross
+section. The vertical layers M3, M5 and M7 give 27.8 + 20.8 + 15.6 = 64 tracks
+per um, so at half of them usable the nets need 532 / 32 = 17 um. The one hold
+buffer per input that we allow for (276 x ``HB1xp67``, 16 um2) fits along the
+channel. We take 20 um. A row is then 4 x (2 x 16.72 + 20) plus three 2 um gaps
+between pairs, 220 um, which leaves a 50 um west region and a 30 um east
+region. The west region holds about 4,700 um2 of cells in 9,650 um2 (49%), the
+east region about 1,800 um2 in 4,600 um2 (39%).
+
+The central band carries 1,024 data nets and about 250 control nets east to
+west. In 32 um it has 888 M2, 666 M4 and 500 M6 tracks, so the long nets use
+about 62% of them. M6 over the macro rows is free (the blockage ends at M4) and
+is the relief.
+
+=======  =========================================================  ====  ======  =======
+Edge     Pins                                                       Pins  Length  Pitch
+=======  =========================================================  ====  ======  =======
+west     ``s_axis_*``                                               259   200 um  0.77 um
+east     ``m_axis_*``, ``cmp_*``                                    325   200 um  0.62 um
+north    ``clk_ts``, ``rst_ts_n``, ``ts_slot_gray`` (west half),    70    300 um  4.3 um
+         ``clk_core``, ``rst_core_n`` (centre), scan ports
+south    none                                                       0
+=======  =========================================================  ====  ======  =======
+
+West and east pins are on M4 and M6 (horizontal), north pins on M5 and M7. At
+0.62 um the densest edge uses one M4 track in thirteen. Signals route on M1 to
+M7. M8 and M9 carry the power grid, and its M9 straps are the block's supply
+pins. The macros get their own grid from M5 down to their M4 pins.
+
+Timing budgets
+--------------
+
+Budgets are counted from the mean clock arrival at the registers, with 35 ps
+setup uncertainty and 5% OCV.
+
+=====================================  ===========  ===========================
+Path                                   External     Left inside the block
+=====================================  ===========  ===========================
+``s_axis_tdata/tvalid/tlast`` in       530 ps       611 ps to the capture flop
+``m_axis_tready``, ``cmp_ready`` in    530 ps       611 ps, never to a macro
+                                                    enable in the same cycle
+``s_axis_tready``, ``m_axis_*`` out    470 ps       671 ps from the flop
+``cmp_*`` out                          590 ps       551 ps from the flop
+``ts_slot_gray`` in (``clk_ts``)       1,600 ps     1,565 ps to the capture flop
+scan ports (``shift``)                 4,000 ps     5,965 ps
+=====================================  ===========  ===========================
+
+Every port is registered on the block side, so these leave wide margins. The
+internal risks are the 64-entry state read and the arbiter (450 to 530 ps), the
+W stage (600 to 950 ps) and the bank read mux after the macro (240 ps derated
+clock-to-output plus about 450 ps), all within the 1,086 ps left of a cycle.
+
+Hold at the macro inputs is the main hold risk. A macro needs 50 ps of hold
+(55 ps derated) plus 10 ps uncertainty, while a flop at FF launches in 34 to
+42 ps. The macro clock pins are therefore hung on the register tree about 30 ps
+early at FF (about 60 ps at SS) against the registers that drive them. The paths
+into the macros (write data, address, enables, the W-stage write enable first)
+are timed with 60 ps taken off, and the paths out of them gain the same. What
+hold delay remains sits on the 512 write data trunk nets before the four-bank
+fan-out, not on the 2,048 macro pins. At two ``HB1xp67`` per trunk that is
+60 um2, and with shift-mode fixes we expect 2 to 4% of the cell area against the
+limit of 10%. These are estimates on the typical-only views.
+
+Power
+-----
+
+=========================================  ==========================
+Item                                       Figure
+=========================================  ==========================
+idle standard-cell power                   at most 15% of full load
+flops behind clock gates                   at least 90%
+static IR drop                             at most 2.5% per rail
+macro power for the drop analysis          3.0, 1.5, 1.0 mW per
+                                           256x128, 256x64, 256x32
+=========================================  ==========================
+
+Each tracker entry and each hole countdown has its own clock gate with a
+registered one-hot enable, so the enables settle early and the gates can sit
+near the clock root. The data path registers are gated by their valid or load
+enables. Only control state, arbiter pointer, synchronizers and reset
+synchronizers stay ungated, about 500 of 9,000 flops, which gives about 94%
+gated (estimate).
+
+Idle means no traffic with the slot counter running. The slot-count synchronizer
+is gated while no source has a hole, waiting or armed, and the hole comparators
+see no change, so idle power is the clock root and trunk up to the gates, the
+ungated flops, the ``clk_ts`` capture at 312.5 MHz and leakage. Our estimate is
+10 to 13% of full load. Full load is the activity of the workload run and idle
+that of the idle run.
+
+The macros draw 16 x 3.0 + 2 x 1.5 + 1.0 = 52 mW for the drop analysis. With
+the standard cells at an estimated 20 to 30 mW the block draws about 110 mA at
+0.7 V, and 2.5% of 0.7 V is 17.5 mV per rail, so the grid must stay below about
+0.16 ohm from the M9 pins to the worst cell. The macro figures are estimates on
+typical views.
+
+Scan and test
+-------------
+
+Full scan replaces every flop with ``SDFHx*`` (the chains invert) in about 16
+chains. The ``clk_ts`` flops (about 36) form a chain of their own, and the 15
+core chains hold about 600 flops each, 6 us of shift per pattern at 100 MHz. No
+chain ends on the first stage of a synchronizer. In shift mode ``scan_en``
+enables every clock gate, the macros are disabled, and the reset synchronizers
+are bypassed by ``scan_mode``. Until scan is inserted the scan ports are in the
+RTL and ``scan_out`` is tied low.
+
+Verification plan
+-----------------
+
+A SystemVerilog reference model and a self-checking testbench ``rob_tb`` are
+written from this specification and the interface document by someone other
+than the RTL's author. Its runs are selected by ``+test=``.
+
+===============  ==============================================================
+Run              Content
+===============  ==============================================================
+workload         sustained out-of-order spray over both paths, figures
+                 ``in_cycles_per_cell`` and ``out_cycles_per_cell`` (at most 2.0),
+                 full-load activity
+latency          uncontended in-order heads, figure ``head_latency_cycles``
+                 (at most 12)
+single_source    one source alone at 2.0 cycles per cell, head then seq + 16 with
+                 a forced bank collision
+window           offsets 15, 16 and 2^15, wrap, duplicates, whole window lost,
+                 resync after overrun with cells 18 then 17
+holes            schedule and margin, margin 0, direct later than relay, a single
+                 loss on a quiet fabric, lost last cell then a new flow
+config           every register, schedule and flow access, tracker writes and
+                 reads with data of the same source around them
+backpressure     random back-pressure on both outputs, ``cmp_ready`` held low,
+                 records after their flow's last beat, flow-table bank slips
+malformed        one-beat and three-beat packets, invalid types and sources
+reset_core       core reset alone, mid-cell, at minimum length, first access,
+                 sender continuing at 40000
+reset_ts         ``clk_ts`` reset alone with an armed hole, in each cycle of a
+                 transfer, at minimum length
+reset_both       both resets from a random state at minimum length, then traffic
+idle             no traffic, slot counter running
+===============  ==============================================================
+
+The ordering protocol is model-checked in Murphi (``make model``, outside CI).
+``make model-mutants`` builds variants of both models with one rule broken each
+and fails unless every variant is caught.
+
+Model results
+-------------
+
+Two models are checked with rumur, compiled with ``-O2 -mcx16`` and run on three
+threads. Idle fields (the marker when not valid, the countdown when not armed,
+empty fabric entries, buffer laps of empty slots, the snapshot outside W) are
+undefined so that they do not split states.
+
+==================  =======================================  ==========  ========
+Model               Size                                     States      Time
+==================  =======================================  ==========  ========
+``rob_messages``    window 4, sequence space 16, one source  1,603,092   32 s
+                    with traffic and one other node in the
+                    schedule, 2 cells in the fabric, margin
+                    0 and 1, one core reset
+``rob_pipeline``    window 4, sequence space 8, 2 banks,     232,225     161 s
+                    2 sources, cycle by cycle
+==================  =======================================  ==========  ========
+
+The message model was also run once with 3 cells in the fabric (18,592,055
+states, 631 s, no error). That size is not part of ``make model``
+because it takes longer than five minutes.
+
+**rob_messages** models the sender, a fabric that reorders, duplicates and loses
+cells on the direct and relay paths, the tracker entry, the hole watch with
+abstract slot starts (any schedule entry at any slot), the arbiter's release and
+skip grants with up to two releases in flight, and a core reset. The fabric
+delivers an original cell before the start of the ``MARGIN + 1``-th slot after
+the first slot of its path and source that starts after it was sent. A copy has
+no deadline. It checks that the head never moves backwards once in step, that
+no released or skipped cell is accepted again, that the sender stays within half
+the sequence space of the head, that no cell is declared lost while its
+original is still on time in the fabric, that the watch state matches the hole,
+and that from every state the head can catch up with the sender (liveness). It
+assumes that every copy in the fabric is within 4 of the newest cell (in the
+design, fabric delay is far below 2^15 cells), that the sender stays within
+half the space of the head while in step, and that the fabric loses at most two
+cells in a row before one is accepted.
+
+It does not model a second source with traffic, configuration writes, counters,
+the flow table, egress back-pressure, the slot-count crossing and ``clk_ts``
+reset, a margin above 1, or a reset of the remote sender.
+
+**rob_pipeline** models the header register, stages R and W with the snapshot and
+its correction, the grant register, the held read after a bank slip, the commit
+at the read edge, the request on ``B[1]``, skip grants, loss declarations at any
+cycle, ``TRACKER`` writes in their own W cycle, the tracker entries, every buffer
+slot with the lap of the cell in it, and credit as a free input. It checks that
+the corrected snapshot equals the table entry, that a read returns the cell
+written for that sequence number, that the released number is the head, that no
+unread slot is overwritten, that a bank is never read and written at one edge,
+that a source whose next cell is present always requests, and that every head
+drains (liveness). It does not model the marker, the fresh flag, the hole timer
+internals, the flow table, egress slots, configuration reads, malformed cells,
+the core reset, the serial-number rule (its space is 8), more than two sources
+or an added request stage.
+
+Decisions
+~~~~~~~~~
+
+The models were first run on the rules as the interface and the
+microarchitecture documents stated them. Each counterexample led to one of these
+decisions.
+
+1. A skip that commits after its hole has closed is void. The timer can declare
+   a hole lost and the arbiter grant the skip just before the head cell is
+   written. The skip commits only if the lost flag is still set at its commit
+   edge (a skip commits at the end of its grant cycle), and the head is then
+   released as usual.
+2. The drop marker is cleared when the head comes within the window of it
+   (``(D - E) mod 2^16 < 16``) as well as when the head passes it. A marker
+   inside the window no longer bounds the cells that the watch covers, so
+   either a later drop moved it forward or a later cell was accepted beyond it,
+   and the skip then passed a cell that was still on time. The cost is that a
+   source which overran the window by a few cells and then went quiet waits for
+   its next cell before those cells are counted lost, as with a lost last cell.
+3. When the fresh flag clears on the first accepted cell, the hole watch starts
+   again and the marker rule of decision 2 is applied. Slots watched for a
+   marker set by a cell from before the reset say nothing about the sender's
+   new cells.
+4. The resync skip (empty bitmap, valid marker, fresh flag set) clears the fresh
+   flag. Otherwise a late cell from before the reset sets the marker behind the
+   head, a second resync moves the head backwards and about 2^16 numbers are
+   counted lost.
+5. The arbiter does not grant a source while a ``TRACKER`` write of that source
+   is in W. A grant made at the write's edge was computed from the old entry,
+   and its commit would advance the written ``E``.
+
+The pipeline variants with the release committing at the grant, without the W
+correction, without the ``B[1]`` request, and without the bank slip each fail
+(unread slot overwritten, corrected entry differs from the table, next cell
+present without a request, bank read and written at one edge), which confirms
+the plan's existing rules. Two further points were decided while writing the
+models: a skip commits at the end of its grant cycle with no bank access, and a
+loss declared at an edge that also moves the head is dropped.
+
+Cases for the testbench
+~~~~~~~~~~~~~~~~~~~~~~~
+
+Each case is given at full size for source 5 with ``MARGIN = 0`` and a schedule
+in which every slot has source 5 as both direct and relay source. A hole that
+opens between slot starts k and k + 1 is then lost at the start of slot k + 2.
+"Slot k" below means "wait for a slot start". Unless stated, ``E = 0`` at the
+start and cells are data cells of one-cell flows.
+
+===  ==============  ================================================  ================================================
+#    Run             Cell sequence                                     Expected
+===  ==============  ================================================  ================================================
+1    holes           1; slot; slot (hole lost, skip granted); 0 with   0 sent before the skip commits: 0 then 1 leave,
+                     its last beat swept over the 8 cycles around      ``CELLS_LOST`` 0. 0 sent after it: only 1
+                     the loss                                          leaves, ``CELLS_LOST`` 1, ``DROP_DUPLICATE`` 1.
+                                                                       Never 1 before 0
+2    holes           0, 1, 16; wait until 0 and 1 have left;           0, 1, 17 leave. ``CELLS_LOST`` 15 (2 to 16),
+                     slot k; 18; slot k + 1; 17; slot k + 2;           ``DROP_WINDOW`` 2, ``DROP_DUPLICATE`` 0. After
+                     slot k + 3; 19; three slots                       19: ``CELLS_LOST`` 16 and 19 leaves
+3    holes           0, 1, 2, 16; wait until 0 to 2 have left;         0, 1, 2, 17, 18 leave. ``CELLS_LOST`` 14 (3 to
+                     slot k; 18; slot k + 1; 17; three slots           16), ``DROP_WINDOW`` 1, ``DROP_DUPLICATE`` 0
+4    reset_core      sender of source 5 at 65535 across a core         0 and 1 leave in order. ``CELLS_LOST`` 0,
+                     reset; after the walk: 65535; slot k; 1;          ``DROP_WINDOW`` 1
+                     slot k + 1; 0; three slots
+5    reset_core      sender at 40000 across a core reset; after the    40002 counts in ``DROP_DUPLICATE``.
+                     walk: 40004; three slots (resync to 40005);       ``CELLS_LOST`` stays at 40005 after the resync.
+                     40002; three slots; 40005                         40005 leaves
+6    holes           1 to 15, 16, 17; no 0; three slots; then four     1 to 15 leave, ``CELLS_LOST`` 1,
+                     more slots; 18; three slots                       ``DROP_WINDOW`` 2, no change in the four quiet
+                                                                       slots (``STATUS[2]`` 0). After 18:
+                                                                       ``CELLS_LOST`` 3 and 18 leaves
+7    config          0 waiting with ``m_axis_tready`` low and the      Either 0 leaves before the write takes effect
+                     egress full; ``TRACKER[5]`` write ``E`` = 100;    or it never leaves. ``TRACKER[5]`` read after
+                     ``m_axis_tready`` raised in each of the 7         the write returns ``E`` 100, ``B`` 0 in every
+                     cycles around the write's beat 1 (one run         run. 100 is then accepted and leaves. Cell 0
+                     each); ``TRACKER[5]`` read; 100                   never leaves twice
+8    single_source   0; 16 with its W in the read cycle of 0 (same     0 leaves, 16 counts in ``DROP_WINDOW``, slot 0
+                     bank, forced slip)                                is not overwritten
+9    single_source   0 to 31 back to back, each arriving while the     0 to 31 leave in order at 2.0 cycles per cell,
+                     release of the one before commits at its edge 0   nothing dropped
+                     or edge 1
+10   single_source   0 to 63 at full rate with bank slips forced on    2.0 cycles per cell out, in order
+                     every other read
+11   backpressure    two sources alternating at full rate with         every cell leaves once and in order per source
+                     forced same-bank write and read in one cycle
+===  ==============  ================================================  ================================================
+
+Cases 1 to 7 come from the counterexamples of decisions 1 to 5 (case 6 shows
+the cost of decision 2). Cases 8 to 11 come from the pipeline variants and
+cover the plan's existing rules.
