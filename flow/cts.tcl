@@ -1,0 +1,382 @@
+# Clock tree of rob: openroad -exit flow/cts.tcl (from the project root)
+
+source flow/config.tcl
+set build [expr {[info exists ::env(FLOW_BUILD)] ? $::env(FLOW_BUILD) : "build"}]
+source $build/tech/tech.tcl
+set_thread_count $flow(threads)
+set out $build/cts
+file mkdir $out/reports
+
+# slow and fast corners
+define_corners ss ff
+foreach lib $tech(libs_ss) {
+  read_liberty -corner ss $lib
+}
+foreach lib $tech(libs_ff) {
+  read_liberty -corner ff $lib
+}
+suppress_message STA 1212
+read_db $build/place/$flow(top).odb
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+
+# The scan enable stays free, so that hold repair sees the shift paths too.
+set ::flow_scan_enable_free 1
+read_sdc constraints/rob_func.sdc
+source $tech(rc_script)
+set_routing_layers -signal $flow(signal_layers) -clock $flow(clock_layers)
+foreach pattern $tech(dont_use) {
+  set barred [get_lib_cells -quiet */$pattern]
+  if {[llength $barred]} { set_dont_use $barred }
+}
+
+# The platform estimates clock wires at 51 ohm/um. The tree is routed on M5
+# and above, which has 19, so the tree is built and timed with M5 values.
+set_wire_rc -clock -layer M5
+
+# SRAM clock pins
+# The tree builder would put the 19 macros on a tree of their own. Their
+# clock pins are taken off the clock net here and hung on the register tree
+# once it is built.
+set macro_clock_pins {}
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} continue
+  set iterm [$inst findITerm clk]
+  dict set macro_clock_pins [$inst getName] [[$iterm getNet] getName]
+  $iterm disconnect
+}
+puts "cts: [dict size $macro_clock_pins] macro clock pins taken off the clock nets"
+
+# tree
+# LVT buffers give a shorter insertion delay, so less of it is lost to the
+# 5% derates. Clock gates enter the top tree as sinks that carry the
+# insertion delay of their own subtree, and levels are balanced between gated
+# and free branches.
+repair_clock_inverters
+set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
+clock_tree_synthesis -buf_list $clock_buffers -root_buf BUFx16f_ASAP7_75t_L \
+  -sink_clustering_enable -balance_levels -repair_clock_nets
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
+# Port budgets and the reference registers follow the built tree.
+set ::clock_tree_built 1
+read_sdc constraints/rob_func.sdc
+
+# Nets of a tree from its root net down through buffers and inverters. Clock
+# gates end it.
+proc tree_nets {root} {
+  set nets [list $root]
+  set found {}
+  while {[llength $nets]} {
+    set net [lindex $nets 0]
+    set nets [lrange $nets 1 end]
+    lappend found $net
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} continue
+      set inst [$iterm getInst]
+      if {![regexp {^(BUF|INV)} [[$inst getMaster] getName]]} continue
+      foreach output [$inst getITerms] {
+        if {[$output isOutputSignal] && [$output getNet] ne "NULL"} { lappend nets [$output getNet] }
+      }
+    }
+  }
+  return $found
+}
+
+proc net_driver {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} { return $iterm }
+  }
+  return ""
+}
+
+# STA names carry no escapes.
+proc iterm_name {iterm} {
+  return [string map {\\ ""} "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+}
+
+# {corner ps} of the rising clock arrival at a pin, midway between early and late
+proc pin_arrival {iterm} {
+  sta::worst_slack_cmd max
+  set pin [get_pins [iterm_name $iterm]]
+  set times [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise 1]
+  if {![dict exists $times clk_core]} { return {} }
+  return [dict map {corner seconds} [dict get $times clk_core] { expr {$seconds * 1e12} }]
+}
+
+proc mean {values} {
+  return [expr {[tcl::mathop::+ {*}$values] / double([llength $values])}]
+}
+
+# Taps: every net of the clk_core register tree, with the arrival at its
+# driver and the places of its pins.
+proc tree_taps {} {
+  set taps {}
+  foreach net [tree_nets [[[ord::get_db_block] findBTerm clk_core] getNet]] {
+    set driver [net_driver $net]
+    if {$driver eq ""} continue
+    set arrival [pin_arrival $driver]
+    if {![dict exists $arrival ss]} continue
+    set points {}
+    foreach iterm [$net getITerms] {
+      lassign [$iterm getAvgXY] found x y
+      if {$found} { lappend points [list $x $y] }
+    }
+    lappend taps [list $net [dict get $arrival ss] $points]
+  }
+  return $taps
+}
+
+# Moves a clock pin onto the tap whose arrival at ss is nearest to the
+# target. Distance to the nearest pin of the tap counts 0.5 ps a micron,
+# which keeps the new wire short.
+proc hang_on_tree {iterm target taps} {
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  lassign [$iterm getAvgXY] found pin_x pin_y
+  set best ""
+  set best_cost 1e9
+  foreach tap $taps {
+    lassign $tap net arrival points
+    set distance 1e9
+    foreach point $points {
+      lassign $point x y
+      set distance [expr {min($distance, (abs($x - $pin_x) + abs($y - $pin_y)) / double($dbu))}]
+    }
+    set cost [expr {abs($arrival - $target) + 0.5 * $distance}]
+    if {$cost < $best_cost} {
+      set best_cost $cost
+      set best $net
+    }
+  }
+  if {[$iterm getNet] ne "NULL"} { $iterm disconnect }
+  $iterm connect $best
+  return [$best getName]
+}
+
+proc register_arrivals {} {
+  set arrivals {}
+  dict for {pin corners} [dict get [::clock_arrival::latencies [::clock_arrival::macros]] clk_core] {
+    dict set arrivals [get_full_name $pin] [dict map {corner seconds} $corners { expr {$seconds * 1e12} }]
+  }
+  return $arrivals
+}
+
+# Clock gates
+# The tree builder balances gated branches against free ones coarsely, and a
+# gate's registers can come out up to 100 ps early. Each gate whose registers
+# are early against the mean of the free registers gets buffers in series in
+# front of its clock pin. This only adds delay on a gate's own branch, so the
+# loads on the shared tree stay as they were.
+proc gate_delays {arrivals reference} {
+  set late {}
+  foreach net [tree_nets [[[ord::get_db_block] findBTerm clk_core] getNet]] {
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal] || ![string match ICG* [[[$iterm getInst] getMaster] getName]]} continue
+      set leaves {}
+      foreach gated [tree_nets [[[$iterm getInst] findITerm GCLK] getNet]] {
+        foreach sink [$gated getITerms] {
+          set name [iterm_name $sink]
+          if {[dict exists $arrivals $name]} { lappend leaves [dict get $arrivals $name ss] }
+        }
+      }
+      if {[llength $leaves]} { lappend late [list $iterm [expr {$reference - [mean $leaves]}]] }
+    }
+  }
+  return $late
+}
+
+set delay_buffer [lindex [get_lib_cells */BUFx4_ASAP7_75t_L] 0]
+set delay_step_ps 20.0
+set arrivals [register_arrivals]
+set free {}
+foreach net [tree_nets [[$block findBTerm clk_core] getNet]] {
+  foreach sink [$net getITerms] {
+    set name [iterm_name $sink]
+    if {[dict exists $arrivals $name]} { lappend free [dict get $arrivals $name ss] }
+  }
+}
+set reference [mean $free]
+set inserted 0
+foreach pass {1 2} {
+  foreach entry [gate_delays $arrivals $reference] {
+    lassign $entry iterm early
+    set count [expr {int(floor($early / $delay_step_ps))}]
+    for {set step 0} {$step < $count} {incr step} {
+      insert_buffer -buffer_cell $delay_buffer -load_pins [get_pins [iterm_name $iterm]] \
+        -buffer_name clkdelay_$inserted -net_name clkdelay_net_$inserted
+      incr inserted
+    }
+  }
+  estimate_parasitics -placement
+  set arrivals [register_arrivals]
+}
+puts "cts: [format %.1f $reference] ps mean free arrival at ss, $inserted delay buffers before clock gates"
+
+# SRAM clock pins
+# Each macro clock pin (25 fF) gets a buffer of its own beside the pin, whose
+# input goes on the tap that puts the macro 60 ps at ss (about 30 ps at ff)
+# before the mean arrival at the registers that drive it. This leaves the
+# 50 ps macro hold mostly to the clock. A second pass corrects each choice
+# by the delay that its buffer and wire turned out to have.
+set macro_early_ps 60.0
+set macro_buffer [[ord::get_db] findMaster BUFx6f_ASAP7_75t_L]
+set arrivals [register_arrivals]
+set macro_plan {}
+set index 0
+dict for {name net_name} $macro_clock_pins {
+  set inst [$block findInst $name]
+  set inputs {}
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isInputSignal] && [[$iterm getMTerm] getName] ne "clk" && [$iterm getNet] ne "NULL"} {
+      lappend inputs [get_pins [iterm_name $iterm]]
+    }
+  }
+  set drivers_ss {}
+  set drivers_ff {}
+  foreach cell [get_fanin -to $inputs -flat -startpoints_only -only_cells] {
+    set clock_pin "[get_full_name $cell]/CLK"
+    if {[dict exists $arrivals $clock_pin]} {
+      lappend drivers_ss [dict get $arrivals $clock_pin ss]
+      lappend drivers_ff [dict get $arrivals $clock_pin ff]
+    }
+  }
+  if {![llength $drivers_ss]} { error "cts: no register drives macro $name" }
+
+  # buffer just outside the macro edge that holds the pin
+  set clock_iterm [$inst findITerm clk]
+  lassign [$clock_iterm getAvgXY] found pin_x pin_y
+  set box [$inst getBBox]
+  set step [expr {2 * $dbu}]
+  set x [expr {abs($pin_x - [$box xMin]) < abs($pin_x - [$box xMax]) ? [$box xMin] - $step : [$box xMax] + $step}]
+  set buffer [odb::dbInst_create $block $macro_buffer macro_clkbuf_$index]
+  $buffer setLocation $x $pin_y
+  $buffer setPlacementStatus PLACED
+  set net [odb::dbNet_create $block macro_clk_$index]
+  $net setSigType CLOCK
+  $clock_iterm connect $net
+  [$buffer findITerm Y] connect $net
+  dict set macro_plan $name [list [mean $drivers_ss] [mean $drivers_ff] [llength $drivers_ss] $buffer 25.0]
+  incr index
+}
+
+proc hang_macro_buffers {plan early} {
+  set taps {}
+  foreach tap [tree_taps] {
+    if {![string match macro_clk_* [[lindex $tap 0] getName]]} { lappend taps $tap }
+  }
+  set hung {}
+  dict for {name entry} $plan {
+    lassign $entry register_ss register_ff count buffer delay
+    set tap [hang_on_tree [$buffer findITerm A] [expr {$register_ss - $early - $delay}] $taps]
+    dict set hung $name [concat [lrange $entry 0 4] [list $tap]]
+  }
+  estimate_parasitics -placement
+  return $hung
+}
+
+set macro_plan [hang_macro_buffers $macro_plan $macro_early_ps]
+dict for {name entry} $macro_plan {
+  set buffer [lindex $entry 3]
+  set delay [expr {[dict get [pin_arrival [[$block findInst $name] findITerm clk]] ss] - [dict get [pin_arrival [$buffer findITerm A]] ss]}]
+  dict set macro_plan $name [lreplace $entry 4 4 $delay]
+}
+set macro_plan [hang_macro_buffers $macro_plan $macro_early_ps]
+
+# macro clock report: arrival at the macro against its driving registers
+set handle [open $out/reports/macro_clocks.txt w]
+puts $handle "# Generated by flow/cts.tcl: macro clock pins against the mean clock arrival (ps) of the"
+puts $handle "# registers that drive them, before timing repair"
+puts $handle "# macro drivers tap ss_registers ss_macro ss_early ff_registers ff_macro ff_early"
+dict for {name plan} $macro_plan {
+  lassign $plan register_ss register_ff count buffer delay tap
+  set arrival [pin_arrival [[$block findInst $name] findITerm clk]]
+  set macro_ss [dict get $arrival ss]
+  set macro_ff [dict get $arrival ff]
+  puts $handle [format "%s %d %s %.1f %.1f %.1f %.1f %.1f %.1f" $name $count $tap \
+    $register_ss $macro_ss [expr {$register_ss - $macro_ss}] $register_ff $macro_ff [expr {$register_ff - $macro_ff}]]
+}
+close $handle
+
+# timing repair at both corners
+# Setup repair only resizes and swaps threshold flavors, on the worst tenth
+# of the failing endpoints: with buffering and thousands of failing
+# endpoints it ran for over an hour without finishing its first pass. The
+# 10 ps hold margin covers the gap between estimated and extracted
+# parasitics and the few ps that flat timing at the top finds beyond ours.
+set hold_margin 10
+repair_design
+repair_timing -setup -setup_margin $flow(setup_margin) -repair_tns 10 -skip_gate_cloning -skip_buffering \
+  -skip_buffer_removal
+repair_timing -hold -hold_margin $hold_margin
+detailed_placement
+check_placement -verbose
+estimate_parasitics -placement
+
+# tree report: insertion delay and skew at the registers by clock and corner
+set handle [open $out/reports/clock.txt w]
+puts $handle "# Generated by flow/cts.tcl (estimated parasitics, ps)"
+puts $handle "# clock corner registers insertion_min insertion_mean insertion_max skew"
+dict for {clock pins} [::clock_arrival::latencies [::clock_arrival::macros]] {
+  foreach corner {ss ff} {
+    set times {}
+    dict for {pin corners} $pins { lappend times [expr {[dict get $corners $corner] * 1e12}] }
+    set low [tcl::mathfunc::min {*}$times]
+    set high [tcl::mathfunc::max {*}$times]
+    set mean [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
+    puts $handle [format "%s %s %d %.1f %.1f %.1f %.1f" $clock $corner [llength $times] $low $mean $high [expr {$high - $low}]]
+  }
+}
+
+# Depth of each clock gate below the port, in tree buffers
+set depths {}
+foreach inst [$block getInsts] {
+  if {![string match ICG* [[$inst getMaster] getName]]} continue
+  set net [[$inst findITerm CLK] getNet]
+  set depth 0
+  while {$net ne "NULL" && [llength [$net getBTerms]] == 0 && $depth < 32} {
+    set driver [net_driver $net]
+    if {$driver eq ""} break
+    set input [[$driver getInst] findITerm A]
+    if {$input eq "NULL"} break
+    set net [$input getNet]
+    incr depth
+  }
+  dict incr depths $depth
+}
+puts $handle "# clock gates by tree buffers between port and gate: depth count"
+foreach depth [lsort -integer [dict keys $depths]] {
+  puts $handle "gate_depth $depth [dict get $depths $depth]"
+}
+close $handle
+report_clock_skew > $out/reports/skew.txt
+
+# slack and hold buffers
+set hold_count 0
+set hold_area 0.0
+set cell_area 0.0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {[$master isBlock] || [$master getType] ne "CORE"} continue
+  set area [expr {double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
+  set cell_area [expr {$cell_area + $area}]
+  if {[string match hold* [$inst getName]]} {
+    incr hold_count
+    set hold_area [expr {$hold_area + $area}]
+  }
+}
+set handle [open $out/reports/timing.txt w]
+puts $handle "# Generated by flow/cts.tcl (propagated clocks, estimated parasitics, ps)"
+foreach corner {ss ff} {
+  set wns [expr {min(0.0, [worst_slack -corner $corner -max])}]
+  set tns [total_negative_slack -corner $corner -max]
+  set hold [worst_slack -corner $corner -min]
+  puts $handle [format "%s setup_wns_ps %.1f setup_tns_ps %.1f hold_worst_ps %.1f" $corner $wns $tns $hold]
+}
+puts $handle [format "hold_buffers %d hold_buffer_area_um2 %.1f cell_area_um2 %.1f hold_share_pct %.2f" \
+  $hold_count $hold_area $cell_area [expr {100.0 * $hold_area / $cell_area}]]
+close $handle
+report_checks -corner ss -path_delay max -group_path_count 5 -fields {slew cap fanout} -digits 1 > $out/reports/paths_ss.txt
+report_checks -corner ff -path_delay min -group_path_count 5 -fields {slew cap fanout} -digits 1 > $out/reports/hold_ff.txt
+
+write_db $out/$flow(top).odb

@@ -1,0 +1,194 @@
+# Floorplan of rob: openroad -exit flow/floorplan.tcl (from the project root)
+
+source flow/config.tcl
+source build/tech/tech.tcl
+set_thread_count $flow(threads)
+set out build/floorplan
+file mkdir $out/reports
+
+read_lef $tech(tech_lef)
+foreach lef [concat $tech(cell_lefs) $tech(macro_lefs)] {
+  read_lef $lef
+}
+read_verilog build/synth/$flow(top).v
+link_design $flow(top)
+set block [ord::get_db_block]
+
+# Scan flops go in before the core is sized, so the outline holds them.
+set scan_step swap
+source flow/scan.tcl
+
+# core size from cell and macro area
+set dbu [$block getDbUnitsPerMicron]
+set cell_area 0.0
+set macro_area 0.0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  set area [expr {double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
+  if {[$master isBlock]} {
+    set macro_area [expr {$macro_area + $area}]
+  } else {
+    set cell_area [expr {$cell_area + $area}]
+  }
+}
+set core_area [expr {($cell_area + $macro_area) / $flow(utilization)}]
+
+# Width is a multiple of 0.432 um (site, M3 and M4 pitches). Height is
+# 2.16 um times j plus 1.08 um, which puts the top core edge half an M4
+# pitch off the bottom one, so the flipped macros flush with the top edge
+# have their pins on M4 tracks.
+set margin 2.16
+set core_width [expr {0.432 * ceil(sqrt($core_area * $flow(aspect)) / 0.432)}]
+set core_height [expr {2.16 * round(($core_area / $core_width - 1.08) / 2.16) + 1.08}]
+set core_x0 $margin
+set core_y0 $margin
+set core_x1 [expr {$core_x0 + $core_width}]
+set core_y1 [expr {$core_y0 + $core_height}]
+initialize_floorplan -site $tech(site) \
+  -die_area [list 0 0 [expr {$core_x1 + $margin}] [expr {$core_y1 + $margin}]] \
+  -core_area [list $core_x0 $core_y0 $core_x1 $core_y1]
+source $tech(tracks_script)
+
+# macros by master and instance path
+set buffer_macros {}
+set flow_macros {}
+set schedule_macros {}
+foreach inst [$block getInsts] {
+  set master_name [[$inst getMaster] getName]
+  set name [string map {\\ ""} [$inst getName]]
+  if {$master_name eq $flow(buffer_macro)} {
+    if {![regexp $flow(buffer_name_pattern) $name -> first second]} {
+      error "floorplan: no bank and slice in $name"
+    }
+    set index [dict create [lindex $flow(buffer_name_order) 0] $first [lindex $flow(buffer_name_order) 1] $second]
+    dict set buffer_macros [dict get $index bank],[dict get $index slice] $inst
+  } elseif {$master_name eq $flow(flow_macro)} {
+    if {![regexp $flow(flow_name_pattern) $name -> half]} { error "floorplan: no index in $name" }
+    dict set flow_macros $half $inst
+  } elseif {$master_name eq $flow(schedule_macro)} {
+    lappend schedule_macros $inst
+  } elseif {[[$inst getMaster] isBlock]} {
+    error "floorplan: unexpected macro $name ($master_name)"
+  }
+}
+if {[dict size $buffer_macros] != 16 || [dict size $flow_macros] != 2 || [llength $schedule_macros] != 1} {
+  error "floorplan: expected 16 buffer, 2 flow and 1 schedule macro"
+}
+
+proc macro_size {inst} {
+  set master [$inst getMaster]
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  return [list [expr {double([$master getWidth]) / $dbu}] [expr {double([$master getHeight]) / $dbu}]]
+}
+
+# The place is the lower-left corner of the placed outline.
+proc put_macro {inst x y orientation} {
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  $inst setOrient $orientation
+  $inst setLocation [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]
+  $inst setPlacementStatus FIRM
+}
+
+# Cell buffer. Slice m is one column of two facing pairs: bank 0 (MY) and
+# bank 1 (R0) on the south edge, bank 2 (R180) and bank 3 (MX) on the north
+# edge, with one pin channel per pair.
+lassign [macro_size [dict get $buffer_macros 0,0]] buffer_width buffer_height
+set column_width [expr {0.054 * ceil($buffer_width / 0.054)}]
+set pair_width [expr {2 * $column_width + $flow(channel_width)}]
+set row_width [expr {4 * $pair_width}]
+set row_x0 [expr {$core_x0 + 0.054 * round(($core_width - $row_width) / 2 / 0.054)}]
+set channels {}
+for {set slice 0} {$slice < 4} {incr slice} {
+  set left [expr {$row_x0 + $slice * $pair_width}]
+  set right [expr {$left + $column_width + $flow(channel_width)}]
+  put_macro [dict get $buffer_macros 0,$slice] $left $core_y0 MY
+  put_macro [dict get $buffer_macros 1,$slice] $right $core_y0 R0
+  put_macro [dict get $buffer_macros 2,$slice] $left [expr {$core_y1 - $buffer_height}] R180
+  put_macro [dict get $buffer_macros 3,$slice] $right [expr {$core_y1 - $buffer_height}] MX
+  set channel_x0 [expr {$left + $buffer_width + $flow(macro_halo)}]
+  set channel_x1 [expr {$right - $flow(macro_halo)}]
+  lappend channels [list $channel_x0 $core_y0 $channel_x1 [expr {$core_y0 + $buffer_height}]]
+  lappend channels [list $channel_x0 [expr {$core_y1 - $buffer_height}] $channel_x1 $core_y1]
+}
+
+# schedule macro in the north-west corner, pins east
+set schedule [lindex $schedule_macros 0]
+lassign [macro_size $schedule] schedule_width schedule_height
+put_macro $schedule $core_x0 [expr {$core_y1 - $schedule_height}] R180
+
+# flow-table macros on the east edge, pins west; half 1 north-east
+lassign [macro_size [dict get $flow_macros 0]] flow_width flow_height
+put_macro [dict get $flow_macros 0] [expr {$core_x1 - $flow_width}] $core_y0 R0
+put_macro [dict get $flow_macros 1] [expr {$core_x1 - $flow_width}] [expr {$core_y1 - $flow_height}] MX
+
+# Rows are cut around every macro by its halo, and taps go in the rows that
+# remain. Row ends get a tap too, so short rows beside macros keep one.
+tapcell -distance $flow(tap_distance) \
+  -tapcell_master $tech(tap_cell) -endcap_master $tech(tap_cell) \
+  -halo_width_x $flow(macro_halo) -halo_width_y $flow(macro_halo)
+
+# Each pin channel keeps room for about one hold buffer per macro input and
+# no other logic: a partial blockage whose free share is that buffer area.
+set buffer_master [[ord::get_db] findMaster $tech(hold_buffer)]
+set hold_buffer_area [expr {double([$buffer_master getWidth]) * [$buffer_master getHeight] / $dbu / $dbu}]
+set macro_inputs 0
+foreach mterm [[[dict get $buffer_macros 0,0] getMaster] getMTerms] {
+  if {[$mterm getSigType] eq "SIGNAL" && [$mterm getIoType] eq "INPUT"} { incr macro_inputs }
+}
+foreach channel $channels {
+  lassign $channel x0 y0 x1 y1
+  set free_pct [expr {100.0 * 2 * $macro_inputs * $hold_buffer_area / (($x1 - $x0) * ($y1 - $y0))}]
+  set blockage [odb::dbBlockage_create $block [expr {round($x0 * $dbu)}] [expr {round($y0 * $dbu)}] \
+    [expr {round($x1 * $dbu)}] [expr {round($y1 * $dbu)}]]
+  $blockage setMaxDensity [expr {max(5.0, ceil($free_pct))}]
+}
+
+# pins
+set_routing_layers -signal $flow(signal_layers) -clock $flow(clock_layers)
+proc port_names {pattern} {
+  set names {}
+  foreach bterm [[ord::get_db_block] getBTerms] {
+    set name [string map {\\ ""} [$bterm getName]]
+    if {[string match $pattern $name]} { lappend names $name }
+  }
+  return $names
+}
+set north_west_x0 [expr {$core_x0 + $schedule_width + 2.0}]
+set north_west_x1 [expr {$row_x0 - 2.0}]
+set center_x [expr {($core_x0 + $core_x1) / 2}]
+set north_east_x0 [expr {$row_x0 + $row_width + 2.0}]
+set north_east_x1 [expr {$core_x1 - $flow_width - 2.0}]
+set east_y0 [expr {$core_y0 + $flow_height + 2.0}]
+set east_y1 [expr {$core_y1 - $flow_height - 2.0}]
+set_io_pin_constraint -pin_names [port_names s_axis_*] -region left:*
+set_io_pin_constraint -pin_names [concat [port_names m_axis_*] [port_names cmp_*]] \
+  -region right:[format %.3f $east_y0]-[format %.3f $east_y1]
+set_io_pin_constraint -pin_names [concat clk_ts rst_ts_n [port_names ts_slot_gray*]] \
+  -region top:[format %.3f $north_west_x0]-[format %.3f $north_west_x1]
+set_io_pin_constraint -pin_names {clk_core rst_core_n} \
+  -region top:[format %.3f [expr {$center_x - 4.0}]]-[format %.3f [expr {$center_x + 4.0}]]
+set_io_pin_constraint -pin_names [port_names scan_*] \
+  -region top:[format %.3f $north_east_x0]-[format %.3f $north_east_x1]
+place_pins -hor_layers $flow(pin_layer_horizontal) -ver_layers $flow(pin_layer_vertical) \
+  -min_distance 0.2 -corner_avoidance 2.0
+
+# reports
+set core_area_um [expr {$core_width * $core_height}]
+set handle [open $out/reports/floorplan.txt w]
+puts $handle "# Generated by flow/floorplan.tcl"
+puts $handle [format "die_um %.3f %.3f" [expr {$core_x1 + $margin}] [expr {$core_y1 + $margin}]]
+puts $handle [format "core_um %.3f %.3f %.3f %.3f" $core_x0 $core_y0 $core_x1 $core_y1]
+puts $handle [format "core_area_um2 %.1f" $core_area_um]
+puts $handle [format "cell_area_um2 %.1f" $cell_area]
+puts $handle [format "macro_area_um2 %.1f" $macro_area]
+puts $handle [format "utilization_pct %.1f" [expr {100.0 * ($cell_area + $macro_area) / $core_area_um}]]
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} continue
+  set box [$inst getBBox]
+  puts $handle [format "macro %s %s %s %.3f %.3f" [$inst getName] [[$inst getMaster] getName] \
+    [$inst getOrient] [expr {double([$box xMin]) / $dbu}] [expr {double([$box yMin]) / $dbu}]]
+}
+close $handle
+puts "floorplan: core [format %.2f $core_width] x [format %.2f $core_height] um, cells [format %.0f $cell_area] um2"
+
+write_db $out/$flow(top).odb
