@@ -77,7 +77,7 @@ Release pipeline
   cycle whose end is the macro read edge. The tracker commits the release on that
   edge and never earlier, so a later write to the freed slot lands after the
   read.
-* A skip grant reads no bank. It commits at the end of its ``rd_req`` cycle, and
+* A skip grant reads no bank. It commits one edge after its grant cycle, and
   only if the hole is still lost then. A loss declared at an edge that also
   moves ``E`` is dropped, and the lost flag clears on a head move, a head fill, a
   ``TRACKER`` write or the fresh flag clearing.

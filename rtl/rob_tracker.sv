@@ -61,6 +61,7 @@ module rob_tracker #(
   } view_t;
 
   typedef struct packed {
+    logic        clear_fresh;
     logic        marker_valid;
     logic [15:0] bitmap;
     logic [15:0] expected;
@@ -153,6 +154,7 @@ module rob_tracker #(
   logic                   skip_moves;
   logic                   skip_here;
   logic                   skip_absorb;
+  logic                   skip_void;
 
   // commit bus
   logic [NUM_SOURCES-1:0] commit_onehot;
@@ -183,6 +185,7 @@ module rob_tracker #(
   logic [2:0]             case_duplicate;
   logic [2:0]             case_beyond;
   logic [2:0]             case_head;
+  logic [2:0]             case_fresh_clear;
   entry_t [2:0]           case_corrected;
   entry_t [2:0]           case_value;
   logic [1:0]             case_select;
@@ -190,6 +193,7 @@ module rob_tracker #(
   logic                   duplicate;
   logic                   beyond;
   logic                   head_filled;
+  logic                   fresh_cleared;
   entry_t                 w_value;
   logic                   w_restart;
   logic [NUM_SOURCES-1:0] w_select;
@@ -229,15 +233,23 @@ module rob_tracker #(
     end
   end
 
+  // A settled marker lies 16 to 2^15 - 1 ahead of the head, so a release can
+  // only bring it to the last window position, where it is cleared.
   always_comb begin
     release_value.expected = advance(read_entry.expected, 4'd1);
     release_value.bitmap = {1'b0, read_entry.bitmap[15:1]};
-    release_value.marker_valid = read_entry.marker_valid & (read_entry.marker != read_entry.expected);
+    release_value.marker_valid = read_entry.marker_valid & (read_entry.marker != read_entry.expected) & (read_entry.marker != read_entry.expected + 16'd16);
+    release_value.clear_fresh = 1'b0;
   end
 
   // skip pipeline
   assign skip_absorb = skip_grant & w_active & (rd_source == hdr_index);
   assign skip_here = skip_valid_q & (skip_source_q == hdr_index);
+
+  // A head move, head fill, TRACKER write or fresh clear of the source at the
+  // grant edge cleared its lost flag, so the skip is void. An absorbed skip
+  // cannot meet one, because W cycles are two apart.
+  assign skip_void = |(grant_onehot & restart_q);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -245,7 +257,7 @@ module rob_tracker #(
       skip_onehot_q <= '0;
       skip_source_q <= '0;
     end else begin
-      skip_valid_q <= skip_grant & ~skip_absorb;
+      skip_valid_q <= skip_grant & ~skip_absorb & ~skip_void;
       skip_onehot_q <= skip_grant ? grant_onehot : '0;
       skip_source_q <= rd_source;
     end
@@ -256,26 +268,29 @@ module rob_tracker #(
   end
 
   always_comb begin
-    logic [3:0] distance;
-    logic       window_case;
-    logic       marker_case;
+    logic [3:0]  distance;
+    logic [15:0] marker_distance;
+    logic        window_case;
+    logic        marker_case;
     skip_value.expected = skip_entry_q.expected;
     skip_value.bitmap = skip_entry_q.bitmap;
     skip_value.marker_valid = skip_entry_q.marker_valid;
     skip_lost = 16'd0;
+    marker_distance = skip_entry_q.marker - skip_entry_q.expected;
     distance = first_present(skip_entry_q.bitmap);
     window_case = !skip_entry_q.bitmap[0] && skip_entry_q.bitmap != 16'd0;
     marker_case = skip_entry_q.bitmap == 16'd0 && skip_entry_q.marker_valid;
     if (window_case) begin
       skip_value.expected = advance(skip_entry_q.expected, distance);
       skip_value.bitmap = skip_entry_q.bitmap >> distance;
-      skip_value.marker_valid = skip_entry_q.marker_valid & ~behind(skip_entry_q.marker - skip_entry_q.expected, distance);
+      skip_value.marker_valid = skip_entry_q.marker_valid & ~behind(marker_distance, distance) & ~window_hit(marker_distance, distance);
       skip_lost = {12'd0, distance};
     end else if (marker_case) begin
       skip_value.expected = skip_entry_q.marker + 16'd1;
       skip_value.marker_valid = 1'b0;
-      skip_lost = skip_entry_q.marker - skip_entry_q.expected + 16'd1;
+      skip_lost = marker_distance + 16'd1;
     end
+    skip_value.clear_fresh = marker_case;
     skip_moves = window_case | marker_case;
   end
 
@@ -345,11 +360,17 @@ module rob_tracker #(
     logic       bit_present;
     logic       offset_old;
     logic       accept_here;
+    logic       fresh_before;
     logic       fresh_next;
+    logic       marker_settled;
+    logic       marker_kept;
     logic [3:0] slot;
 
     assign shift = choice == 2 ? (hole_in_window_q ? shift_skip_q : 4'd0) : {3'd0, release_before_q} + 4'(choice);
     assign marker_mode = choice == 2 && hole_at_marker_q;
+
+    // The resync skip clears the fresh flag before the cell is classed.
+    assign fresh_before = snap_q.fresh & ~marker_mode;
 
     // classification
     always_comb begin
@@ -368,10 +389,18 @@ module rob_tracker #(
 
     assign accept_here = arr_valid & in_window & ~bit_present;
     assign case_accept[choice] = accept_here;
-    assign case_duplicate[choice] = (in_window & bit_present) | (~in_window & ~snap_q.fresh & offset_old);
-    assign case_beyond[choice] = ~in_window & (snap_q.fresh | ~offset_old);
+    assign case_duplicate[choice] = (in_window & bit_present) | (~in_window & ~fresh_before & offset_old);
+    assign case_beyond[choice] = ~in_window & (fresh_before | ~offset_old);
     assign case_head[choice] = accept_here & (slot == 4'd0);
-    assign fresh_next = snap_q.fresh & ~accept_here;
+    assign case_fresh_clear[choice] = accept_here & fresh_before;
+    assign fresh_next = fresh_before & ~accept_here;
+
+    // marker still 16 to 2^15 - 1 ahead of the moved head
+    assign marker_settled = ~behind(marker_distance_q, shift) & ~window_hit(marker_distance_q, shift);
+
+    // Marker left by the corrections alone. A dropped cell leaves the fresh
+    // flag as it is, so its marker test need not wait for the classification.
+    assign marker_kept = snap_q.marker_valid & ~marker_mode & (fresh_before | marker_settled);
 
     // corrected entry and write value
     always_comb begin
@@ -383,7 +412,7 @@ module rob_tracker #(
       end else begin
         case_corrected[choice].expected = advance(snap_q.expected, shift);
         case_corrected[choice].bitmap = snap_q.bitmap >> shift;
-        case_corrected[choice].marker_valid = snap_q.marker_valid & ~(~fresh_next & behind(marker_distance_q, shift));
+        case_corrected[choice].marker_valid = snap_q.marker_valid & (fresh_next | marker_settled);
       end
     end
 
@@ -398,7 +427,7 @@ module rob_tracker #(
       end else if (accept_here) begin
         case_value[choice].bitmap = case_value[choice].bitmap | (16'd1 << slot);
       end else if (arr_valid && case_beyond[choice]) begin
-        if (!case_corrected[choice].marker_valid || snap_q.fresh || marker_later_q) begin
+        if (!marker_kept || fresh_before || marker_later_q) begin
           case_value[choice].marker = hdr_seq;
           case_value[choice].marker_valid = 1'b1;
         end
@@ -415,11 +444,12 @@ module rob_tracker #(
   assign duplicate = case_duplicate[case_select];
   assign beyond = case_beyond[case_select];
   assign head_filled = case_head[case_select];
+  assign fresh_cleared = case_fresh_clear[case_select];
   assign w_value = case_value[case_select];
   assign wr_en = accept;
 
   assign trk_cfg_rdata = {case_corrected[case_select].bitmap, case_corrected[case_select].expected};
-  assign w_restart = cfg_write_w | skip_absorb | head_filled;
+  assign w_restart = cfg_write_w | skip_absorb | head_filled | fresh_cleared;
   assign w_select = w_onehot_q & {NUM_SOURCES{w_active}};
 
   // entries
@@ -433,7 +463,7 @@ module rob_tracker #(
       .gated_clk(entry_clk[s])
     );
 
-    // Marker and fresh flag change only in W, so the commit bus leaves them out.
+    // The marker changes only in W, so the commit bus carries its valid bit alone.
     entry_t state_q;
     entry_t state_next;
 
@@ -447,6 +477,7 @@ module rob_tracker #(
         state_next.expected = commit_value.expected;
         state_next.bitmap = commit_value.bitmap;
         state_next.marker_valid = commit_value.marker_valid;
+        state_next.fresh = state_q.fresh & ~commit_value.clear_fresh;
       end
     end
 
@@ -463,9 +494,9 @@ module rob_tracker #(
     assign skip_request[s] = hole_lost[s] & hole_open[s] & ~pending_onehot[s] & ~skip_busy[s] & ~restart_q[s] & ~cfg_block[s];
   end
 
-  // A source whose entry is being rewritten by configuration must not be
-  // granted on requests formed from its old state.
-  assign cfg_block = w_onehot_q & {NUM_SOURCES{cfg_write_w}};
+  // No grant is taken from an entry while a TRACKER request of that source is
+  // in W, because a write there replaces the state the request was formed from.
+  assign cfg_block = w_onehot_q & {NUM_SOURCES{trk_cfg_valid}};
   assign skip_busy = (grant_onehot & {NUM_SOURCES{skip_grant}}) | (skip_onehot_q & {NUM_SOURCES{skip_valid_q}});
 
   // hole watch restart

@@ -43,3 +43,8 @@ reason = "scan flops and chains are added after synthesis"
 [power]
 mode = "func"
 workload = "test=workload"
+
+# The generated set-up without the SLVT libraries (scripts/make_tech.tcl)
+[platform]
+lef = ["build/tech/lef/asap7_tech_1x_201209.lef", "build/tech/lef/asap7sc7p5t_28_R_1x_220121a.lef", "build/tech/lef/asap7sc7p5t_28_L_1x_220121a.lef"]
+gds = ["build/tech/gds/asap7sc7p5t_28_R_220121a.gds", "build/tech/gds/asap7sc7p5t_28_L_220121a.gds"]
