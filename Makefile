@@ -1,20 +1,28 @@
 # Chagres-ROB build. Each stage writes its own folder under build/.
 
-.PHONY: all sim model synth place flow signoff ci clean
+.PHONY: all clean
 
 all: flow
 
 include make/sim.mk
 include make/model.mk
 include make/flow.mk
+include make/backend.mk
 
 clean:
 	rm -rf build/*
 
-# Continuous integration: bench, mutants, flow through global placement,
-# early sign-off on the placed database and the floorplan check.
+# Continuous integration: lock, design, bench, coverage and mutants beside
+# the flow through global placement, then the early sign-off on the placed
+# database and the floorplan check with its self-test.
+.PHONY: ci ci-function ci-place
+
 ci:
-	signoff run signoff/rob.toml --only lock,design,bench -j 8 --out build/signoff/ci-function
-	$(MAKE) flow-ci
-	signoff run signoff/rob.toml --early build/gpl/rob.odb -j 8 --out build/signoff/ci-early
-	$(MAKE) check-floorplan
+	$(MAKE) -j 2 ci-function ci-place
+	signoff run signoff/rob.toml --early build/place/global.odb -j 8 --out build/signoff/ci-early
+
+ci-function:
+	signoff run signoff/rob.toml --only lock,design,bench,coverage,mutants -j 4 --out build/signoff/ci-function
+
+ci-place: flow-ci
+	$(MAKE) check-floorplan-selftest
