@@ -9,24 +9,53 @@ fabric's slot schedule, and emits a completion record when a flow's last cell
 leaves. It is one flat block on ASAP7 (RVT and LVT cells, no SLVT) at 850 MHz with
 19 fakeram macros.
 
-Layout picture: not yet produced.
+![Placement density of the placed design, run place-2](runs/rob_placed.png)
+
+The picture is the placed design of run place-2 (density over the floorplan):
+16 cell-buffer macros in two rows with a pin channel between each facing pair,
+the schedule SRAM in the north-west corner and the two flow-table SRAMs on the
+east edge.
+
+## State
+
+The design is **not signed off**. No whole `signoff run` has been made: the
+clock tree stage is being brought up, so nothing is routed and there is no GDS.
+Every item that a whole run would fail is listed in `signoff/pending`. RTL is
+not frozen yet.
+
+Closed so far: the full-size RTL at `NUM_SOURCES = 64` passes the bench, the
+coverage and the mutant checks of `signoff run --only lock,design,bench,coverage,mutants`;
+both Murphi models pass `make model`; the design is placed at 850 MHz with
+ideal clocks; `signoff run --early` passes on the placed database.
 
 ## Targets and results
 
-No full sign-off run has been made yet, so nothing is signed off.
+The bench, coverage and mutant figures come from the RTL of commit bc3bf51 with
+the bench of commit e5027a9, and the layout figures from runs place-2 and cts-1
+on the RTL of bc3bf51 (runs/runs.rst). The tracker changed after that (commit
+d1b2f89), and its first re-run of those checks is the next CI run. Slack before
+the clock tree uses ideal clocks and estimated parasitics, and every SRAM figure
+rests on typical-only views, so these are estimates.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| clk_core at SS 0.63 V 100 C | 1.176 ns, WNS >= 0 | not yet measured | |
-| hold at FF | >= 0 | not yet measured | |
-| sustained rate in / out | <= 2.0 cycles per cell | not yet measured | |
-| head latency | <= 12 cycles | not yet measured | |
-| SLVT cells | none | not yet measured | |
-| idle / full-load power | <= 15% | not yet measured | |
-| flops behind clock gates | >= 90% | not yet measured | |
-| hold buffers | < 10% of cell area | not yet measured | |
-| static IR drop | <= 2.5% per rail | not yet measured | |
-| placed cells | about 50,000 | not yet measured | |
+| clk_core setup at SS 0.63 V 100 C | 1.176 ns, WNS >= 0 | -0.3 ps after placement, ideal clocks | place-2 |
+| hold at FF | >= 0 | -1.2 ps after placement, before hold repair | place-2 |
+| sustained rate in / out | <= 2.0 cycles per cell | 2.000 / 2.000 | bench run workload |
+| head latency, uncontended | <= 12 cycles | 6 cycles | bench run latency |
+| flops behind clock gates | >= 90% | 93.1% (synthesis) | synthesis of place-2 |
+| placed cells | about 50,000 | 45,216 without taps, before clock tree and hold buffers | place-2 |
+| starting utilization | 52% | 52.0% at floorplan, 54.3% placed | place-2 |
+| SLVT cells | none | none can be placed: the set-up has no SLVT library; the own check has not run on a final netlist | |
+| idle / full-load power | <= 15% | not measured | |
+| hold buffers | < 10% of cell area | not measured | |
+| static IR drop | <= 2.5% per rail | not measured | |
+| mutants caught | 26 of 30, 14 of 20 | 29 of 30, 20 of 20 | signoff --only mutants |
+| coverage | 90% lines and branches | passed | signoff --only coverage |
+
+`NUM_SOURCES` is 64, the planned figure. The placed design has 45,216 cells
+before the clock tree and hold repair, 10% under the planned 50,000, which is
+the nearest that the accepted range of 48 to 64 sources gives.
 
 ## Tools
 
