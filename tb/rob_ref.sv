@@ -139,6 +139,7 @@ package rob_ref_pkg;
         exclude_floor[s] = 0.0;
         race_open[s] = 0;
         race_ahead[s] = 0;
+        void_open[s] = 0;
         orphans[s] = 0;
         hole[s] = 0;
         late_reported[s] = 0;
@@ -187,10 +188,15 @@ package rob_ref_pkg;
       return !bitmap[s][0] && (bitmap[s] != 0 || marker_valid[s]);
     endfunction
 
-    function void check_marker(int s);
+    // A marker that the head has come within 16 of, or passed, is cleared
+    function bit marker_stale(bit [15:0] d, bit [15:0] e);
       bit [15:0] distance;
-      distance = marker[s] - head[s];
-      if (marker_valid[s] && !fresh[s] && distance >= 16'h8000) marker_valid[s] = 0;
+      distance = d - e;
+      return distance < 16 || distance >= 16'h8000;
+    endfunction
+
+    function void check_marker(int s);
+      if (marker_valid[s] && !fresh[s] && marker_stale(marker[s], head[s])) marker_valid[s] = 0;
     endfunction
 
     // States that the engine may already have reached: releases in flight and at
@@ -201,6 +207,7 @@ package rob_ref_pkg;
       bit        mv;
       bit [15:0] d;
       bit        skipped;
+      bit        f;
       outcome_t  first_outcome;
       outcome_t  outcome;
       bit        ambiguous;
@@ -208,13 +215,13 @@ package rob_ref_pkg;
       b = bitmap[s];
       mv = marker_valid[s];
       d = marker[s];
+      f = fresh[s];
       skipped = 0;
       ambiguous = 0;
       count = 0;
-      first_outcome = classify_state(e, b, fresh[s], q);
+      first_outcome = classify_state(e, b, f, q);
       forever begin
-        bit [15:0] distance;
-        outcome = classify_state(e, b, fresh[s], q);
+        outcome = classify_state(e, b, f, q);
         if (outcome != first_outcome) ambiguous = 1;
         if (count < 18) states[count] = {b, e};
         count++;
@@ -223,6 +230,7 @@ package rob_ref_pkg;
           b = b >> 1;
         end else if (!skipped && hole[s] && expired[0][s] && !b[0] && (b != 0 || mv)) begin
           skipped = 1;
+          f = 0;
           if (b != 0) begin
             bit [15:0] p;
             p = first_present(b);
@@ -235,8 +243,7 @@ package rob_ref_pkg;
         end else begin
           break;
         end
-        distance = d - e;
-        if (mv && !fresh[s] && distance >= 16'h8000) mv = 0;
+        if (mv && !f && marker_stale(d, e)) mv = 0;
         if (count >= 17) break;
       end
       if (count > 18) count = 18;
@@ -351,6 +358,7 @@ package rob_ref_pkg;
         marker_valid[s] = 0;
       end
       counter[CELLS_LOST] += lost;
+      fresh[s] = 0;
       check_marker(s);
       if (expired_at[0][s] > release_floor[s]) release_floor[s] = expired_at[0][s];
       if (expired_at[0][s] > exclude_floor[s]) exclude_floor[s] = expired_at[0][s];
@@ -493,6 +501,18 @@ package rob_ref_pkg;
     bit [511:0] race_cell [64];
     bit race_ahead [64];
 
+    // Set by a directed case whose head cell may land before or after the
+    // commit of a loss skip; the next output cell of the source decides
+    bit  allow_void = 0;
+    bit  void_open [64];
+    bit [511:0] void_cell [64];
+    real void_expired_at [64];
+
+    // One cell whose outcome a directed case fixes
+    int        forced_source = -1;
+    bit [15:0] forced_seq;
+    outcome_t  forced_outcome;
+
     function void data_cell(bit [511:0] data);
       int        s;
       bit [15:0] q;
@@ -500,6 +520,7 @@ package rob_ref_pkg;
       outcome_t  outcome;
       bit [31:0] states [18];
       int        count;
+      bit        was_fresh;
       s = data[13:8];
       q = data[47:32];
       if (s >= num_sources) begin
@@ -513,8 +534,19 @@ package rob_ref_pkg;
         return;
       end
       outcome = classify(s, q, states, count);
-      if (outcome == AMBIGUOUS) begin
-        if (allow_race) begin
+      was_fresh = 0;
+      if (s == forced_source && q == forced_seq) begin
+        forced_source = -1;
+        outcome = forced_outcome;
+      end else if (outcome == AMBIGUOUS) begin
+        if (allow_void && q == head[s] && !bitmap[s][0] && hole[s] && expired[0][s]) begin
+          // Taken as accepted: a head that arrives before the skip commits
+          // voids it, one that arrives after is a duplicate
+          outcome = ACCEPT;
+          void_open[s] = 1;
+          void_cell[s] = data;
+          void_expired_at[s] = expired_at[0][s];
+        end else if (allow_race) begin
           // Taken as accepted; the directed case sends the same cell again so
           // that one of the two copies is dropped whichever way the race went.
           outcome = ACCEPT;
@@ -547,7 +579,9 @@ package rob_ref_pkg;
           bitmap[s][k[3:0]] = 1;
           slot_cell[s][q[3:0]] = data;
           slot_at[s][q[3:0]] = time_now;
+          was_fresh = fresh[s];
           fresh[s] = 0;
+          if (was_fresh) check_marker(s);
           count_up(CELLS_IN);
           if (data[4]) count_up(RELAY_CELLS);
         end
@@ -563,7 +597,9 @@ package rob_ref_pkg;
           marker_valid[s] = 1;
         end
       endcase
-      update_hole(s, time_now, time_now + cycles_ns(4), exclude_floor[s], 0);
+
+      // The first cell accepted after a core reset restarts the hole watch
+      update_hole(s, time_now, time_now + cycles_ns(4), exclude_floor[s], was_fresh);
     endfunction
 
     // Flow entry update at the last output beat of a data cell
@@ -621,6 +657,19 @@ package rob_ref_pkg;
         count_up(CELLS_OUT);
         flow_update(data);
         return;
+      end
+      if (void_open[s]) begin
+        void_open[s] = 0;
+        if (data != void_cell[s]) begin
+          // The skip committed first, so the head cell was a duplicate
+          bitmap[s][0] = 0;
+          counter[CELLS_IN]--;
+          if (void_cell[s][4]) counter[RELAY_CELLS]--;
+          counter[DROP_DUPLICATE]++;
+          hole[s] = 1;
+          expired[0][s] = 1;
+          expired_at[0][s] = void_expired_at[s];
+        end
       end
       if (!bitmap[s][0] && hole[s] && bitmap[s] != 0 && q == head[s] + first_present(bitmap[s])) begin
         if (!expired[0][s]) begin
@@ -815,6 +864,7 @@ package rob_ref_pkg;
             end
           end
           head[s] = data[15:0];
+          void_open[s] = 0;
           clear_passes(s);
           bitmap[s] = 0;
           marker_valid[s] = 0;

@@ -75,6 +75,10 @@ package rob_tb_pkg;
     longint     data_out_count = 0;
     bit [15:0]  last_out_seq [64];
     real        last_out_time [64];
+    bit [15:0]  seen_seq [64][$];
+    real        in_last_time = 0.0;
+    longint     ready_rise_edge = 0;
+    bit         ready_seen = 0;
     bit [31:0]  resp_value [256];
     bit         resp_done [256];
     bit         resp_error [256];
@@ -627,6 +631,7 @@ module rob_tb;
         stim.model.input_beat(bus.s_axis_tdata, bus.s_axis_tlast);
         if (bus.s_axis_tlast) begin
           stim.in_last_edge = stim.cycle;
+          stim.in_last_time = $realtime;
           if (stim.measure_on) stim.in_edges.push_back(stim.cycle);
         end
         stim.in_presenting = 0;
@@ -652,6 +657,7 @@ module rob_tb;
             stim.data_out_count++;
             stim.last_out_seq[stim.out_beat0[13:8]] = stim.out_beat0[47:32];
             stim.last_out_time[stim.out_beat0[13:8]] = $realtime;
+            stim.seen_seq[stim.out_beat0[13:8]].push_back(stim.out_beat0[47:32]);
             if (stim.measure_on) stim.out_edges.push_back(stim.cycle);
           end else if (stim.out_beat0[3:0] == 4'd4) begin
             stim.resp_value[stim.out_beat0[15:8]] = stim.out_beat0[63:32];
@@ -663,6 +669,9 @@ module rob_tb;
           end
         end
       end
+
+      if (bus.m_axis_tready && !stim.ready_seen) stim.ready_rise_edge = stim.cycle;
+      stim.ready_seen = bus.m_axis_tready;
 
       stim.model.tick();
       if (stim.measure_on && !bus.m_axis_tvalid && stim.model.head_waiting(16)) stim.idle_with_work++;

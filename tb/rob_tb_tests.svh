@@ -46,6 +46,68 @@
       while (slot_count == start) wait_ts_cycles(1);
     endtask
 
+    task wait_mid_slot(output bit [31:0] slot);
+      wait_slot_start();
+      slot = slot_count;
+      wait_ts_cycles(slot_period / 2);
+    endtask
+
+    task wait_slot(bit [31:0] slot);
+      while (slot_count != slot) wait_ts_cycles(1);
+    endtask
+
+    // Every slot has one source as direct and relay source
+    task program_schedule_one(int source);
+      for (int t = 0; t < 256; t++) config_write(16'h0100 + t[15:0], {18'h0, source[5:0], 2'b0, source[5:0]});
+    endtask
+
+    // Output held and every egress cell slot taken by another source
+    task fill_egress(int filler, int cells = 4);
+      out_ready_percent = 0;
+      for (int i = 0; i < cells; i++) send_next_cell(filler);
+      wait_input_idle();
+      wait_cycles(30);
+    endtask
+
+    task read_counter(int index, output bit [31:0] value);
+      wait_drained();
+      config_read_value(16'h0010 + index[15:0], value);
+    endtask
+
+    task expect_counter(int index, bit [31:0] base, bit [31:0] change, string label);
+      bit [31:0] value;
+      read_counter(index, value);
+      if (value - base != change) begin
+        model.fail($sformatf("%s: counter %h moved by %0d, expected %0d", label, 16'h0010 + index, value - base, change));
+      end
+    endtask
+
+    function string seq_text(bit [15:0] list [$]);
+      string text;
+      text = "";
+      foreach (list[i]) text = {text, $sformatf(" %0d", list[i])};
+      return text;
+    endfunction
+
+    function bit seen_is(int source, bit [15:0] expected [$]);
+      if (seen_seq[source].size() != expected.size()) return 0;
+      foreach (expected[i]) if (seen_seq[source][i] != expected[i]) return 0;
+      return 1;
+    endfunction
+
+    task expect_seen(int source, bit [15:0] expected [$], string label);
+      if (!seen_is(source, expected)) begin
+        model.fail($sformatf("%s: source %0d sent%s, expected%s", label, source,
+                             seq_text(seen_seq[source]), seq_text(expected)));
+      end
+      seen_seq[source].delete();
+    endtask
+
+    function void count_range(ref bit [15:0] list [$], input int first, input int last);
+      list.delete();
+      for (int q = first; q <= last; q++) list.push_back(q[15:0]);
+    endfunction
+
     // Copy of the rotation as the bench programmed it, for the hand check
     function bit [31:0] rotation_entry(bit [31:0] t);
       bit [31:0] entry;
@@ -283,6 +345,103 @@
         send_next[source] = e + 16'd17;
         wait_drained();
       end
+
+      // Head cell chased directly by the cell sixteen ahead, which lands in
+      // the same bank: the read slips, the release commits after the chaser's
+      // W, and the chaser is dropped beyond the window
+      for (int trial = 0; trial < 4; trial++) begin
+        bit [15:0] e;
+        bit [15:0] expected_seq [$];
+        bit [31:0] window;
+        if (trial > 0) set_head(6, send_next[6] + trial[15:0]);
+        e = send_next[6];
+        read_counter(DROP_WINDOW, window);
+        seen_seq[6].delete();
+        in_edges.delete();
+        out_edges.delete();
+        model.forced_source = 6;
+        model.forced_seq = e + 16'd16;
+        model.forced_outcome = BEYOND;
+        measure_on = 1;
+        send_data(6, e, 48, 1, 1, trial % 2);
+        send_data(6, e + 16'd16, 49, 1, 1, 0);
+        wait_drained();
+        measure_on = 0;
+        if (in_edges.size() != 2 || in_edges[1] - in_edges[0] != 2) begin
+          model.fail("bench: head and chaser did not arrive back to back");
+        end
+        expect_seen(6, '{e}, "chaser sixteen ahead in the read cycle");
+        expect_counter(DROP_WINDOW, window, 1, "chaser sixteen ahead in the read cycle");
+        for (int i = 1; i <= 16; i++) send_data(6, e + i[15:0], 50, 1, 1, 0);
+        wait_drained();
+        for (int i = 1; i <= 16; i++) expected_seq.push_back(e + i[15:0]);
+        expect_seen(6, expected_seq, "chaser sixteen ahead, refill");
+        send_next[6] = e + 16'd17;
+      end
+
+      // In-order cells whose W meets the release of the cell before: back to
+      // back the release commits at the W edge (edge 1), with one idle cycle
+      // between cells it commits at the R edge (edge 0)
+      for (int spacing = 0; spacing < 2; spacing++) begin
+        bit [15:0] expected_seq [$];
+        bit [31:0] window;
+        bit [31:0] duplicate;
+        real out_rate;
+        set_head(5, 16'd0);
+        read_counter(DROP_WINDOW, window);
+        read_counter(DROP_DUPLICATE, duplicate);
+        seen_seq[5].delete();
+        in_edges.delete();
+        out_edges.delete();
+        measure_on = 1;
+        for (int q = 0; q < 32; q++) send_data(5, q[15:0], 52, q == 0, q == 31, q % 2, spacing);
+        wait_drained();
+        measure_on = 0;
+        for (int i = 1; i < in_edges.size(); i++) begin
+          if (in_edges[i] - in_edges[i - 1] != 2 + spacing) begin
+            model.fail($sformatf("bench: cell %0d arrived %0d cycles after the one before, meant %0d",
+                                 i, in_edges[i] - in_edges[i - 1], 2 + spacing));
+          end
+        end
+        count_range(expected_seq, 0, 31);
+        expect_seen(5, expected_seq, "release meets the next W");
+        expect_counter(DROP_WINDOW, window, 0, "release meets the next W");
+        expect_counter(DROP_DUPLICATE, duplicate, 0, "release meets the next W");
+        out_rate = cycles_per_cell(out_edges);
+        $display("release meets the next W, %0d idle cycles between cells: %0.3f cycles per cell out", spacing, out_rate);
+        if (spacing == 0 && out_rate > 2.0) model.fail($sformatf("release meets the next W: %0.3f cycles per cell out", out_rate));
+      end
+
+      // Arrival order 1, 2, 3, 0, then 4, 7, 6, 5, 8, 11, 10, 9 and so on. At
+      // the nominal pipeline timing every other head read meets the W of a
+      // cell in its own bank and slips by one cycle.
+      begin
+        bit [15:0] order [$];
+        bit [15:0] expected_seq [$];
+        real out_rate;
+        order = '{16'd1, 16'd2, 16'd3, 16'd0};
+        for (int b = 1; b < 16; b++) begin
+          order.push_back(16'(4 * b));
+          order.push_back(16'(4 * b + 3));
+          order.push_back(16'(4 * b + 2));
+          order.push_back(16'(4 * b + 1));
+        end
+        set_head(5, 16'd0);
+        wait_drained();
+        seen_seq[5].delete();
+        in_edges.delete();
+        out_edges.delete();
+        measure_on = 1;
+        foreach (order[i]) send_data(5, order[i], 53, 1, 1, i % 2);
+        wait_drained();
+        measure_on = 0;
+        count_range(expected_seq, 0, 63);
+        expect_seen(5, expected_seq, "slip on every other read");
+        out_rate = cycles_per_cell(out_edges);
+        $display("slip on every other read: %0.3f cycles per cell out", out_rate);
+        if (out_rate > 2.0) model.fail($sformatf("slip on every other read: %0.3f cycles per cell out", out_rate));
+        send_next[5] = 64;
+      end
       read_all_counters();
       check_race_counters();
     endtask
@@ -509,6 +668,190 @@
       send_next[7] += 4;
       config_read(16'h0002);
 
+      // Cases on one source that owns every slot, margin 0: a hole that opens
+      // in slot k is lost at the start of slot k + 2
+      wait_drained();
+      program_schedule_one(5);
+      set_margin(0);
+      set_head(5, 16'd0);
+      wait_drained();
+      seen_seq[5].delete();
+
+      // Head cell arriving around the commit of its own loss skip. Before it,
+      // the skip is void and 0, 1 leave; after it, 0 is a duplicate and only
+      // 1 leaves. The beat-1 edge of 0 is swept across the skip.
+      begin
+        bit [15:0] expected_seq [$];
+        bit [31:0] lost;
+        bit [31:0] duplicate;
+        int release_offset;
+        int head_first;
+        int skip_first;
+        string outcomes;
+        wait_mid_slot(v);
+        send_data(5, 16'd1, 44, 1, 1, 0);
+        wait_hole_closed(5);
+        wait_drained();
+        check_loss_at(5, v + 2, "head around its skip, hole alone");
+        expect_seen(5, '{16'd1}, "head around its skip, hole alone");
+        release_offset = int'((last_out_time[5] - slot_time[(v + 2) % 1024]) / period_ns);
+        head_first = 0;
+        skip_first = 0;
+        outcomes = "";
+        model.allow_void = 1;
+        for (int trial = 0; trial < 16; trial++) begin
+          real loss_at;
+          real target;
+          int offset;
+          set_head(5, 16'd0);
+          read_counter(CELLS_LOST, lost);
+          read_counter(DROP_DUPLICATE, duplicate);
+          seen_seq[5].delete();
+          wait_mid_slot(v);
+          send_data(5, 16'd1, 44, 1, 1, 0);
+          wait_slot(v + 1);
+          loss_at = slot_time[(v + 1) % 1024] + slot_period * 3.2;
+          target = loss_at + (release_offset - 14 + trial) * period_ns;
+          while ($realtime + 2.5 * period_ns < target) wait_cycles(1);
+          send_data(5, 16'd0, 45, 1, 1, 1);
+          wait_input_idle();
+          offset = int'((in_last_time - loss_at) / period_ns) - release_offset;
+          wait_hole_closed(5);
+          wait_drained();
+          if (seen_is(5, '{16'd0, 16'd1})) begin
+            head_first++;
+            outcomes = {outcomes, $sformatf(" %0d:head", offset)};
+            expect_counter(CELLS_LOST, lost, 0, "head before its skip");
+            expect_counter(DROP_DUPLICATE, duplicate, 0, "head before its skip");
+          end else if (seen_is(5, '{16'd1})) begin
+            skip_first++;
+            outcomes = {outcomes, $sformatf(" %0d:skip", offset)};
+            expect_counter(CELLS_LOST, lost, 1, "head after its skip");
+            expect_counter(DROP_DUPLICATE, duplicate, 1, "head after its skip");
+          end else begin
+            model.fail($sformatf("head around its skip, beat 1 at %0d cycles from the release: source 5 sent%s",
+                                 offset, seq_text(seen_seq[5])));
+          end
+          seen_seq[5].delete();
+        end
+        model.allow_void = 0;
+        $display("head around its skip, beat-1 edge from the release of 1 and outcome:%s", outcomes);
+        if (head_first == 0 || skip_first == 0) begin
+          model.fail($sformatf("bench: the sweep saw %0d heads first and %0d skips first, not both", head_first, skip_first));
+        end
+      end
+
+      // A drop marker that comes within 16 of the head is cleared. The later
+      // overrun (18) sets a new one, and 17 still fills in before the loss.
+      begin
+        bit [15:0] expected_seq [$];
+        bit [31:0] lost;
+        bit [31:0] window;
+        bit [31:0] duplicate;
+        set_head(5, 16'd0);
+        read_counter(CELLS_LOST, lost);
+        read_counter(DROP_WINDOW, window);
+        read_counter(DROP_DUPLICATE, duplicate);
+        fill_egress(22, 8);
+        model.forced_source = 5;
+        model.forced_seq = 16'd16;
+        model.forced_outcome = BEYOND;
+        send_data(5, 16'd0, 46, 1, 0, 0);
+        send_data(5, 16'd1, 46, 0, 0, 1);
+        send_data(5, 16'd16, 46, 0, 0, 0);
+        wait_input_idle();
+        wait_cycles(20);
+        out_ready_percent = 100;
+        wait_drained();
+        wait_mid_slot(v);
+        send_data(5, 16'd18, 46, 0, 0, 1);
+        wait_mid_slot(expected);
+        send_data(5, 16'd17, 46, 0, 1, 0);
+        wait_hole_closed(5);
+        wait_drained();
+        check_loss_at(5, v + 2, "marker cleared in the window");
+        expect_seen(5, '{16'd0, 16'd1, 16'd17}, "marker cleared in the window");
+        expect_counter(CELLS_LOST, lost, 15, "marker cleared in the window");
+        expect_counter(DROP_WINDOW, window, 2, "marker cleared in the window");
+        expect_counter(DROP_DUPLICATE, duplicate, 0, "marker cleared in the window");
+        wait_mid_slot(v);
+        send_data(5, 16'd19, 47, 1, 1, 0);
+        wait_hole_closed(5);
+        wait_drained();
+        check_loss_at(5, v + 2, "marker cleared in the window, next hole");
+        expect_seen(5, '{16'd19}, "marker cleared in the window, next hole");
+        expect_counter(CELLS_LOST, lost, 16, "marker cleared in the window, next hole");
+      end
+
+      // Same with 0 to 2: the marker is cleared, and 18 lands in the window
+      begin
+        bit [31:0] lost;
+        bit [31:0] window;
+        bit [31:0] duplicate;
+        set_head(5, 16'd0);
+        read_counter(CELLS_LOST, lost);
+        read_counter(DROP_WINDOW, window);
+        read_counter(DROP_DUPLICATE, duplicate);
+        fill_egress(22, 8);
+        model.forced_source = 5;
+        model.forced_seq = 16'd16;
+        model.forced_outcome = BEYOND;
+        for (int q = 0; q < 3; q++) send_data(5, q[15:0], 46, q == 0, 0, q % 2);
+        send_data(5, 16'd16, 46, 0, 0, 0);
+        wait_input_idle();
+        wait_cycles(20);
+        out_ready_percent = 100;
+        wait_drained();
+        wait_mid_slot(v);
+        send_data(5, 16'd18, 46, 0, 1, 1);
+        wait_mid_slot(expected);
+        send_data(5, 16'd17, 46, 0, 0, 0);
+        wait_hole_closed(5);
+        wait_drained();
+        check_loss_at(5, v + 2, "marker cleared, overrun lands in the window");
+        expect_seen(5, '{16'd0, 16'd1, 16'd2, 16'd17, 16'd18}, "marker cleared, overrun lands in the window");
+        expect_counter(CELLS_LOST, lost, 14, "marker cleared, overrun lands in the window");
+        expect_counter(DROP_WINDOW, window, 1, "marker cleared, overrun lands in the window");
+        expect_counter(DROP_DUPLICATE, duplicate, 0, "marker cleared, overrun lands in the window");
+      end
+
+      // Cost of clearing the marker: after the overrun the source goes quiet,
+      // and 16 and 17 are counted lost only when 18 opens the next hole
+      begin
+        bit [15:0] expected_seq [$];
+        bit [31:0] lost;
+        bit [31:0] window;
+        bit [31:0] status;
+        bit [31:0] quiet_lost;
+        set_head(5, 16'd0);
+        read_counter(CELLS_LOST, lost);
+        read_counter(DROP_WINDOW, window);
+        wait_mid_slot(v);
+        for (int q = 1; q < 18; q++) send_data(5, q[15:0], 48, 1, 1, q % 2);
+        wait_slot(v + 3);
+        wait_hole_closed(5);
+        wait_drained();
+        count_range(expected_seq, 1, 15);
+        expect_seen(5, expected_seq, "quiet after an overrun");
+        expect_counter(CELLS_LOST, lost, 1, "quiet after an overrun");
+        expect_counter(DROP_WINDOW, window, 2, "quiet after an overrun");
+        read_counter(CELLS_LOST, quiet_lost);
+        for (int i = 0; i < 4; i++) begin
+          wait_slot_start();
+          config_read_value(16'h0002, status);
+          if (status[2]) model.fail("quiet after an overrun: STATUS reports an open hole");
+        end
+        expect_counter(CELLS_LOST, quiet_lost, 0, "quiet after an overrun, four slots");
+        wait_mid_slot(v);
+        send_data(5, 16'd18, 48, 1, 1, 0);
+        wait_hole_closed(5);
+        wait_drained();
+        check_loss_at(5, v + 2, "quiet after an overrun, next cell");
+        expect_seen(5, '{16'd18}, "quiet after an overrun, next cell");
+        expect_counter(CELLS_LOST, lost, 3, "quiet after an overrun, next cell");
+      end
+      send_next[5] = 19;
+
       // Random rotations over every source, with holes on all sources at once.
       // The two spread rounds open their holes half a rotation apart, so most
       // sources see their direct slot first in one round and their relay slot
@@ -690,6 +1033,71 @@
       send_data(20, send_next[20], 77, 0, 1, 0);
       send_next[20]++;
       wait_drained();
+
+      // Tracker write while the head cell waits behind a full egress. The
+      // output opens in each cycle from three before to three after the
+      // write's beat 1: the head leaves once, before the write takes effect,
+      // or never, and the written entry is exact either way.
+      begin
+        int sent_before;
+        int never_sent;
+        string outcomes;
+        sent_before = 0;
+        never_sent = 0;
+        outcomes = "";
+        for (int shift = -3; shift <= 3; shift++) begin
+          bit [31:0] entry;
+          longint push_at;
+          longint raise_at;
+          bit pushed;
+          bit raised;
+          set_head(5, 16'd0);
+          wait_drained();
+          seen_seq[5].delete();
+          fill_egress(23);
+          send_data(5, 16'd0, 90, 1, 1, 0);
+          wait_input_idle();
+          wait_cycles(30);
+          push_at = cycle + 6;
+          raise_at = push_at + 1 + shift;
+          pushed = 0;
+          raised = 0;
+          while (!pushed || !raised) begin
+            if (!raised && cycle >= raise_at) begin
+              out_ready_percent = 100;
+              raised = 1;
+            end
+            if (!pushed && cycle >= push_at) begin
+              config_write(16'h1005, 32'd100);
+              pushed = 1;
+            end
+            if (!pushed || !raised) wait_cycles(1);
+          end
+          wait_input_idle();
+          wait_cycles(4);
+          if (ready_rise_edge - in_last_edge != shift) begin
+            model.fail($sformatf("bench: m_axis_tready rose %0d cycles from the write's beat 1, meant %0d",
+                                 ready_rise_edge - in_last_edge, shift));
+          end
+          config_read_value(16'h1005, entry);
+          if (entry != 32'd100) model.fail($sformatf("tracker write with the head waiting: TRACKER[5] reads %h, expected 00000064", entry));
+          send_data(5, 16'd100, 91, 1, 1, 0);
+          wait_drained();
+          if (seen_is(5, '{16'd0, 16'd100})) begin
+            sent_before++;
+            outcomes = {outcomes, $sformatf(" %0d:sent", shift)};
+          end else if (seen_is(5, '{16'd100})) begin
+            never_sent++;
+            outcomes = {outcomes, $sformatf(" %0d:dropped", shift)};
+          end else begin
+            model.fail($sformatf("tracker write with the head waiting, output opened at %0d: source 5 sent%s",
+                                 shift, seq_text(seen_seq[5])));
+          end
+          seen_seq[5].delete();
+        end
+        $display("tracker write with the head waiting, output opening and outcome:%s", outcomes);
+      end
+      send_next[5] = 101;
       read_all_counters();
     endtask
 
@@ -755,6 +1163,34 @@
       close_flows(24, 8);
       out_ready_percent = 100;
       cmp_ready_percent = 100;
+
+      // Two sources alternating with equal sequence numbers, so the W of one
+      // meets the head read of the other in the same bank; first at full
+      // output rate, then under random back-pressure
+      set_head(30, 16'd0);
+      set_head(31, 16'd0);
+      wait_drained();
+      seen_seq[30].delete();
+      seen_seq[31].delete();
+      for (int pass = 0; pass < 2; pass++) begin
+        bit [15:0] expected_seq [$];
+        out_ready_percent = pass == 0 ? 100 : 60;
+        cmp_ready_percent = pass == 0 ? 100 : 70;
+        for (int q = 64 * pass; q < 64 * pass + 64; q++) begin
+          for (int source = 30; source < 32; source++) begin
+            while (in_queue.size() >= 4 || !window_open(source, q[15:0])) wait_cycles(1);
+            send_data(source, q[15:0], 8 * source + q % 4, q % 4 == 0, q % 4 == 3, q % 2);
+          end
+        end
+        out_ready_percent = 100;
+        cmp_ready_percent = 100;
+        wait_drained();
+        count_range(expected_seq, 64 * pass, 64 * pass + 63);
+        expect_seen(30, expected_seq, "two sources in one bank");
+        expect_seen(31, expected_seq, "two sources in one bank");
+      end
+      send_next[30] = 128;
+      send_next[31] = 128;
       read_all_counters();
     endtask
 
@@ -898,6 +1334,91 @@
       for (int i = 0; i < 20; i++) send_next_cell(0, 0, i == 0, i == 19, i % 2);
       wait_drained();
       config_read(16'h1000);
+
+      // Sender near the top of the sequence space across a core reset. Its
+      // first accepted cell clears the marker of 65535 and restarts the hole
+      // watch, so 0 still fills in a slot later.
+      slot_period = 32;
+      set_head(5, 16'd65530);
+      for (int q = 65530; q < 65535; q++) send_data(5, q[15:0], 40, 1, 1, 0);
+      wait_drained();
+      core_reset(16);
+      wait_init();
+      program_schedule_one(5);
+      set_margin(0);
+      wait_drained();
+      seen_seq[5].delete();
+      begin
+        bit [31:0] v;
+        wait_mid_slot(v);
+        send_data(5, 16'd65535, 41, 1, 1, 0);
+        wait_mid_slot(v);
+        send_data(5, 16'd1, 41, 0, 1, 1);
+        wait_mid_slot(v);
+        send_data(5, 16'd0, 41, 1, 0, 0);
+        wait_slot(v + 3);
+        wait_drained();
+        expect_seen(5, '{16'd0, 16'd1}, "fresh source at 65535");
+        expect_counter(CELLS_LOST, 0, 0, "fresh source at 65535");
+        expect_counter(DROP_WINDOW, 0, 1, "fresh source at 65535");
+      end
+
+      // Sender at 40000 across a core reset. The resync skip clears the fresh
+      // flag, so the late 40002 is a duplicate and the head never moves back.
+      set_head(5, 16'd39998);
+      for (int q = 39998; q < 40004; q++) send_data(5, q[15:0], 42, 1, 1, 0);
+      wait_drained();
+      core_reset(16);
+      wait_init();
+      program_schedule_one(5);
+      set_margin(0);
+      wait_drained();
+      seen_seq[5].delete();
+      begin
+        bit [31:0] v;
+        wait_mid_slot(v);
+        send_data(5, 16'd40004, 43, 1, 1, 0);
+        wait_slot(v + 3);
+        wait_hole_closed(5);
+        wait_drained();
+        expect_counter(CELLS_LOST, 0, 40005, "resync of a fresh source");
+        wait_mid_slot(v);
+        send_data(5, 16'd40002, 43, 1, 1, 1);
+        wait_slot(v + 3);
+        wait_drained();
+        expect_counter(CELLS_LOST, 0, 40005, "late cell after the resync");
+        expect_counter(DROP_DUPLICATE, 0, 1, "late cell after the resync");
+        expect_counter(DROP_WINDOW, 0, 1, "late cell after the resync");
+        send_data(5, 16'd40005, 43, 1, 1, 0);
+        wait_drained();
+        expect_seen(5, '{16'd40005}, "late cell after the resync");
+        config_read(16'h1005);
+      end
+
+      // While fresh, the marker follows every beyond-window cell, also one
+      // earlier than the marked cell, so the resync lands after 40005
+      core_reset(16);
+      wait_init();
+      program_schedule_one(5);
+      set_margin(0);
+      wait_drained();
+      seen_seq[5].delete();
+      begin
+        bit [31:0] v;
+        wait_mid_slot(v);
+        send_data(5, 16'd40010, 44, 1, 1, 0);
+        send_data(5, 16'd40005, 44, 1, 1, 1);
+        wait_slot(v + 3);
+        wait_hole_closed(5);
+        wait_drained();
+        expect_counter(CELLS_LOST, 0, 40006, "fresh marker moved back");
+        expect_counter(DROP_WINDOW, 0, 2, "fresh marker moved back");
+        send_data(5, 16'd40006, 45, 1, 0, 0);
+        send_data(5, 16'd40007, 45, 0, 1, 1);
+        wait_drained();
+        expect_seen(5, '{16'd40006, 16'd40007}, "fresh marker moved back");
+      end
+      send_next[5] = 40008;
       read_all_counters();
     endtask
 
