@@ -30,10 +30,10 @@ ideal clocks; `signoff run --early` passes on the placed database.
 
 ## Targets and results
 
-The bench, coverage and mutant figures come from the RTL of commit bc3bf51 with
-the bench of commit e5027a9, and the layout figures from runs place-2 and cts-1
-on the RTL of bc3bf51 (runs/runs.rst). The tracker changed after that (commit
-d1b2f89), and its first re-run of those checks is the next CI run. Slack before
+The bench, coverage and mutant figures come from the RTL of commit d1b2f89 with
+the bench of commit 399eef0 (`signoff run --only bench,coverage,mutants`). The
+layout figures come from runs place-2 and cts-1 on the RTL of commit bc3bf51,
+before the tracker change of d1b2f89 (runs/runs.rst). Slack before
 the clock tree uses ideal clocks and estimated parasitics, and every SRAM figure
 rests on typical-only views, so these are estimates.
 
@@ -50,12 +50,21 @@ rests on typical-only views, so these are estimates.
 | idle / full-load power | <= 15% | not measured | |
 | hold buffers | < 10% of cell area | not measured | |
 | static IR drop | <= 2.5% per rail | not measured | |
-| mutants caught | 26 of 30, 14 of 20 | 29 of 30, 20 of 20 | signoff --only mutants |
-| coverage | 90% lines and branches | passed | signoff --only coverage |
+| mutants caught | 26 of 30, 14 of 20 | 28 of 30, 19 of 20 | signoff --only mutants |
+| coverage | 90% lines and branches | 98.0% lines, 98.1% branches | signoff --only coverage |
 
 `NUM_SOURCES` is 64, the planned figure. The placed design has 45,216 cells
 before the clock tree and hold repair, 10% under the planned 50,000, which is
 the nearest that the accepted range of 48 to 64 sources gives.
+
+Known weaknesses: three mutants survive. One (the clk_ts capture's reset delay)
+changes nothing that the specification fixes at the ports; one in the hole
+timer's arming term is believed equivalent but was not proved in the tool's time;
+one in the tracker's fresh-flag case select is not understood yet. Internal
+invariant assertions were taken out of the RTL because they fire from a random
+start before the synchronized reset acts. A slot start that falls in the edge at
+which a hole watch restarts is not counted, so a loss can come up to one slot
+late, never early.
 
 ## Tools
 
