@@ -59,7 +59,7 @@ set_output_delay {*}$ts_outside -min 0 $ts_outputs
 
 # clk_ts to clk_core crossing
 # The slot count synchronizers stay a crossing in shift: the tester clocks
-# have no fixed phase. One clk_core period bounds the path.
+# have no fixed phase. One shift period bounds the path.
 set sync_first_stages [get_pins {*.meta*/D}]
 set_max_delay $shift_period -ignore_clock_latency -from [get_clocks clk_ts] -to $sync_first_stages
 # A synchronizer's first stage has no hold relation to the other clock.

@@ -9,9 +9,9 @@ fabric's slot schedule, and emits a completion record when a flow's last cell
 leaves. It is one flat block on ASAP7 (RVT and LVT cells, no SLVT) at 850 MHz with
 19 fakeram macros.
 
-![Placement density of the placed design, run place-2](runs/rob_placed.png)
+![Placement density of the placed design, run place-3](runs/rob_placed.png)
 
-The picture is the placed design of run place-2 (density over the floorplan):
+The picture is the placed design of run place-3 (density over the floorplan):
 16 cell-buffer macros in two rows with a pin channel between each facing pair,
 the schedule SRAM in the north-west corner and the two flow-table SRAMs on the
 east edge.
@@ -30,22 +30,21 @@ ideal clocks; `signoff run --early` passes on the placed database.
 
 ## Targets and results
 
-The bench, coverage and mutant figures come from the RTL of commit d1b2f89 with
-the bench of commit 399eef0 (`signoff run --only bench,coverage,mutants`). The
-layout figures come from runs place-2 and cts-1 on the RTL of commit bc3bf51,
-before the tracker change of d1b2f89 (runs/runs.rst). Slack before
+The figures come from the RTL of commit d1b2f89: bench, coverage and mutants
+with the bench of commit 399eef0 (`signoff run --only bench,coverage,mutants`),
+and the layout from run place-3 (runs/runs.rst). Slack before
 the clock tree uses ideal clocks and estimated parasitics, and every SRAM figure
 rests on typical-only views, so these are estimates.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| clk_core setup at SS 0.63 V 100 C | 1.176 ns, WNS >= 0 | -0.3 ps after placement, ideal clocks | place-2 |
-| hold at FF | >= 0 | -1.2 ps after placement, before hold repair | place-2 |
+| clk_core setup at SS 0.63 V 100 C | 1.176 ns, WNS >= 0 | 0.0 ps after placement, ideal clocks | place-3 |
+| hold at FF | >= 0 | -1.2 ps after placement, before hold repair | place-3 |
 | sustained rate in / out | <= 2.0 cycles per cell | 2.000 / 2.000 | bench run workload |
 | head latency, uncontended | <= 12 cycles | 6 cycles | bench run latency |
-| flops behind clock gates | >= 90% | 93.1% (synthesis) | synthesis of place-2 |
-| placed cells | about 50,000 | 45,216 without taps, before clock tree and hold buffers | place-2 |
-| starting utilization | 52% | 52.0% at floorplan, 54.3% placed | place-2 |
+| flops behind clock gates | >= 90% | 93.1% (synthesis) | synthesis of place-3 |
+| placed cells | about 50,000 | 44,969 without taps, before clock tree and hold buffers | place-3 |
+| starting utilization | 52% | 52.0% at floorplan, 54.1% placed | place-3 |
 | SLVT cells | none | none can be placed: the set-up has no SLVT library; the own check has not run on a final netlist | |
 | idle / full-load power | <= 15% | not measured | |
 | hold buffers | < 10% of cell area | not measured | |
@@ -53,7 +52,7 @@ rests on typical-only views, so these are estimates.
 | mutants caught | 26 of 30, 14 of 20 | 28 of 30, 19 of 20 | signoff --only mutants |
 | coverage | 90% lines and branches | 98.0% lines, 98.1% branches | signoff --only coverage |
 
-`NUM_SOURCES` is 64, the planned figure. The placed design has 45,216 cells
+`NUM_SOURCES` is 64, the planned figure. The placed design has 44,969 cells
 before the clock tree and hold repair, 10% under the planned 50,000, which is
 the nearest that the accepted range of 48 to 64 sources gives.
 
