@@ -23,6 +23,10 @@ set dbu [$block getDbUnitsPerMicron]
 # The scan enable stays free, so that hold repair sees the shift paths too.
 set ::flow_scan_enable_free 1
 read_sdc constraints/rob_func.sdc
+# Both sign-off modes hold scan_en by case analysis, so its paths from the
+# port to the flops are never timed there. Left free, they would draw hold
+# buffers onto every scan flop.
+set_false_path -from [get_ports scan_en]
 source $tech(rc_script)
 set_routing_layers -signal $flow(signal_layers) -clock $flow(clock_layers)
 foreach pattern $tech(dont_use) {
@@ -62,6 +66,7 @@ estimate_parasitics -placement
 # Port budgets and the reference registers follow the built tree.
 set ::clock_tree_built 1
 read_sdc constraints/rob_func.sdc
+set_false_path -from [get_ports scan_en]
 
 # Nets of a tree from its root net down through buffers and inverters. Clock
 # gates end it.
@@ -298,17 +303,52 @@ dict for {name plan} $macro_plan {
 }
 close $handle
 
+write_db $out/tree.odb
+
 # timing repair at both corners
-# Setup repair only resizes and swaps threshold flavors, on the worst tenth
-# of the failing endpoints: with buffering and thousands of failing
-# endpoints it ran for over an hour without finishing its first pass. The
-# 10 ps hold margin covers the gap between estimated and extracted
-# parasitics and the few ps that flat timing at the top finds beyond ours.
+# Setup repair is left out here. With propagated clocks it did not finish its
+# first pass in an hour, even limited to sizing on the worst tenth of the
+# 3,000 failing endpoints.
+#
+# Hold repair times the whole design after each buffer that it inserts, so
+# 5,000 failing scan inputs took it more than an hour. Most hold misses are
+# shift paths between chain neighbours on different branches of the tree,
+# so the scan inputs get their delay cells here in bulk, a few passes with
+# one timing update each, named like those of repair_timing. The rest goes
+# to repair_timing. The 10 ps hold margin covers the gap between estimated
+# and extracted parasitics and the few ps that flat timing at the top finds
+# beyond ours.
 set hold_margin 10
 repair_design
-repair_timing -setup -setup_margin $flow(setup_margin) -repair_tns 10 -skip_gate_cloning -skip_buffering \
-  -skip_buffer_removal
-repair_timing -hold -hold_margin $hold_margin
+set scan_inputs {}
+foreach inst [$block getInsts] {
+  if {[string match SDFH* [[$inst getMaster] getName]]} {
+    lappend scan_inputs [iterm_name [$inst findITerm SI]]
+  }
+}
+set hold_cell [lindex [get_lib_cells */HB1xp67_ASAP7_75t_R] 0]
+set hold_step_ps 12.0
+set scan_fixes 0
+foreach pass {1 2 3} {
+  set short {}
+  foreach name $scan_inputs {
+    set slack [get_property [get_pins $name] slack_min]
+    if {$slack < $hold_margin} { lappend short [list $name $slack] }
+  }
+  if {![llength $short]} break
+  foreach entry $short {
+    lassign $entry name slack
+    set count [expr {max(1, int(ceil(($hold_margin - $slack) / $hold_step_ps / $pass)))}]
+    for {set step 0} {$step < $count} {incr step} {
+      insert_buffer -buffer_cell $hold_cell -load_pins [get_pins $name] \
+        -buffer_name hold_scan_$scan_fixes -net_name hold_scan_net_$scan_fixes
+      incr scan_fixes
+    }
+  }
+  estimate_parasitics -placement
+}
+puts "cts: $scan_fixes delay cells on scan inputs"
+repair_timing -hold -hold_margin $hold_margin -allow_setup_violations
 detailed_placement
 check_placement -verbose
 estimate_parasitics -placement

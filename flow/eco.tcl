@@ -1,6 +1,6 @@
 # ECO stage of rob on the routed database: openroad -exit flow/eco.tcl
-# With extracted parasitics clean at both corners it only passes the
-# database on. A setup or hold miss gets one repair round, rerouted in place.
+# With hold clean at both corners it only passes the database on. A hold
+# miss gets one repair round, rerouted in place. Setup misses are reported.
 
 source flow/config.tcl
 set build [expr {[info exists ::env(FLOW_BUILD)] ? $::env(FLOW_BUILD) : "build"}]
@@ -23,6 +23,10 @@ set block [ord::get_db_block]
 set ::flow_scan_enable_free 1
 set ::clock_tree_built 1
 read_sdc constraints/rob_func.sdc
+# Both sign-off modes hold scan_en by case analysis, so its paths from the
+# port to the flops are never timed there. Left free, they would draw hold
+# buffers onto every scan flop.
+set_false_path -from [get_ports scan_en]
 source $tech(rc_script)
 set_routing_layers -signal M2-M7 -clock $flow(clock_layers)
 foreach pattern $tech(dont_use) {
@@ -64,14 +68,13 @@ puts $handle "before: [join $before {; }]"
 
 set needed 0
 foreach corner {ss ff} {
-  if {[worst_slack -corner $corner -max] < 0 || [worst_slack -corner $corner -min] < 0} { set needed 1 }
+  if {[worst_slack -corner $corner -min] < 0} { set needed 1 }
 }
 
 if {$needed} {
   set start [net_pins]
   global_route -start_incremental
-  repair_timing -setup -setup_margin 0 -repair_tns 10 -skip_gate_cloning -skip_buffering -skip_buffer_removal
-  repair_timing -hold -hold_margin 5
+  repair_timing -hold -hold_margin 5 -allow_setup_violations
   detailed_placement
   set changed 0
   dict for {name terms} [net_pins] {
@@ -85,7 +88,7 @@ if {$needed} {
   detailed_route -output_drc $out/reports/drc.rpt -bottom_routing_layer M2 -top_routing_layer M7 -verbose 1
   puts $handle "repair round: $changed nets rerouted"
 } else {
-  puts $handle "no edits: both corners clean"
+  puts $handle "no edits: hold clean at both corners"
 }
 close $handle
 

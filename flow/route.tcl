@@ -22,6 +22,10 @@ set block [ord::get_db_block]
 set ::flow_scan_enable_free 1
 set ::clock_tree_built 1
 read_sdc constraints/rob_func.sdc
+# Both sign-off modes hold scan_en by case analysis, so its paths from the
+# port to the flops are never timed there. Left free, they would draw hold
+# buffers onto every scan flop.
+set_false_path -from [get_ports scan_en]
 source $tech(rc_script)
 set_wire_rc -clock -layer M5
 foreach pattern $tech(dont_use) {
@@ -49,14 +53,12 @@ tee -file $out/reports/global_route.txt {global_route -congestion_iterations 100
   -congestion_report_file $out/reports/congestion.rpt -verbose}
 estimate_parasitics -global_routing
 
-# Repair at global-route parasitics, as in the tree stage: setup by sizes
-# and flavors on the worst tenth of the failing endpoints, hold with the
-# same margin, so the extracted result keeps a few ps.
+# Repair at global-route parasitics, as in the tree stage: slew and
+# capacitance, then hold with the same margin, so the extracted result keeps
+# a few ps. Setup repair did not finish there and is left out here too.
 set hold_margin 10
 repair_design
-repair_timing -setup -setup_margin $flow(setup_margin) -repair_tns 10 -skip_gate_cloning -skip_buffering \
-  -skip_buffer_removal
-repair_timing -hold -hold_margin $hold_margin
+repair_timing -hold -hold_margin $hold_margin -allow_setup_violations
 global_route -start_incremental
 detailed_placement
 tee -file $out/reports/global_route_repair.txt {global_route -end_incremental \
