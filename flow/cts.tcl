@@ -311,7 +311,8 @@ write_db $out/tree.odb
 # 3,000 failing endpoints.
 #
 # Hold repair times the whole design after each buffer that it inserts, so
-# 5,000 failing scan inputs took it more than an hour. Most hold misses are
+# 5,000 failing scan inputs took it more than an hour. Allowed to cost setup
+# instead, it put 300 ps of delay cells on a failing tracker path. Most hold misses are
 # shift paths between chain neighbours on different branches of the tree,
 # so the scan inputs get their delay cells here in bulk, a few passes with
 # one timing update each, named like those of repair_timing. The rest goes
@@ -348,7 +349,7 @@ foreach pass {1 2 3} {
   estimate_parasitics -placement
 }
 puts "cts: $scan_fixes delay cells on scan inputs"
-repair_timing -hold -hold_margin $hold_margin -allow_setup_violations
+repair_timing -hold -hold_margin $hold_margin
 detailed_placement
 check_placement -verbose
 estimate_parasitics -placement

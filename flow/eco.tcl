@@ -74,7 +74,7 @@ foreach corner {ss ff} {
 if {$needed} {
   set start [net_pins]
   global_route -start_incremental
-  repair_timing -hold -hold_margin 5 -allow_setup_violations
+  repair_timing -hold -hold_margin 5
   detailed_placement
   set changed 0
   dict for {name terms} [net_pins] {

@@ -12,8 +12,9 @@ read_db $build/eco/$flow(top).odb
 set block [ord::get_db_block]
 
 # Fill every row gap, taps stay. Plain fillers only: a decap placed after
-# routing can break spacing to the wires over it.
-filler_placement {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R}
+# routing can break spacing to the wires over it. Each flavor fills beside
+# its own cells, which keep their implant.
+filler_placement {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L}
 check_placement
 global_connect
 

@@ -70,6 +70,10 @@ if {$step eq "abstract"} {
   read_sdc [view_sdc $out]
   set_propagated_clock [all_clocks]
 
+  # The SDC's set_load reaches nets already reduced for its arrival queries
+  # only once the parasitics are read again.
+  read_spef $out/${top}_$corner.spef
+
   # write_timing_model puts the source latency into the model
   set_clock_latency -source 0 [all_clocks]
   write_timing_model -library_name ${top}_$corner -cell_name $top $out/${top}_$corner.lib

@@ -70,7 +70,7 @@ build/views/rob_ff.lib: build/views/rob_tt.lib
 # project checks on the final layout
 checks: check-no-slvt check-hold-buffers check-clock-slew check-power-ratio check-scan-shift check-four-state
 
-$(CHECKS_DIR)/cells.v: build/tech/tech.tcl scripts/checks/sim_cells.tcl
+$(CHECKS_DIR)/cells.v: build/tech/tech.tcl scripts/checks/sim_cells.tcl $(wildcard rtl/macro_models/*.v)
 	tclsh scripts/checks/sim_cells.tcl build/tech $@
 
 check-no-slvt: build/final/rob.gds
@@ -103,13 +103,14 @@ check-four-state: build/final/rob.v $(CHECKS_DIR)/cells.v
 checks-selftest: selftest-no-slvt selftest-hold-buffers selftest-clock-slew selftest-power-ratio \
   selftest-scan-shift selftest-four-state
 
-# $(call expect_failure,NAME,COMMAND): pass when COMMAND fails with a FAIL line of its own
+# $(call expect_failure,NAME,REASON,COMMAND): pass when COMMAND fails and
+# its output names the expected reason
 define expect_failure
 	@mkdir -p $(CHECKS_DIR)/selftest
-	@if $(2) > $(CHECKS_DIR)/selftest/$(1).log 2>&1; then \
+	@if $(3) > $(CHECKS_DIR)/selftest/$(1).log 2>&1; then \
 	  echo "$(1): the check passed a bad input"; exit 1; \
-	elif grep -q '^[a-z_]*: FAIL' $(CHECKS_DIR)/selftest/$(1).log; then \
-	  grep -m 1 '^[a-z_]*: FAIL' $(CHECKS_DIR)/selftest/$(1).log; echo "$(1): failed as expected"; \
+	elif grep -q '$(2)' $(CHECKS_DIR)/selftest/$(1).log; then \
+	  grep -m 1 '$(2)' $(CHECKS_DIR)/selftest/$(1).log; echo "$(1): failed as expected"; \
 	else \
 	  tail -5 $(CHECKS_DIR)/selftest/$(1).log; echo "$(1): failed for another reason"; exit 1; \
 	fi
@@ -117,38 +118,38 @@ endef
 
 # an SLVT inverter in the netlist, then an SLVT cell placed in the GDS
 selftest-no-slvt: build/final/rob.gds
-	$(call expect_failure,no_slvt_netlist,$(PYTHON_KLAYOUT) scripts/checks/no_slvt.py build/tech tests/cases/no_slvt_bad.v build/final/rob.gds)
+	$(call expect_failure,no_slvt_netlist,outside the set-up,$(PYTHON_KLAYOUT) scripts/checks/no_slvt.py build/tech tests/cases/no_slvt_bad.v build/final/rob.gds)
 	$(PYTHON_KLAYOUT) -c "import klayout.db as db; layout = db.Layout(); layout.read('build/final/rob.gds'); \
 	  top = layout.top_cell(); slvt = layout.create_cell('INVx1_ASAP7_75t_SL'); \
 	  top.insert(db.CellInstArray(slvt.cell_index(), db.Trans())); layout.write('$(CHECKS_DIR)/selftest/slvt.gds')"
-	$(call expect_failure,no_slvt_gds,$(PYTHON_KLAYOUT) scripts/checks/no_slvt.py build/tech build/final/rob.v $(CHECKS_DIR)/selftest/slvt.gds)
+	$(call expect_failure,no_slvt_gds,outside the set-up,$(PYTHON_KLAYOUT) scripts/checks/no_slvt.py build/tech build/final/rob.v $(CHECKS_DIR)/selftest/slvt.gds)
 
 # extra buffers named as hold repair names them, a quarter of the cell area
 selftest-hold-buffers: build/final/rob.odb
 	@mkdir -p $(CHECKS_DIR)/selftest
 	env CHECK_DB=build/final/rob.odb BAD_DB=$(CHECKS_DIR)/selftest/hold.odb $(OPENROAD) scripts/checks/hold_buffer_bad.tcl
-	$(call expect_failure,hold_buffer_share,env CHECK_DB=$(CHECKS_DIR)/selftest/hold.odb $(OPENROAD) scripts/checks/hold_buffer_share.tcl)
+	$(call expect_failure,hold_buffer_share,FAIL: [0-9]* hold buffers,env CHECK_DB=$(CHECKS_DIR)/selftest/hold.odb $(OPENROAD) scripts/checks/hold_buffer_share.tcl)
 
 # the functional SDC with a 5 ps clock-path limit
 selftest-clock-slew: build/views/rob_ff.lib
-	$(call expect_failure,clock_slew,env CHECK_DB=build/final/rob.odb CHECK_SPEF=build/views/rob_ss.spef CHECK_CORNER=ss \
+	$(call expect_failure,clock_slew,pins over,env CHECK_DB=build/final/rob.odb CHECK_SPEF=build/views/rob_ss.spef CHECK_CORNER=ss \
 	  CHECK_SDC=tests/cases/clock_slew_tight.sdc $(OPENROAD) scripts/checks/clock_slew.tcl)
 
 # the full-load run taken for idle and the idle run for full load
 selftest-power-ratio: build/views/rob_ff.lib $(CHECKS_DIR)/cells.v
-	$(call expect_failure,power_ratio,tclsh scripts/checks/power_ratio.tcl $(CHECKS_DIR)/power_swapped build/final/rob.v \
+	$(call expect_failure,power_ratio,FAIL: idle .* ratio,tclsh scripts/checks/power_ratio.tcl $(CHECKS_DIR)/power_swapped build/final/rob.v \
 	  $(CHECKS_DIR)/cells.v build/final/rob.odb build/views/rob_tt.spef workload idle)
 
 # the first scan flop of the netlist with its scan input tied low
 selftest-scan-shift: build/final/rob.v $(CHECKS_DIR)/cells.v
 	@mkdir -p $(CHECKS_DIR)/selftest
 	perl -0pe 's/\.SI\([^()]*\)/.SI(1'"'"'b0)/' build/final/rob.v > $(CHECKS_DIR)/selftest/broken_chain.v
-	$(call expect_failure,scan_shift,tclsh scripts/checks/scan_shift.tcl $(CHECKS_DIR)/selftest/scan \
+	$(call expect_failure,scan_shift,SCAN_SHIFT FAIL:,tclsh scripts/checks/scan_shift.tcl $(CHECKS_DIR)/selftest/scan \
 	  $(CHECKS_DIR)/selftest/broken_chain.v $(CHECKS_DIR)/cells.v $(SCAN_REPORT))
 
 # a stand-in with an output register that no reset reaches
 selftest-four-state:
-	$(call expect_failure,four_state,tclsh scripts/checks/four_state.tcl files $(CHECKS_DIR)/selftest/four_state \
+	$(call expect_failure,four_state,FOUR_STATE FAIL:,tclsh scripts/checks/four_state.tcl files $(CHECKS_DIR)/selftest/four_state \
 	  tests/cases/four_state_bad.sv)
 
 # the full sign-off and the project's own checks

@@ -45,6 +45,8 @@ read_spef $::env(CHECK_SPEF)
 set ::clock_tree_built 1
 if {[catch {read_sdc $::env(CHECK_SDC)} message]} { fail "cannot read $::env(CHECK_SDC): $message" }
 set_propagated_clock [all_clocks]
+# set_load in the SDC reaches the reduced nets once the SPEF is read again
+read_spef $::env(CHECK_SPEF)
 
 set block [ord::get_db_block]
 set nets {}

@@ -45,7 +45,8 @@ if {$kind eq "rtl"} {
 } elseif {$kind eq "netlist"} {
   lassign [lrange $argv 2 3] netlist cells
   if {![file exists $netlist] || ![file exists $cells]} { fail "missing netlist or cell models" }
-  set sources [list $netlist $cells {*}$macro_models]
+  if {[catch {exec tclsh scripts/checks/netlist_wrapper.tcl $netlist $out/rob_netlist.v} message]} { fail $message }
+  set sources [list $out/rob_netlist.v $cells {*}[glob [file dirname $cells]/macro_models/*.v]]
 } else {
   set sources [lrange $argv 2 end]
 }

@@ -35,7 +35,7 @@ set period [dict get [lindex [dict get $design clocks] 0] period_ns]
 if {[catch {exec tclsh scripts/checks/netlist_wrapper.tcl $netlist $out/rob_netlist.v} message]} { fail $message }
 set includes [lmap dir [dict get $bench inc] { string cat -I $dir }]
 if {[catch {exec verilator --binary --timing --trace -Wno-fatal -Wno-lint -Wno-style --timescale 1ns/1ps \
-    --top-module power_top {*}$includes $out/rob_netlist.v $cells {*}[glob rtl/macro_models/*.v] \
+    --top-module power_top {*}$includes $out/rob_netlist.v $cells {*}[glob [file dirname $cells]/macro_models/*.v] \
     {*}[dict get $bench files] scripts/checks/power_top.sv -Mdir $out/obj -j 8 > $out/build.log 2>@1} message]} {
   fail "verilator build failed, see $out/build.log"
 }

@@ -12,6 +12,8 @@ read_spef $::env(POWER_SPEF)
 set ::clock_tree_built 1
 read_sdc constraints/rob_func.sdc
 set_propagated_clock [all_clocks]
+# set_load in the SDC reaches the reduced nets once the SPEF is read again
+read_spef $::env(POWER_SPEF)
 
 set block [ord::get_db_block]
 

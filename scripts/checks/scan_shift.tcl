@@ -36,7 +36,7 @@ close $handle
 if {$chains != 16} { fail "$report lists $chains chains, not 16" }
 
 if {[catch {exec iverilog -g2012 -o $out/scan_shift.vvp -s scan_shift_tb \
-    scripts/checks/scan_shift_tb.sv $out/rob_netlist.v $cells {*}[glob rtl/macro_models/*.v] 2>@1} message]} {
+    scripts/checks/scan_shift_tb.sv $out/rob_netlist.v $cells {*}[glob [file dirname $cells]/macro_models/*.v] 2>@1} message]} {
   fail "iverilog: [string range $message 0 400]"
 }
 if {[catch {exec timeout 1800 vvp -n $out/scan_shift.vvp {*}$plusargs > $out/scan_shift.log 2>@1} message]} {
