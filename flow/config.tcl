@@ -59,5 +59,7 @@ set flow(sync_first_stage) [list {*.meta\[*} {*.meta$*} {*.stage\[0\]*}]
 
 # placement
 set flow(place_density) 0.62
-set flow(setup_margin) 0
+# Setup repair after the tree is too slow here, so placement repairs with
+# the margin that the tree takes back (about 100 ps on the tracker in cts-3).
+set flow(setup_margin) 80
 set flow(repair_sequence) "unbuffer,sizeup,swap,buffer,vt_swap,clone,split"

@@ -54,12 +54,13 @@ puts "cts: [dict size $macro_clock_pins] macro clock pins taken off the clock ne
 # tree
 # LVT buffers give a shorter insertion delay, so less of it is lost to the
 # 5% derates. Clock gates enter the top tree as sinks that carry the
-# insertion delay of their own subtree, and levels are balanced between gated
-# and free branches.
+# insertion delay of their own subtree. Level balancing is left off: in cts-3
+# it hung the tracker's entry gates on the root and padded 250 ps of buffers
+# below them, which their enables lost at the gating check.
 repair_clock_inverters
 set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
 clock_tree_synthesis -buf_list $clock_buffers -root_buf BUFx16f_ASAP7_75t_L \
-  -sink_clustering_enable -balance_levels -repair_clock_nets
+  -sink_clustering_enable -repair_clock_nets
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
@@ -167,56 +168,158 @@ proc register_arrivals {} {
   return $arrivals
 }
 
-# Clock gates
-# The tree builder balances gated branches against free ones coarsely, and a
-# gate's registers can come out up to 100 ps early. Each gate whose registers
-# are early against the mean of the free registers gets buffers in series in
-# front of its clock pin. This only adds delay on a gate's own branch, so the
-# loads on the shared tree stay as they were.
-proc gate_delays {arrivals reference} {
-  set late {}
-  foreach net [tree_nets [[[ord::get_db_block] findBTerm clk_core] getNet]] {
+# Leaf balancing
+# The tree builder balances gated branches against free ones coarsely: after
+# cts-2 the gated groups' mean arrivals at ss spread from 411 to 551 ps and
+# the free registers from 504 to 604. Every leaf net (a net that reaches
+# register clock pins) whose registers are early against the target gets
+# delay buffers in front of its driver's input. A buffer drives one net, so
+# this delays that leaf alone. The target is the arrival below which 90% of
+# the registers lie; the later tenth is left as it is.
+
+# every net of a clock below a port, through buffers, inverters and clock gates
+proc all_tree_nets {root} {
+  set nets [list $root]
+  set found {}
+  while {[llength $nets]} {
+    set net [lindex $nets 0]
+    set nets [lrange $nets 1 end]
+    lappend found $net
     foreach iterm [$net getITerms] {
-      if {![$iterm isInputSignal] || ![string match ICG* [[[$iterm getInst] getMaster] getName]]} continue
-      set leaves {}
-      foreach gated [tree_nets [[[$iterm getInst] findITerm GCLK] getNet]] {
-        foreach sink [$gated getITerms] {
-          set name [iterm_name $sink]
-          if {[dict exists $arrivals $name]} { lappend leaves [dict get $arrivals $name ss] }
-        }
+      if {![$iterm isInputSignal]} continue
+      set inst [$iterm getInst]
+      set master_name [[$inst getMaster] getName]
+      if {[string match ICG* $master_name]} {
+        if {[[$iterm getMTerm] getName] ne "CLK"} continue
+        set output [$inst findITerm GCLK]
+      } elseif {[regexp {^(BUF|INV)} $master_name]} {
+        set output [$inst findITerm Y]
+      } else {
+        continue
       }
-      if {[llength $leaves]} { lappend late [list $iterm [expr {$reference - [mean $leaves]}]] }
+      if {[$output getNet] ne "NULL"} { lappend nets [$output getNet] }
     }
   }
-  return $late
+  return $found
 }
 
-set delay_buffer [lindex [get_lib_cells */BUFx4_ASAP7_75t_L] 0]
-set delay_step_ps 20.0
-set arrivals [register_arrivals]
-set free {}
-foreach net [tree_nets [[$block findBTerm clk_core] getNet]] {
-  foreach sink [$net getITerms] {
-    set name [iterm_name $sink]
-    if {[dict exists $arrivals $name]} { lappend free [dict get $arrivals $name ss] }
+# {net loads mean count} for each net of clk_core that reaches registers.
+# Loads are the pins in front of which a delay goes: the driver's input on a
+# net that reaches only registers and gates, else the net's own register
+# pins, which then get a buffer of their own, since a delay at that driver
+# would move every branch below it too.
+proc leaf_means {arrivals} {
+  set leaves {}
+  foreach net [all_tree_nets [[[ord::get_db_block] findBTerm clk_core] getNet]] {
+    set times {}
+    set pins {}
+    set trunk 0
+    foreach sink [$net getITerms] {
+      if {[$sink isInputSignal] && [regexp {^(BUF|INV)} [[[$sink getInst] getMaster] getName]]} { set trunk 1 }
+      set name [iterm_name $sink]
+      if {[dict exists $arrivals $name]} {
+        lappend times [dict get $arrivals $name ss]
+        lappend pins $name
+      }
+    }
+    if {![llength $times]} continue
+    set driver [net_driver $net]
+    if {$driver eq ""} continue
+    set inst [$driver getInst]
+    set input [$inst findITerm A]
+    if {$input eq "NULL"} { set input [$inst findITerm CLK] }
+    if {$input eq "NULL" || $trunk} {
+      set loads $pins
+    } else {
+      set loads [list [iterm_name $input]]
+    }
+    lappend leaves [list $net $loads [mean $times] [llength $times]]
   }
+  return $leaves
 }
-set reference [mean $free]
+
+# {clock_pin latest} for each clock gate with no gate below it: its clock
+# pin and the latest mean arrival of a leaf below it
+proc gate_latest {arrivals} {
+  set gates {}
+  foreach net [all_tree_nets [[[ord::get_db_block] findBTerm clk_core] getNet]] {
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal] || [[$iterm getMTerm] getName] ne "CLK"} continue
+      set inst [$iterm getInst]
+      if {![string match ICG* [[$inst getMaster] getName]]} continue
+      set nested 0
+      set latest ""
+      foreach below [all_tree_nets [[$inst findITerm GCLK] getNet]] {
+        set times {}
+        foreach sink [$below getITerms] {
+          if {[$sink isInputSignal] && [string match ICG* [[[$sink getInst] getMaster] getName]]} { set nested 1 }
+          set name [iterm_name $sink]
+          if {[dict exists $arrivals $name]} { lappend times [dict get $arrivals $name ss] }
+        }
+        if {[llength $times]} {
+          set leaf [mean $times]
+          if {$latest eq "" || $leaf > $latest} { set latest $leaf }
+        }
+      }
+      if {!$nested && $latest ne ""} { lappend gates [list [iterm_name $iterm] $latest] }
+    }
+  }
+  return $gates
+}
+
+proc register_target {arrivals fraction} {
+  set times {}
+  dict for {pin corners} $arrivals { lappend times [dict get $corners ss] }
+  set times [lsort -real $times]
+  return [lindex $times [expr {int($fraction * ([llength $times] - 1))}]]
+}
+
+set delay_buffer [lindex [get_lib_cells */BUFx2_ASAP7_75t_L] 0]
+set delay_step_ps 16.0
+set arrivals [register_arrivals]
+set before_low [register_target $arrivals 0.0]
+set before_high [register_target $arrivals 1.0]
+set target [register_target $arrivals 0.9]
 set inserted 0
+
+# A gate's delay goes in front of its clock pin, up to its latest leaf, so
+# that its enable keeps the time that the registers have. The leaves below
+# it then take the rest.
 foreach pass {1 2} {
-  foreach entry [gate_delays $arrivals $reference] {
-    lassign $entry iterm early
-    set count [expr {int(floor($early / $delay_step_ps))}]
-    for {set step 0} {$step < $count} {incr step} {
-      insert_buffer -buffer_cell $delay_buffer -load_pins [get_pins [iterm_name $iterm]] \
+  foreach gate [gate_latest $arrivals] {
+    lassign $gate pin latest
+    set steps [expr {int(floor(($target - $latest) / $delay_step_ps))}]
+    set loads [list $pin]
+    for {set step 0} {$step < min($steps, 10)} {incr step} {
+      insert_buffer -buffer_cell $delay_buffer -load_pins [get_pins $loads] \
         -buffer_name clkdelay_$inserted -net_name clkdelay_net_$inserted
+      set loads [list clkdelay_$inserted/A]
       incr inserted
     }
   }
   estimate_parasitics -placement
   set arrivals [register_arrivals]
 }
-puts "cts: [format %.1f $reference] ps mean free arrival at ss, $inserted delay buffers before clock gates"
+set gate_buffers $inserted
+
+foreach pass {1 2 3} {
+  foreach leaf [leaf_means $arrivals] {
+    lassign $leaf net loads leaf_mean count
+    set early [expr {$target - $leaf_mean}]
+    # The first pass stays short of the target; the later ones round.
+    set steps [expr {$pass == 1 ? int(floor($early / $delay_step_ps)) : int(round($early / $delay_step_ps))}]
+    for {set step 0} {$step < min($steps, 10)} {incr step} {
+      insert_buffer -buffer_cell $delay_buffer -load_pins [get_pins $loads] \
+        -buffer_name clkdelay_$inserted -net_name clkdelay_net_$inserted
+      set loads [list clkdelay_$inserted/A]
+      incr inserted
+    }
+  }
+  estimate_parasitics -placement
+  set arrivals [register_arrivals]
+}
+puts [format "cts: registers at ss %.1f to %.1f ps before balancing, target %.1f, %d delay buffers (%d at gates), %.1f to %.1f ps after" \
+  $before_low $before_high $target $inserted $gate_buffers [register_target $arrivals 0.0] [register_target $arrivals 1.0]]
 
 # SRAM clock pins
 # Each macro clock pin (25 fF) gets a buffer of its own beside the pin, whose

@@ -91,19 +91,75 @@ if {$scan_step eq "swap"} {
     return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
   }
 
-  # Order units into a chain that starts and ends at the north edge: down
-  # the west half of its strip and back up the east half.
-  proc scan_order {units centers} {
-    set by_x [lsort -integer -index 1 [lmap unit $units { list $unit [lindex [dict get $centers [lindex $unit 0]] 0] }]]
-    set half [expr {[llength $by_x] / 2}]
-    set west [lmap item [lrange $by_x 0 [expr {$half - 1}]] { lindex $item 0 }]
-    set east [lmap item [lrange $by_x $half end] { lindex $item 0 }]
-    set order {}
-    foreach item [lsort -integer -decreasing -index 0 [lmap unit $west { list [lindex [dict get $centers [lindex $unit 0]] 1] $unit }]] {
-      lappend order [lindex $item 1]
+  # The clock gate that drives a flop's clock pin, or the flop itself when
+  # its clock comes from the port. Flops of one gate share one branch of the
+  # tree, so chain neighbours in one group have no skew between them.
+  proc scan_group {inst} {
+    set net [[$inst findITerm CLK] getNet]
+    if {$net ne "NULL" && ![llength [$net getBTerms]]} {
+      foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal] && [string match ICG* [[[$iterm getInst] getMaster] getName]]} {
+          return [[$iterm getInst] getName]
+        }
+      }
     }
-    foreach item [lsort -integer -increasing -index 0 [lmap unit $east { list [lindex [dict get $centers [lindex $unit 0]] 1] $unit }]] {
-      lappend order [lindex $item 1]
+    return [$inst getName]
+  }
+
+  # Units gathered into clock groups: {key x y units}, x and y the mean of
+  # the units' first flops.
+  proc scan_groups {units centers} {
+    set members {}
+    foreach unit $units {
+      dict lappend members [scan_group [lindex $unit end]] $unit
+    }
+    # A large group is cut by place into parts of at most 64 units, so that
+    # the strips can stay about equal.
+    set parts {}
+    dict for {key list} $members {
+      if {[llength $list] <= 96} {
+        dict set parts $key $list
+        continue
+      }
+      set by_x [lsort -integer -index 1 [lmap unit $list { list $unit [lindex [dict get $centers [lindex $unit 0]] 0] }]]
+      set count [expr {int(ceil([llength $list] / 64.0))}]
+      set size [expr {int(ceil([llength $list] / double($count)))}]
+      for {set part 0} {$part < $count} {incr part} {
+        set slice [lrange $by_x [expr {$part * $size}] [expr {($part + 1) * $size - 1}]]
+        dict set parts "$key:$part" [lmap item $slice { lindex $item 0 }]
+      }
+    }
+    set groups {}
+    dict for {key list} $parts {
+      set sx 0.0
+      set sy 0.0
+      foreach unit $list {
+        lassign [dict get $centers [lindex $unit 0]] x y
+        set sx [expr {$sx + $x}]
+        set sy [expr {$sy + $y}]
+      }
+      set n [llength $list]
+      lappend groups [list $key [expr {$sx / $n}] [expr {$sy / $n}] $list]
+    }
+    return $groups
+  }
+
+  # Order groups into a chain that starts and ends at the north edge: down
+  # the west half of its strip and back up the east half. Inside a group the
+  # units follow the same direction.
+  proc scan_order {groups centers} {
+    set by_x [lsort -real -index 1 $groups]
+    set half [expr {[llength $by_x] / 2}]
+    set west [lsort -real -decreasing -index 2 [lrange $by_x 0 [expr {$half - 1}]]]
+    set east [lsort -real -increasing -index 2 [lrange $by_x $half end]]
+    set order {}
+    foreach group $west {
+      set items [lmap unit [lindex $group 3] { list [lindex [dict get $centers [lindex $unit 0]] 1] $unit }]
+      foreach item [lsort -integer -decreasing -index 0 $items] { lappend order [lindex $item 1] }
+    }
+    foreach group $east {
+      set items [lmap unit [lindex $group 3] { list [lindex [dict get $centers [lindex $unit 0]] 1] $unit }]
+      foreach item [lsort -integer -increasing -index 0 $items] { lappend order [lindex $item 1] }
     }
     return $order
   }
@@ -153,19 +209,19 @@ if {$scan_step eq "swap"} {
     return $units
   }
 
-  # core flops into vertical strips of equal size, one strip a chain
+  # core flops into vertical strips of about equal size, one strip a chain,
+  # each clock group whole in one strip
   set core_chains [expr {$flow(scan_chains) - 1}]
   set core_units [scan_units [dict get $flops_by_root clk_core] $first_stages $glued]
-  set core_units [lsort -integer -index 1 [lmap unit $core_units { list $unit [lindex [dict get $centers [lindex $unit 0]] 0] }]]
-  set core_units [lmap item $core_units { lindex $item 0 }]
+  set core_groups [lsort -real -index 1 [scan_groups $core_units $centers]]
   set core_flops [llength [concat {*}$core_units]]
   set chains {}
   set strip {}
   set placed 0
   set chain 0
-  foreach unit $core_units {
-    lappend strip $unit
-    incr placed [llength $unit]
+  foreach group $core_groups {
+    lappend strip $group
+    foreach unit [lindex $group 3] { incr placed [llength $unit] }
     if {$placed >= round(($chain + 1) * double($core_flops) / $core_chains) && $chain < $core_chains - 1} {
       dict set chains $chain [scan_order $strip $centers]
       set strip {}
@@ -177,7 +233,8 @@ if {$scan_step eq "swap"} {
   if {[dict exists $flops_by_root $flow(ts_clock_port)]} {
     set ts_units [scan_units [dict get $flops_by_root $flow(ts_clock_port)] $first_stages $glued]
   }
-  dict set chains $flow(ts_chain) [scan_order $ts_units $centers]
+  dict set chains $flow(ts_chain) [scan_order [scan_groups $ts_units $centers] $centers]
+  puts "scan: [llength $core_groups] clock groups of clk_core flops"
 
   # stitch
   set report [open $flow(scan_report) w]

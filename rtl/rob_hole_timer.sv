@@ -65,6 +65,7 @@ module rob_hole_timer #(
   logic [5:0]  relay_source;
   logic [8:0]  margin_load;
   logic        state_enable;
+  logic        gate_reset_q;
   logic        state_clk;
   logic [NUM_SOURCES-1:0] seen_direct_q;
   logic [NUM_SOURCES-1:0] seen_relay_q;
@@ -208,7 +209,13 @@ module rob_hole_timer #(
   assign direct_source = ram_read_data[5:0];
   assign relay_source = ram_read_data[13:8];
   assign margin_load = {1'b0, margin} + 9'd1;
-  assign state_enable = slot_start_q | (|hole_restart) | ~rst_n;
+  // The gates see the reset one cycle late, from a register of their own,
+  // so that their enables do not wait for the reset tree.
+  always_ff @(posedge clk) begin
+    gate_reset_q <= ~rst_n;
+  end
+
+  assign state_enable = slot_start_q | (|hole_restart) | gate_reset_q;
 
   rob_icg u_state_gate (
     .clk(clk),
@@ -251,16 +258,18 @@ module rob_hole_timer #(
 
     // The countdown only clocks while armed. It is loaded in the cycle after
     // arming and returns to zero when disarmed, which keeps zero as the
-    // not-yet-loaded mark. Slot starts are at least five cycles apart.
+    // not-yet-loaded mark. Slot starts are at least five cycles apart. The
+    // gate stays open for one cycle after the reset, and the countdown is
+    // held at zero there too, or it would load.
     rob_icg u_countdown_gate (
       .clk(clk),
-      .enable(armed_q[s] | ~rst_n),
+      .enable(armed_q[s] | gate_reset_q),
       .test_enable(scan_en),
       .gated_clk(countdown_clk[s])
     );
 
     always_ff @(posedge countdown_clk[s]) begin
-      if (!rst_n || hole_restart[s] || (slot_start_q && (!hole_open[s] || expire))) begin
+      if (!rst_n || gate_reset_q || hole_restart[s] || (slot_start_q && (!hole_open[s] || expire))) begin
         countdown_q <= 9'd0;
       end else if (countdown_q == 9'd0) begin
         countdown_q <= margin_load;

@@ -128,6 +128,7 @@ module rob_tracker #(
   entry_t entry_q [NUM_SOURCES];
   logic [NUM_SOURCES-1:0] entry_enable;
   logic [NUM_SOURCES-1:0] entry_clk;
+  logic                   gate_reset_q;
 
   // in-flight release
   logic                   held_q;
@@ -141,6 +142,7 @@ module rob_tracker #(
 
   // shared read port for release and skip
   logic [NUM_SOURCES-1:0] read_onehot;
+  logic [NUM_SOURCES-1:0] release_keeps_marker;
   view_t                  read_entry;
   commit_t                release_value;
 
@@ -235,10 +237,12 @@ module rob_tracker #(
 
   // A settled marker lies 16 to 2^15 - 1 ahead of the head, so a release can
   // only bring it to the last window position, where it is cleared.
+  // Each entry forms its own marker test from its flops, so that only one
+  // bit of it passes the read multiplexer and no comparator sits behind it.
   always_comb begin
     release_value.expected = advance(read_entry.expected, 4'd1);
     release_value.bitmap = {1'b0, read_entry.bitmap[15:1]};
-    release_value.marker_valid = read_entry.marker_valid & (read_entry.marker != read_entry.expected) & (read_entry.marker != read_entry.expected + 16'd16);
+    release_value.marker_valid = |(release_keeps_marker & read_onehot);
     release_value.clear_fresh = 1'b0;
   end
 
@@ -452,9 +456,16 @@ module rob_tracker #(
   assign w_restart = cfg_write_w | skip_absorb | head_filled | fresh_cleared;
   assign w_select = w_onehot_q & {NUM_SOURCES{w_active}};
 
+  // The gates see the reset one cycle late, from a register of their own,
+  // so that their enables do not wait for the reset tree. The reset lasts
+  // far longer than one cycle.
+  always_ff @(posedge clk) begin
+    gate_reset_q <= ~rst_n;
+  end
+
   // entries
   for (genvar s = 0; s < NUM_SOURCES; s++) begin : g_entry
-    assign entry_enable[s] = w_select[s] | pending_onehot[s] | (skip_onehot_q[s] & skip_valid_q) | ~rst_n;
+    assign entry_enable[s] = w_select[s] | pending_onehot[s] | (skip_onehot_q[s] & skip_valid_q) | gate_reset_q;
 
     rob_icg u_gate (
       .clk(clk),
@@ -486,6 +497,10 @@ module rob_tracker #(
     end
 
     assign entry_q[s] = state_q;
+
+    // marker left valid by a release of this entry
+    assign release_keeps_marker[s] = state_q.marker_valid & (state_q.marker != state_q.expected)
+                                   & (state_q.marker != state_q.expected + 16'd16);
 
     // requests
     assign hole_open[s] = ~state_q.bitmap[0] & ((state_q.bitmap[15:1] != 15'd0) | state_q.marker_valid);
