@@ -54,13 +54,14 @@ puts "cts: [dict size $macro_clock_pins] macro clock pins taken off the clock ne
 # tree
 # LVT buffers give a shorter insertion delay, so less of it is lost to the
 # 5% derates. Clock gates enter the top tree as sinks that carry the
-# insertion delay of their own subtree. Level balancing is left off: in cts-3
-# it hung the tracker's entry gates on the root and padded 250 ps of buffers
-# below them, which their enables lost at the gating check.
+# insertion delay of their own subtree. The builder's own delay buffers are
+# left out: in cts-3 it put them below the tracker's entry gates, 250 ps
+# that the gates' enables lost at the gating check. The balancing below puts
+# such delays in front of the gates instead.
 repair_clock_inverters
 set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
 clock_tree_synthesis -buf_list $clock_buffers -root_buf BUFx16f_ASAP7_75t_L \
-  -sink_clustering_enable -repair_clock_nets
+  -sink_clustering_enable -repair_clock_nets -delay_buffer_derate 0
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
