@@ -152,7 +152,13 @@ selftest-four-state:
 	$(call expect_failure,four_state,FOUR_STATE FAIL:,tclsh scripts/checks/four_state.tcl files $(CHECKS_DIR)/selftest/four_state \
 	  tests/cases/four_state_bad.sv)
 
-# the full sign-off and the project's own checks
+# the full sign-off and the project's own checks; SIGNOFF_ARGS=--record
+# renews runs/signoff.csv after a change that moves the figures
+SIGNOFF_ARGS ?=
+# The own checks and their self-tests run even when the sign-off fails, and each
+# runs even when another fails; make signoff fails if anything did.
 signoff: views
-	signoff run signoff/rob.toml -j 8
-	$(MAKE) checks
+	@status=0; \
+	signoff run signoff/rob.toml -j 8 $(SIGNOFF_ARGS) || status=1; \
+	$(MAKE) -k checks checks-selftest || status=1; \
+	exit $$status

@@ -143,6 +143,8 @@ module rob_tracker #(
   // shared read port for release and skip
   logic [NUM_SOURCES-1:0] read_onehot;
   logic [NUM_SOURCES-1:0] release_keeps_marker;
+  logic [NUM_SOURCES-1:0][15:0] release_next_expected;
+  logic [15:0]            release_expected;
   view_t                  read_entry;
   commit_t                release_value;
 
@@ -151,6 +153,8 @@ module rob_tracker #(
   logic [NUM_SOURCES-1:0] skip_onehot_q;
   logic [5:0]             skip_source_q;
   view_t                  skip_entry_q;
+  logic [3:0]             skip_distance_q;
+  logic [15:0]            skip_marker_distance_q;
   commit_t                skip_value;
   logic [15:0]            skip_lost;
   logic                   skip_moves;
@@ -237,10 +241,17 @@ module rob_tracker #(
 
   // A settled marker lies 16 to 2^15 - 1 ahead of the head, so a release can
   // only bring it to the last window position, where it is cleared.
-  // Each entry forms its own marker test from its flops, so that only one
-  // bit of it passes the read multiplexer and no comparator sits behind it.
+  // Each entry forms its own next head and marker test from its flops, so
+  // that no adder or comparator sits behind the read multiplexer.
   always_comb begin
-    release_value.expected = advance(read_entry.expected, 4'd1);
+    release_expected = '0;
+    for (int s = 0; s < NUM_SOURCES; s++) begin
+      release_expected = release_expected | (release_next_expected[s] & {16{read_onehot[s]}});
+    end
+  end
+
+  always_comb begin
+    release_value.expected = release_expected;
     release_value.bitmap = {1'b0, read_entry.bitmap[15:1]};
     release_value.marker_valid = |(release_keeps_marker & read_onehot);
     release_value.clear_fresh = 1'b0;
@@ -267,8 +278,12 @@ module rob_tracker #(
     end
   end
 
+  // The skip's shift and marker distance are formed in the grant cycle, so
+  // that its commit cycle only applies them.
   always_ff @(posedge clk) begin
     skip_entry_q <= read_entry;
+    skip_distance_q <= first_present(read_entry.bitmap);
+    skip_marker_distance_q <= read_entry.marker - read_entry.expected;
   end
 
   always_comb begin
@@ -280,8 +295,8 @@ module rob_tracker #(
     skip_value.bitmap = skip_entry_q.bitmap;
     skip_value.marker_valid = skip_entry_q.marker_valid;
     skip_lost = 16'd0;
-    marker_distance = skip_entry_q.marker - skip_entry_q.expected;
-    distance = first_present(skip_entry_q.bitmap);
+    marker_distance = skip_marker_distance_q;
+    distance = skip_distance_q;
     window_case = !skip_entry_q.bitmap[0] && skip_entry_q.bitmap != 16'd0;
     marker_case = skip_entry_q.bitmap == 16'd0 && skip_entry_q.marker_valid;
     if (window_case) begin
@@ -498,7 +513,8 @@ module rob_tracker #(
 
     assign entry_q[s] = state_q;
 
-    // marker left valid by a release of this entry
+    // head and marker after a release of this entry
+    assign release_next_expected[s] = advance(state_q.expected, 4'd1);
     assign release_keeps_marker[s] = state_q.marker_valid & (state_q.marker != state_q.expected)
                                    & (state_q.marker != state_q.expected + 16'd16);
 
