@@ -175,9 +175,9 @@ proc register_arrivals {} {
 # the free registers from 504 to 604. Every leaf net (a net that reaches
 # register clock pins) whose registers are early against the target gets
 # delay buffers in front of its driver's input. A buffer drives one net, so
-# this delays that leaf alone. The target is the arrival below which 97% of
-# the registers lie. At 90% (cts-4) the late tenth still launched 55 ps after
-# the registers it fed.
+# this delays that leaf alone. The target is the arrival below which 90% of
+# the registers lie. A target at 97% (cts-5) took 5,684 delay buffers and
+# spread the arrivals further (113 ps against 85).
 
 # every net of a clock below a port, through buffers, inverters and clock gates
 proc all_tree_nets {root} {
@@ -281,7 +281,7 @@ set delay_step_ps 16.0
 set arrivals [register_arrivals]
 set before_low [register_target $arrivals 0.0]
 set before_high [register_target $arrivals 1.0]
-set target [register_target $arrivals 0.97]
+set target [register_target $arrivals 0.9]
 set inserted 0
 
 # A gate's delay goes in front of its clock pin, up to its latest leaf, so
