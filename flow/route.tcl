@@ -38,16 +38,17 @@ foreach pattern $tech(dont_use) {
 # clock on M4 to M7. M8 and M9 carry the supply alone.
 set_routing_layers -signal M2-M7 -clock $flow(clock_layers)
 
-# Capacity kept back per layer, judged on the congestion report. With M2 to
-# M7 at 0.30, 0.25 and 0.15 the overflow sat on the horizontal layers M4
-# (4,472) and M6 (3,547), all other layers under 700, while M5 and M7 were a
-# quarter used or less. M4 and M6 keep 0.05 back, and global routing then
-# ends with no overflow.
-set_global_routing_layer_adjustment M2 0.30
+# Capacity kept back per layer, judged on the congestion report. On the
+# cts-4 tree, with M2 to M7 at 0.30, 0.25, 0.05, 0.15, 0.05 and 0.15, the first
+# pass overflowed by 110,066, nearly all on the horizontal layers M2 (54,428),
+# M4 (37,653) and M6 (15,440), in the band between the two rows of buffer
+# macros, while M7 was 6% used. Keeping back 0.15 on M2 and nothing on M4 and
+# M6 halved it (60,654) and leaves the rest to the extra iterations.
+set_global_routing_layer_adjustment M2 0.15
 set_global_routing_layer_adjustment M3 0.25
-set_global_routing_layer_adjustment M4 0.05
+set_global_routing_layer_adjustment M4 0.0
 set_global_routing_layer_adjustment M5 0.15
-set_global_routing_layer_adjustment M6 0.05
+set_global_routing_layer_adjustment M6 0.0
 set_global_routing_layer_adjustment M7 0.15
 
 # The tree's root nets carry a double-spacing rule. In congestion the global

@@ -14,9 +14,17 @@ place-2     bc3bf51     placement  -0.3    -0.3       -1.2   n/a       n/a    6,
 cts-1       bc3bf51     clock tree failed in timing repair (see record)
 place-3     d1b2f89     placement  0.0     0.0        -1.2   n/a       n/a    6,811      44,969  54.1%
 cts-2       d1b2f89     cts        -248.3  -245,254   -0.1   0 (GR)    n/a    7,884      n/a     n/a
+place-4     a31758c*    placement  0.0     0.0        -2.8   n/a       n/a    7,297      50,049  54.7%
+cts-3       a31758c*    cts        -298.0  -196,146   1.2    n/a       n/a    7,967      n/a     n/a
+place-5     a31758c     placement  -51.9   -336       1.4    n/a       n/a    7,410      50,402  54.9%
+cts-4       a31758c     cts        -196.4  -54,854    2.8    n/a       n/a    8,097      n/a     n/a
+place-6     25d4b00     placement  -28.8   -831       -0.0   n/a       n/a    7,966      56,812  55.0%
+cts-5       25d4b00     cts        -260.4  -136,089   3.8    n/a       n/a    8,714      n/a     n/a
 ==========  ==========  =========  ======  =========  =====  ========  =====  =========  ======  ======
 
-Cells count placed standard cells without the 9,361 taps. Utilization is cells,
+Cells count placed standard cells without the taps (9,361, and 9,421 from
+place-6 on, whose core is larger). An asterisk marks RTL that differs from
+the commit in the gate reset only (place-4 and cts-3 ran before it). Utilization is cells,
 taps and macros over the 57,340 um2 core.
 
 Records
@@ -29,3 +37,6 @@ Records
    cts-1
    place-3
    cts-2
+   cts-3
+   cts-4
+   cts-5
