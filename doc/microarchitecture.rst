@@ -76,9 +76,12 @@ Release pipeline
   then holds the request and reads one cycle later. ``rd_fire`` is high in the
   cycle whose end is the macro read edge. The tracker commits the release on that
   edge and never earlier, so a later write to the freed slot lands after the
-  read.
+  read. Each entry forms its own next head and marker test from its flops, so
+  the commit passes only the 64-way read multiplexer between the grant register
+  and the entries.
 * A skip grant reads no bank. It commits one edge after its grant cycle, and
-  only if the hole is still lost then. A loss declared at an edge that also
+  only if the hole is still lost then. Its shift and marker distance are
+  registered in the grant cycle. A loss declared at an edge that also
   moves ``E`` is dropped, and the lost flag clears on a head move, a head fill, a
   ``TRACKER`` write or the fresh flag clearing.
 * The arbiter masks source ``hdr_index`` while ``trk_cfg_valid`` is high, so no
@@ -135,9 +138,10 @@ Signal                From            To              Meaning
 Clock gating
 ------------
 
-Each tracker entry and each hole countdown sits behind its own ``rob_icg``,
-whose enable is a registered one-hot, so the gate enables settle early and the
-gates can sit near the clock root. Other registers with an enable are gated by
-synthesis. The slot-count synchronizer is gated off while no source has a hole,
+Each tracker entry and each hole countdown sits behind its own ``rob_icg``.
+Their enables are built from registered one-hots and a registered copy of the
+reset, so they settle early. The reset copy lags the reset by one cycle, which
+leaves the gates open for one cycle after it, and the countdowns are held at
+zero in that cycle. Other registers with an enable are gated by synthesis. The slot-count synchronizer is gated off while no source has a hole,
 and on re-enable it discards two samples and takes a new baseline. During scan
 shift every gate is open through its test enable.
