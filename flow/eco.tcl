@@ -85,7 +85,7 @@ if {$needed} {
     }
   }
   global_route -end_incremental
-  detailed_route -output_drc $out/reports/drc.rpt -bottom_routing_layer M2 -top_routing_layer M7 -verbose 1
+  detailed_route -output_drc $out/reports/drc.rpt -droute_end_iter 20 -bottom_routing_layer M2 -top_routing_layer M7 -verbose 1
   puts $handle "repair round: $changed nets rerouted"
 } else {
   puts $handle "no edits: hold clean at both corners"

@@ -59,8 +59,11 @@ foreach net [$block getNets] {
 }
 
 # global route
+# Extra iterations and router passes are capped for time: on the first full
+# run each extra iteration took up to 5 minutes by the seventh. What overflow
+# is left goes to the detailed router, and its last markers to the record.
 pin_access
-tee -file $out/reports/global_route.txt {global_route -congestion_iterations 30 -allow_congestion \
+tee -file $out/reports/global_route.txt {global_route -congestion_iterations 10 -allow_congestion \
   -congestion_report_file $out/reports/congestion.rpt -verbose}
 estimate_parasitics -global_routing
 
@@ -116,7 +119,7 @@ if {[check_antennas -report_file $out/reports/antenna_global.txt]} {
 }
 
 # detailed route
-detailed_route -output_drc $out/reports/drc.rpt -output_maze $out/maze.log \
+detailed_route -output_drc $out/reports/drc.rpt -output_maze $out/maze.log -droute_end_iter 20 \
   -bottom_routing_layer M2 -top_routing_layer M7 -verbose 1
 check_antennas -report_file $out/reports/antenna.txt
 
