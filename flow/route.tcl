@@ -60,11 +60,11 @@ foreach net [$block getNets] {
 
 # global route
 # Extra iterations and router passes are capped for time: on the first full
-# run each extra iteration took up to 5 minutes by the seventh. What overflow
-# is left goes to the detailed router, and its last markers to the record.
+# run ten extra iterations took 40 minutes. What overflow is left goes to the
+# detailed router, and its last markers to the record.
 pin_access
-tee -file $out/reports/global_route.txt {global_route -congestion_iterations 10 -allow_congestion \
-  -congestion_report_file $out/reports/congestion.rpt -verbose}
+tee -file $out/reports/global_route.txt "global_route -congestion_iterations 3 -allow_congestion \
+  -congestion_report_file $out/reports/congestion.rpt -verbose"
 estimate_parasitics -global_routing
 
 # Repair at global-route parasitics, as in the tree stage: slew and
@@ -107,8 +107,8 @@ puts "route: $scan_fixes delay cells on scan inputs"
 repair_timing -hold -hold_margin $hold_margin
 global_route -start_incremental
 detailed_placement
-tee -file $out/reports/global_route_repair.txt {global_route -end_incremental \
-  -congestion_report_file $out/reports/congestion_repair.rpt -verbose}
+tee -file $out/reports/global_route_repair.txt "global_route -end_incremental \
+  -congestion_report_file $out/reports/congestion_repair.rpt -verbose"
 estimate_parasitics -global_routing
 
 # Antennas. The technology LEF of ASAP7 has no antenna rules, so this is a
