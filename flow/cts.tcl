@@ -205,11 +205,12 @@ proc all_tree_nets {root} {
   return $found
 }
 
-# {net loads mean count} for each net of clk_core that reaches registers.
+# {net loads mean count mixed} for each net of clk_core that reaches registers.
 # Loads are the pins in front of which a delay goes: the driver's input on a
-# net that reaches only registers and gates, else the net's own register
-# pins, which then get a buffer of their own, since a delay at that driver
-# would move every branch below it too.
+# net that reaches only registers, else the net's own register pins, which
+# then get a buffer of their own, since a delay at that driver would move
+# every branch and gate below it too (in the first full run it pushed 830
+# gated registers past the target).
 proc leaf_means {arrivals} {
   set leaves {}
   foreach net [all_tree_nets [[[ord::get_db_block] findBTerm clk_core] getNet]] {
@@ -217,7 +218,7 @@ proc leaf_means {arrivals} {
     set pins {}
     set trunk 0
     foreach sink [$net getITerms] {
-      if {[$sink isInputSignal] && [regexp {^(BUF|INV)} [[[$sink getInst] getMaster] getName]]} { set trunk 1 }
+      if {[$sink isInputSignal] && [regexp {^(BUF|INV|ICG)} [[[$sink getInst] getMaster] getName]]} { set trunk 1 }
       set name [iterm_name $sink]
       if {[dict exists $arrivals $name]} {
         lappend times [dict get $arrivals $name ss]
@@ -230,12 +231,9 @@ proc leaf_means {arrivals} {
     set inst [$driver getInst]
     set input [$inst findITerm A]
     if {$input eq "NULL"} { set input [$inst findITerm CLK] }
-    if {$input eq "NULL" || $trunk} {
-      set loads $pins
-    } else {
-      set loads [list [iterm_name $input]]
-    }
-    lappend leaves [list $net $loads [mean $times] [llength $times]]
+    set mixed [expr {$input eq "NULL" || $trunk}]
+    set loads [expr {$mixed ? $pins : [list [iterm_name $input]]}]
+    lappend leaves [list $net $loads [mean $times] [llength $times] $mixed]
   }
   return $leaves
 }
@@ -276,8 +274,13 @@ proc register_target {arrivals fraction} {
   return [lindex $times [expr {int($fraction * ([llength $times] - 1))}]]
 }
 
+# A delay buffer adds 16 ps and more with its wire. The first pass counts
+# 26 ps a buffer, so that it stays short of the target, and the later ones
+# round with 16.
 set delay_buffer [lindex [get_lib_cells */BUFx2_ASAP7_75t_L] 0]
+set leaf_buffer [lindex [get_lib_cells */BUFx8_ASAP7_75t_L] 0]
 set delay_step_ps 16.0
+set first_step_ps 26.0
 set arrivals [register_arrivals]
 set before_low [register_target $arrivals 0.0]
 set before_high [register_target $arrivals 1.0]
@@ -290,12 +293,14 @@ set inserted 0
 foreach pass {1 2} {
   foreach gate [gate_latest $arrivals] {
     lassign $gate pin latest
-    set steps [expr {int(floor(($target - $latest) / $delay_step_ps))}]
+    set steps [expr {int(floor(($target - $latest) / ($pass == 1 ? $first_step_ps : $delay_step_ps)))}]
     set loads [list $pin]
     for {set step 0} {$step < min($steps, 10)} {incr step} {
-      insert_buffer -buffer_cell $delay_buffer -load_pins [get_pins $loads] \
-        -buffer_name clkdelay_$inserted -net_name clkdelay_net_$inserted
-      set loads [list clkdelay_$inserted/A]
+      # insert_buffer appends a number to the names, so the chain goes on
+      # from the instance that it returns.
+      set buffer [insert_buffer -buffer_cell $delay_buffer -load_pins [get_pins $loads] \
+        -buffer_name clkdelay_$inserted -net_name clkdelay_net_$inserted]
+      set loads [list "[get_full_name $buffer]/A"]
       incr inserted
     }
   }
@@ -306,14 +311,17 @@ set gate_buffers $inserted
 
 foreach pass {1 2 3} {
   foreach leaf [leaf_means $arrivals] {
-    lassign $leaf net loads leaf_mean count
+    lassign $leaf net loads leaf_mean count mixed
     set early [expr {$target - $leaf_mean}]
     # The first pass stays short of the target; the later ones round.
-    set steps [expr {$pass == 1 ? int(floor($early / $delay_step_ps)) : int(round($early / $delay_step_ps))}]
+    set steps [expr {$pass == 1 ? int(floor($early / $first_step_ps)) : int(round($early / $delay_step_ps))}]
     for {set step 0} {$step < min($steps, 10)} {incr step} {
-      insert_buffer -buffer_cell $delay_buffer -load_pins [get_pins $loads] \
-        -buffer_name clkdelay_$inserted -net_name clkdelay_net_$inserted
-      set loads [list clkdelay_$inserted/A]
+      # A buffer that takes over register pins drives them as a leaf buffer
+      # does; a BUFx2 there left 111 ps of slew at a clock pin.
+      set cell [expr {$step == 0 && $mixed ? $leaf_buffer : $delay_buffer}]
+      set buffer [insert_buffer -buffer_cell $cell -load_pins [get_pins $loads] \
+        -buffer_name clkdelay_$inserted -net_name clkdelay_net_$inserted]
+      set loads [list "[get_full_name $buffer]/A"]
       incr inserted
     }
   }

@@ -20,6 +20,8 @@ place-5     a31758c     placement  -51.9   -336       1.4    n/a       n/a    7,
 cts-4       a31758c     cts        -196.4  -54,854    2.8    n/a       n/a    8,097      n/a     n/a
 place-6     25d4b00     placement  -28.8   -831       -0.0   n/a       n/a    7,966      56,812  55.0%
 cts-5       25d4b00     cts        -260.4  -136,089   3.8    n/a       n/a    8,714      n/a     n/a
+cts-6       1b9a00d     cts        -220.0  -144,454   0.3    n/a       n/a    8,689      n/a     n/a
+cts-7       (working)   cts        -191.1  -135,282   0.9    n/a       n/a    8,690      n/a     n/a
 ==========  ==========  =========  ======  =========  =====  ========  =====  =========  ======  ======
 
 Cells count placed standard cells without the taps (9,361, and 9,421 from
@@ -40,3 +42,4 @@ Records
    cts-3
    cts-4
    cts-5
+   cts-6
