@@ -104,7 +104,10 @@ foreach pass {1 2 3} {
   estimate_parasitics -global_routing
 }
 puts "route: $scan_fixes delay cells on scan inputs"
-repair_timing -hold -hold_margin $hold_margin
+
+# Hold repair waits for the extracted parasitics of the ECO stage. On the
+# first full run the global route's detours put 2,264 endpoints up to 307 ps
+# short, and repair_timing had not finished its first pass after 10 minutes.
 global_route -start_incremental
 detailed_placement
 tee -file $out/reports/global_route_repair.txt "global_route -end_incremental \
