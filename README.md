@@ -100,7 +100,8 @@ Known weaknesses:
   whose SE is held at 1, so the flow does not time shift mode; sign-off does.
 - Setup repair after the clock tree is left out: with propagated clocks it
   had not finished a pass in 15 minutes. Placement repairs with 80 ps of
-  margin instead and reaches about 40 ps of it.
+  margin instead, and still ended 51.9 ps and 28.8 ps short with ideal
+  clocks (place-5, place-6).
 - Global routing is capped at three extra iterations and detailed routing at
   20 passes, for time.
 - The SDC sets no clock-path transition limit, so the own clock_slew check
