@@ -23,7 +23,10 @@ set flow(abc_driver) BUFx4_ASAP7_75t_R
 # floorplan
 set flow(utilization) 0.52
 set flow(max_utilization) 0.70
-set flow(aspect) 1.5
+# Width over height. At 1.5 the band between the two buffer macro rows was
+# 23 um and global routing overflowed there (route-1); 1.2 doubles it
+# (place-7).
+set flow(aspect) 1.2
 
 # Rows stop one halo short of every macro, so its pins stay reachable. The
 # shared pin channel of a facing pair holds about one hold buffer per macro

@@ -23,6 +23,7 @@ cts-5       25d4b00     cts        -260.4  -136,089   3.8    n/a       n/a    8,
 cts-6       1b9a00d     cts        -220.0  -144,454   0.3    n/a       n/a    8,689      n/a     n/a
 cts-7       0106b0c     cts        -191.1  -135,282   0.9    n/a       n/a    8,690      n/a     n/a
 route-1     1b9a00d     global     n/a     n/a        -307   119,625   n/a    n/a        n/a     n/a
+place-7     25d4b00+    placement  0.0     0.0        -1.5   70,968 *  n/a    7,725      54,549  54.5%
 ==========  ==========  =========  ======  =========  =====  ========  =====  =========  ======  ======
 
 Cells count placed standard cells without the taps (9,361, and 9,421 from
@@ -30,7 +31,8 @@ place-6 on, whose core is larger). An asterisk marks RTL that differs from
 the commit in the gate reset only (place-4 and cts-3 ran before it).
 Utilization is cells, taps and macros over the core (57,340 um2, and 58,571
 um2 from place-6 on). Hold for route-1 is the worst that repair found at
-global-route parasitics.
+global-route parasitics. place-7 is the frozen RTL with the aspect of the
+commit after 59a4a99; its overflow (marked *) is a first global-route pass.
 
 Records
 -------
@@ -47,3 +49,4 @@ Records
    cts-5
    cts-6
    route-1
+   place-7

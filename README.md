@@ -40,9 +40,10 @@ four-state Icarus run, on the RTL and on that netlist (four_state). CI
 
 Open: setup at SS misses by about 200 ps after the clock tree, on the tracker's
 paths through its 64-way read multiplexers (runs cts-6 and cts-7); the global
-router leaves overflow in the band between the two rows of buffer macros,
-where most of the logic sits (run route-1); every item is listed in
-`signoff/pending` with its figure.
+router left overflow in the band between the two rows of buffer macros on the
+floorplan of the first full run (run route-1), which the taller core of run
+place-7 cuts to less than a third; every item is listed in `signoff/pending`
+with its figure.
 
 ## Targets and results
 
@@ -74,8 +75,14 @@ head and marker test, placement has 56,812 cells without taps, 14% over the
 planned 50,000; the clock tree and hold repair add about 3,300 more (run
 cts-6). 48 sources gave 32,880 synthesized cells on older RTL.
 
-The frozen floorplan: die 300.672 x 201.960 um, core 296.352 x 197.640 um
-(58,571 um2), 51.9% utilization at floorplan and 55.0% placed (run place-6).
+The floorplan of the first full run: die 300.672 x 201.960 um, core 296.352
+x 197.640 um (58,571 um2), 51.9% utilization at floorplan and 55.0% placed
+(run place-6). Its global routing overflowed in the 23 um band between the
+buffer macro rows, so the flow now builds a core of aspect 1.2: die 269.136 x
+225.720 um, core 264.816 x 221.400 um (58,630 um2), 51.8% at floorplan and
+54.5% placed, 54,549 placed cells and WNS 0.0 ps with ideal clocks, and a
+first global-route pass with 70,968 overflow against 250,200 (run place-7).
+No clock tree or routing has been run on it yet.
 
 Known weaknesses:
 
