@@ -37,6 +37,7 @@ foreach pattern $tech(dont_use) {
 # The platform estimates clock wires at 51 ohm/um. The tree is routed on M5
 # and above, which has 19, so the tree is built and timed with M5 values.
 set_wire_rc -clock -layer M5
+source flow/legalize.tcl
 
 # SRAM clock pins
 # The tree builder would put the 19 macros on a tree of their own. Their
@@ -58,12 +59,13 @@ puts "cts: [dict size $macro_clock_pins] macro clock pins taken off the clock ne
 # left out: in cts-3 it put them below the tracker's entry gates, 250 ps
 # that the gates' enables lost at the gating check. The balancing below puts
 # such delays in front of the gates instead.
+set frozen_cells [placed_cells]
 repair_clock_inverters
 set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
 clock_tree_synthesis -buf_list $clock_buffers -root_buf BUFx16f_ASAP7_75t_L \
   -sink_clustering_enable -repair_clock_nets -delay_buffer_derate 0
 set_propagated_clock [all_clocks]
-estimate_parasitics -placement
+legalize_added
 
 # Port budgets and the reference registers follow the built tree.
 set ::clock_tree_built 1
@@ -304,7 +306,7 @@ foreach pass {1 2} {
       incr inserted
     }
   }
-  estimate_parasitics -placement
+  legalize_added
   set arrivals [register_arrivals]
 }
 set gate_buffers $inserted
@@ -325,7 +327,7 @@ foreach pass {1 2 3} {
       incr inserted
     }
   }
-  estimate_parasitics -placement
+  legalize_added
   set arrivals [register_arrivals]
 }
 puts [format "cts: registers at ss %.1f to %.1f ps before balancing, target %.1f, %d delay buffers (%d at gates), %.1f to %.1f ps after" \
@@ -377,6 +379,7 @@ dict for {name net_name} $macro_clock_pins {
   dict set macro_plan $name [list [mean $drivers_ss] [mean $drivers_ff] [llength $drivers_ss] $buffer 25.0]
   incr index
 }
+legalize_added
 
 proc hang_macro_buffers {plan early} {
   set taps {}
@@ -419,21 +422,30 @@ close $handle
 write_db $out/tree.odb
 
 # timing repair at both corners
-# Setup repair is left out here. With propagated clocks it did not finish its
-# first pass in an hour, even limited to sizing on the worst tenth of the
-# 3,000 failing endpoints.
-#
+# Delay cells are kept for hold. repair_design took them as repeaters on
+# long nets (five HB1xp67 in a row on a clock gate's enable, cts-7).
+set delay_cells [get_lib_cells */HB*]
+set_dont_use $delay_cells
+repair_design
+legalize_added
+
+# With each step legalized in place, 55 endpoints were left short (cts-9),
+# and 200 iterations of setup repair took them from -182 to -7 ps in six
+# minutes. The iteration cap bounds the time if a placement leaves thousands.
+repair_timing -setup -setup_margin 0 -max_iterations 1000
+legalize_added
+unset_dont_use $delay_cells
+
 # Hold repair times the whole design after each buffer that it inserts, so
 # 5,000 failing scan inputs took it more than an hour. Allowed to cost setup
-# instead, it put 300 ps of delay cells on a failing tracker path. Most hold misses are
-# shift paths between chain neighbours on different branches of the tree,
-# so the scan inputs get their delay cells here in bulk, a few passes with
-# one timing update each, named like those of repair_timing. The rest goes
-# to repair_timing. The 10 ps hold margin covers the gap between estimated
-# and extracted parasitics and the few ps that flat timing at the top finds
-# beyond ours.
+# instead, it put 300 ps of delay cells on a failing tracker path. Most hold
+# misses are shift paths between chain neighbours on different branches of
+# the tree, so the scan inputs get their delay cells here in bulk, a few
+# passes with one timing update each, named like those of repair_timing. The
+# rest goes to repair_timing. The 10 ps hold margin covers the gap between
+# estimated and extracted parasitics and the few ps that flat timing at the
+# top finds beyond ours.
 set hold_margin 10
-repair_design
 set scan_inputs {}
 foreach inst [$block getInsts] {
   if {[string match SDFH* [[$inst getMaster] getName]]} {
@@ -459,13 +471,17 @@ foreach pass {1 2 3} {
       incr scan_fixes
     }
   }
-  estimate_parasitics -placement
+  legalize_added
 }
 puts "cts: $scan_fixes delay cells on scan inputs"
 repair_timing -hold -hold_margin $hold_margin
-detailed_placement
+legalize_added
+# The hold buffers' own legalization can leave a few short again.
+if {[worst_slack -min] < 0} {
+  repair_timing -hold -hold_margin $hold_margin
+  legalize_added
+}
 check_placement -verbose
-estimate_parasitics -placement
 
 # tree report: insertion delay and skew at the registers by clock and corner
 set handle [open $out/reports/clock.txt w]

@@ -85,7 +85,7 @@ if {$needed} {
       incr changed
     }
   }
-  global_route -end_incremental
+  global_route -end_incremental -allow_congestion
   detailed_route -output_drc $out/reports/drc.rpt -droute_end_iter 20 -bottom_routing_layer M2 -top_routing_layer M7 -verbose 1
   puts $handle "repair round: $changed nets rerouted"
 } elseif {$failing > 0} {

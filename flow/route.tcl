@@ -28,6 +28,7 @@ read_sdc constraints/rob_func.sdc
 set_false_path -from [get_ports scan_en]
 source $tech(rc_script)
 set_wire_rc -clock -layer M5
+source flow/legalize.tcl
 foreach pattern $tech(dont_use) {
   set barred [get_lib_cells -quiet */$pattern]
   if {[llength $barred]} { set_dont_use $barred }
@@ -67,11 +68,15 @@ tee -file $out/reports/global_route.txt "global_route -congestion_iterations 3 -
   -congestion_report_file $out/reports/congestion.rpt -verbose"
 estimate_parasitics -global_routing
 
-# Repair at global-route parasitics, as in the tree stage: slew and
-# capacitance, then hold with the same margin, so the extracted result keeps
-# a few ps. Setup repair did not finish there and is left out here too.
+# Repair at global-route parasitics: slew and capacitance, with the delay
+# cells kept for hold, then delay cells on the scan inputs that the routes
+# left short. Setup repair is left to the tree stage.
 set hold_margin 10
+set frozen_cells [placed_cells]
+set delay_cells [get_lib_cells */HB*]
+set_dont_use $delay_cells
 repair_design
+unset_dont_use $delay_cells
 
 # Routed wires leave 1,700 scan inputs short of hold again. They get their
 # delay cells in bulk, as in the tree stage, before repair_timing takes the
@@ -108,9 +113,13 @@ puts "route: $scan_fixes delay cells on scan inputs"
 # Hold repair waits for the extracted parasitics of the ECO stage. On the
 # first full run the global route's detours put 2,264 endpoints up to 307 ps
 # short, and repair_timing had not finished its first pass after 10 minutes.
+#
+# The incremental route must allow congestion in its own call. Without it,
+# the second full run spent 30 minutes here in rip-up rounds over the 13,771
+# overflow left by the first pass, which end in an error if any is left.
 global_route -start_incremental
-detailed_placement
-tee -file $out/reports/global_route_repair.txt "global_route -end_incremental \
+legalize_added 0
+tee -file $out/reports/global_route_repair.txt "global_route -end_incremental -allow_congestion \
   -congestion_report_file $out/reports/congestion_repair.rpt -verbose"
 estimate_parasitics -global_routing
 

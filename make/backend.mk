@@ -5,7 +5,7 @@
 # inputs and moves only when they change, so a stage is redone from the one
 # whose script, settings or input changed.
 
-BACKEND_SETTINGS := build/tech/inputs.sha flow/config.tcl constraints/rob_func.sdc
+BACKEND_SETTINGS := build/tech/inputs.sha flow/config.tcl flow/legalize.tcl constraints/rob_func.sdc
 CTS_INPUTS := $(BACKEND_SETTINGS) flow/cts.tcl build/place/rob.odb
 ROUTE_INPUTS := $(BACKEND_SETTINGS) flow/route.tcl build/cts/rob.odb
 ECO_INPUTS := $(BACKEND_SETTINGS) flow/eco.tcl build/route/rob.odb build/route/rob.spef

@@ -24,6 +24,9 @@ cts-6       1b9a00d     cts        -220.0  -144,454   0.3    n/a       n/a    8,
 cts-7       0106b0c     cts        -191.1  -135,282   0.9    n/a       n/a    8,690      n/a     n/a
 route-1     1b9a00d     global     n/a     n/a        -307   119,625   n/a    n/a        n/a     n/a
 place-7     25d4b00+    placement  0.0     0.0        -1.5   70,968 *  n/a    7,725      54,549  54.5%
+cts-8       794ebf6     cts        -200.1  -6,363     6.7    13,771 †  n/a    8,373      n/a     n/a
+cts-9       794ebf6+    cts        -182.5  -1,286     10.0   n/a       n/a    8,395      n/a     n/a
+cts-10      794ebf6+    cts        -7.1    -10        10.0   n/a       n/a    8,396      n/a     n/a
 ==========  ==========  =========  ======  =========  =====  ========  =====  =========  ======  ======
 
 Cells count placed standard cells without the taps (9,361, and 9,421 from
@@ -33,6 +36,10 @@ Utilization is cells, taps and macros over the core (57,340 um2, and 58,571
 um2 from place-6 on). Hold for route-1 is the worst that repair found at
 global-route parasitics. place-7 is the frozen RTL with the aspect of the
 commit after 59a4a99; its overflow (marked *) is a first global-route pass.
+cts-8 is the tree of the second full run, whose global route (overflow marked
+†) was stopped in its incremental pass; cts-9 and cts-10 are the tree script
+of the commit after 794ebf6 on the same placement, cts-9 without its setup
+repair.
 
 Records
 -------
@@ -50,3 +57,4 @@ Records
    cts-6
    route-1
    place-7
+   cts-8
