@@ -86,7 +86,7 @@ if {$needed} {
     }
   }
   global_route -end_incremental -allow_congestion
-  detailed_route -output_drc $out/reports/drc.rpt -droute_end_iter 20 -bottom_routing_layer M2 -top_routing_layer M7 -verbose 1
+  detailed_route -output_drc $out/reports/drc.rpt -droute_end_iter 20 -verbose 1
   puts $handle "repair round: $changed nets rerouted"
 } elseif {$failing > 0} {
   puts $handle "no edits: $failing failing hold endpoints are more than a round can take"

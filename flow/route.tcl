@@ -130,9 +130,8 @@ if {[check_antennas -report_file $out/reports/antenna_global.txt]} {
   check_placement
 }
 
-# detailed route
-detailed_route -output_drc $out/reports/drc.rpt -output_maze $out/maze.log -droute_end_iter 20 \
-  -bottom_routing_layer M2 -top_routing_layer M7 -verbose 1
+# detailed route, on the layers of set_routing_layers
+detailed_route -output_drc $out/reports/drc.rpt -output_maze $out/maze.log -droute_end_iter 20 -verbose 1
 check_antennas -report_file $out/reports/antenna.txt
 
 # The database goes out before extraction, which drops the router's patches.
