@@ -24,9 +24,12 @@ set flow(abc_driver) BUFx4_ASAP7_75t_R
 set flow(utilization) 0.52
 set flow(max_utilization) 0.70
 # Width over height. At 1.5 the band between the two buffer macro rows was
-# 23 um and global routing overflowed there (route-1); 1.2 doubles it
-# (place-7).
-set flow(aspect) 1.2
+# 23 um and global routing overflowed there (route-1). At 1.2 the band was
+# 48 um and the route still left 8,589 overflow on M2, M4 and M6 there,
+# which detailed routing could not work off in time (route-3). At 1.0 the
+# band is 69 um and the first global-route pass overflows a third as much
+# (place-8).
+set flow(aspect) 1.0
 
 # Rows stop one halo short of every macro, so its pins stay reachable. The
 # shared pin channel of a facing pair holds about one hold buffer per macro

@@ -27,6 +27,9 @@ place-7     25d4b00+    placement  0.0     0.0        -1.5   70,968 *  n/a    7,
 cts-8       794ebf6     cts        -200.1  -6,363     6.7    13,771 †  n/a    8,373      n/a     n/a
 cts-9       794ebf6+    cts        -182.5  -1,286     10.0   n/a       n/a    8,395      n/a     n/a
 cts-10      794ebf6+    cts        -7.1    -10        10.0   n/a       n/a    8,396      n/a     n/a
+route-2     794ebf6     global     n/a     n/a        n/a    13,771    n/a    n/a        n/a     n/a
+route-3     9459c41     global     -256.5  -252,054   -83.8  8,589     n/a    n/a        n/a     n/a
+place-8     9459c41+    placement  0.0     0.0        -2.4   19,648 *  n/a    7,570      53,585  54.6%
 ==========  ==========  =========  ======  =========  =====  ========  =====  =========  ======  ======
 
 Cells count placed standard cells without the taps (9,361, and 9,421 from
@@ -39,7 +42,10 @@ commit after 59a4a99; its overflow (marked *) is a first global-route pass.
 cts-8 is the tree of the second full run, whose global route (overflow marked
 †) was stopped in its incremental pass; cts-9 and cts-10 are the tree script
 of the commit after 794ebf6 on the same placement, cts-9 without its setup
-repair.
+repair. route-2 and route-3 were stopped in global and detailed routing;
+the timing of route-3 is at global-route parasitics. place-8 is the square
+core of the commit after 9459c41 (58,264 um2, 9,723 taps), with a
+first-pass overflow on its global placement.
 
 Records
 -------
@@ -58,3 +64,5 @@ Records
    route-1
    place-7
    cts-8
+   route-2
+   place-8
