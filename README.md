@@ -9,80 +9,81 @@ fabric's slot schedule, and emits a completion record when a flow's last cell
 leaves. It is one flat block on ASAP7 (RVT and LVT cells, no SLVT) at 850 MHz with
 19 fakeram macros.
 
-![Placement density of the placed design, run place-3](runs/rob_placed.png)
+![Placement of the square core, run place-8](runs/place-8.png)
 
-The picture is the placed design of run place-3 (density over the floorplan;
-no routed design exists yet):
-16 cell-buffer macros in two rows with a pin channel between each facing pair,
-the schedule SRAM in the north-west corner and the two flow-table SRAMs on the
-east edge.
+The picture is the placed design of run place-8 (no routed design exists
+yet): 16 cell-buffer macros in two rows on the bottom and top edges with a
+pin channel between each facing pair, the schedule SRAM in the north-west
+corner and the two flow-table SRAMs on the east edge.
 
 ## State
 
 The design is **not signed off**. RTL is frozen at commit 25d4b00: later
 changes to it need a cause from a report, a review or a failing test.
 
-No whole `signoff run` has been made yet. The first full run (`make signoff
-SIGNOFF_ARGS=--record` in a clean clone) went through synthesis, placement
-and the clock tree and was stopped three times in routing (run route-1): the
-global router leaves overflow in the band of the buffer macros, and hold
-repair at global-route parasitics was too slow. There is no routed database,
-GDS or sign-off report from it yet, so every whole-run item stays in
-`signoff/pending`.
+No whole `signoff run` has been made yet. Three full runs (`make signoff
+SIGNOFF_ARGS=--record` in a clean clone with an empty build folder) went
+through synthesis, placement and the clock tree and stopped in routing:
+route-1 (aspect 1.5) and route-2 on flow faults in the routing script, and
+route-3 (aspect 1.2) in its first detailed-routing iteration, with 59,455
+violations at half the design, because global routing left 8,589 overflow
+in the band between the macro rows. There is no routed database, GDS or
+sign-off report yet, so every whole-run item stays in `signoff/pending`.
+The flow now builds a square core (place-8), whose first global-route pass
+overflows a third as much; it has had no clock tree or routing in a full
+run.
 
 Closed: the full-size RTL at `NUM_SOURCES = 64` passes the bench, the coverage
 and the mutant checks of `signoff run --only lock,design,bench,coverage,mutants`;
 both Murphi models pass `make model`; the scan chains flush on the netlist
 of run cts-5 (scan_shift); no control output is unknown after reset in the
-four-state Icarus run, on the RTL and on that netlist (four_state). CI
-(`bash .ci/run` in a fresh clone, with an empty HOME) passed at commit
-0106b0c in 18 minutes.
+four-state Icarus run, on the RTL and on that netlist (four_state). The
+tree stage, which now legalizes each of its steps in place and then repairs
+setup, ends 7.1 ps short at SS with estimated parasitics (cts-10, against
+-200.1 ps before, cts-8).
 
-Open: setup at SS misses by about 200 ps after the clock tree, on the tracker's
-paths through its 64-way read multiplexers (runs cts-6 and cts-7); the global
-router left overflow in the band between the two rows of buffer macros on the
-floorplan of the first full run (run route-1), which the taller core of run
-place-7 cuts to less than a third; every item is listed in `signoff/pending`
-with its figure.
+Open: routing does not finish (route-3); at global-route parasitics setup is
+256.5 ps short and hold 83.8 ps short, mostly because clock nets were routed
+around the congestion (a 10-sink tree net with 220 um of wire and 174 ps of
+slew at a register); every item is listed in `signoff/pending` with its
+figure.
 
 ## Targets and results
 
 RTL of commit 25d4b00. Bench, coverage and mutants from
 `signoff run --only lock,design,bench,coverage,mutants` on that RTL; layout
-figures from the stages of the first full run and from cts-7 (runs/runs.rst).
-Setup is at SS 0.63 V 100 C and hold at FF, with the SRAMs on typical-only
-views derated by 10%. Nothing here is extracted, so every slack is an
-estimate.
+figures from the runs named in the last column (runs/runs.rst gives each
+run's commit). Setup is at SS 0.63 V 100 C and hold at FF, with the SRAMs on
+typical-only views derated by 10%. Nothing here is extracted, so every
+slack is an estimate.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| clk_core setup at SS | 1.176 ns, WNS >= 0 | -220.0 ps after the clock tree, estimated parasitics (-191.1 ps with the corrected balancing) | cts-6 (cts-7) |
-| hold at FF | >= 0 | +0.3 ps after the tree; -307 ps at global-route parasitics before repair | cts-6, route-1 |
+| clk_core setup at SS | 1.176 ns, WNS >= 0 | -7.1 ps after the clock tree (estimated parasitics); -256.5 ps at global-route parasitics | cts-10 (commit 68cda6e), route-3 (9459c41) |
+| hold at FF | >= 0 | +10.0 ps after the tree; -83.8 ps at global-route parasitics | cts-10, route-3 |
 | sustained rate in / out | <= 2.0 cycles per cell | 2.000 / 2.000 | bench run workload |
 | head latency, uncontended | <= 12 cycles | 6 cycles | bench run latency |
-| flops behind clock gates | >= 90% | 92.8% (8,298 of 8,938, synthesis) | place-6 |
-| placed cells | about 50,000 | 56,812 without taps | place-6 |
-| starting utilization | 52% | 51.9% at floorplan, 55.0% placed | place-6 |
+| flops behind clock gates | >= 90% | 92.8% (8,298 of 8,938, synthesis) | place-8 |
+| placed cells | about 50,000 | 53,585 without taps | place-8 (ed73b4f) |
+| starting utilization | 52% | 52.2% at floorplan, 54.6% placed | place-8 |
 | SLVT cells | none | none can be placed: the set-up has no SLVT library; the own check has not run on a final netlist | |
 | idle / full-load power | <= 15% | not measured | |
-| hold buffers | < 10% of cell area | 1.21% after the tree (1,297 cells) | cts-6 |
+| hold buffers | < 10% of cell area | 0.83% after the tree (902 cells) | cts-10 |
 | static IR drop | <= 2.5% per rail | not measured | |
 | mutants caught | 26 of 30, 14 of 20 | 28 of 30, 19 of 20 | signoff --only mutants |
 | coverage | 90% lines and branches | 98.0% lines, 98.1% branches | signoff --only coverage |
 
 `NUM_SOURCES` is 64, the planned figure. With the tracker's per-entry next
-head and marker test, placement has 56,812 cells without taps, 14% over the
-planned 50,000; the clock tree and hold repair add about 3,300 more (run
-cts-6). 48 sources gave 32,880 synthesized cells on older RTL.
+head and marker test, placement has 53,585 cells without taps, 7% over the
+planned 50,000 (place-8); the clock tree and repair add about 3,500 more
+(run cts-10). 48 sources gave 32,880 synthesized cells on older RTL.
 
-The floorplan of the first full run: die 300.672 x 201.960 um, core 296.352
-x 197.640 um (58,571 um2), 51.9% utilization at floorplan and 55.0% placed
-(run place-6). Its global routing overflowed in the 23 um band between the
-buffer macro rows, so the flow now builds a core of aspect 1.2: die 269.136 x
-225.720 um, core 264.816 x 221.400 um (58,630 um2), 51.8% at floorplan and
-54.5% placed, 54,549 placed cells and WNS 0.0 ps with ideal clocks, and a
-first global-route pass with 70,968 overflow against 250,200 (run place-7).
-No clock tree or routing has been run on it yet.
+The floorplan of the flow is now square: die 246.240 x 245.160 um, core
+241.920 x 240.840 um (58,264 um2), 52.2% utilization at floorplan and 54.6%
+placed, WNS 0.0 ps with ideal clocks (run place-8). The 16 buffer macros sit
+in two rows on the bottom and top edges with a 69 um band between them. At
+aspect 1.5 (place-6) and 1.2 (place-7) that band was 23 and 48 um, and the
+first global-route pass overflowed 250,200 and 70,968.
 
 Known weaknesses:
 
@@ -105,12 +106,15 @@ Known weaknesses:
 - The flow leaves `scan_en` free, with flow-only exceptions from it that
   sign-off does not read. OpenSTA passes no clock edge through a clock gate
   whose SE is held at 1, so the flow does not time shift mode; sign-off does.
-- Setup repair after the clock tree is left out: with propagated clocks it
-  had not finished a pass in 15 minutes. Placement repairs with 80 ps of
-  margin instead, and still ended 51.9 ps and 28.8 ps short with ideal
-  clocks (place-5, place-6).
+- The tree's timing is judged on placement estimates, which put the clock
+  nets on M5 values. After global routing the tree was 80 ps later and its
+  leaf slews up to 174 ps (route-3), so the tree stage's -7.1 ps does not
+  carry over to the routed design.
+- Clock gates sit 100 to 180 ps ahead of their registers in the tree, which
+  the gating checks of their enables lose; the worst paths after the tree
+  are such checks from input ports and pipeline flops.
 - Global routing is capped at three extra iterations and detailed routing at
-  20 passes, for time.
+  20 passes, for time. Setup is not repaired after global routing.
 - The SDC sets no clock-path transition limit, so the own clock_slew check
   has nothing to judge; sign-off's clock check holds clock pins to 60 ps at
   the typical corner.
