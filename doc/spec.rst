@@ -231,8 +231,8 @@ characterized view exists.
 Floorplan
 ---------
 
-The outline is a rectangle of about 3:2, wider than tall. The sizes are derived
-from the macro area and an estimate of the cell area.
+The outline is square. The sizes are derived from the macro area and an
+estimate of the cell area.
 
 ================================  ==========  =========  ==================
 Item                              Each (um2)  Count      Area (um2)
@@ -251,7 +251,8 @@ bitmap, marker, valid, fresh, two seen bits, armed, 9-bit countdown, lost flag),
 about 4,100 in the data path (cell, write data and bank read registers, three
 egress cell slots, output beat register) and about 900 in the record FIFO,
 counters, timer and crossing. At 52% starting utilization the core is
-(24,200 + 7,000) / 0.52 = 60,000 um2, which is 300 x 200 um.
+(24,200 + 7,000) / 0.52 = 60,000 um2. The flow sizes it from the synthesized
+cell area, which gives 241.9 x 240.8 um (58,264 um2).
 
 Macro placement follows the data flow from west to east.
 
@@ -260,9 +261,10 @@ Macro placement follows the data flow from west to east.
   The south row is ``MY`` and ``R0``, the north row ``R180`` and ``MX``, so every
   pin column faces its channel and the control pins face the central band. The
   four banks of slice m sit in one x column (banks 0 and 1 south, 2 and 3 north).
-* Central band: 200 - 2 x 84 = 32 um between the rows. It holds the write data
-  registers and their fan-out, and the bank read mux and read registers of each
-  slice at the mouths of its channels. Write data enters from the west, read
+* Central band: 240.8 - 2 x 84 = 73 um between the rows (69 um of rows inside
+  the macro halos). It holds the write data registers and their fan-out, and
+  the bank read mux and read registers of each slice at the mouths of its
+  channels. Write data enters from the west, read
   data leaves to the east.
 * West region: ingress by the west pins, tracker, arbiter, configuration and
   hole timer, with the schedule macro flush in the north-west corner, pins
@@ -274,30 +276,33 @@ Macro placement follows the data flow from west to east.
 A channel serves two macros with 2 x 266 signal pins (138 inputs and 128
 outputs each). At its mouth every one of these nets is in the channel's cross
 section. The vertical layers M3, M5 and M7 give 27.8 + 20.8 + 15.6 = 64 tracks
-per um, so at half of them usable the nets need 532 / 32 = 17 um. The one hold
-buffer per input that we allow for (276 x ``HB1xp67``, 16 um2) fits along the
-channel. We take 20 um. A row is then 4 x (2 x 16.72 + 20) plus three 2 um gaps
-between pairs, 220 um, which leaves a 50 um west region and a 30 um east
-region. The west region holds about 4,700 um2 of cells in 9,650 um2 (49%), the
-east region about 1,800 um2 in 4,600 um2 (39%).
+per um, so at half of them usable the nets need 532 / 32 = 17 um. The flow
+takes a 10.8 um channel with a partial placement blockage that leaves room
+for one hold buffer per macro input (276 x ``HB1xp67``, 16 um2), and relies
+on M5 and M7 over the macros for the rest. A row is then 4 x (2 x 16.74 +
+10.8) = 177 um, which leaves a 32 um region on each side of the rows.
 
 The central band carries 1,024 data nets and about 250 control nets east to
-west. In 32 um it has 888 M2, 666 M4 and 500 M6 tracks, so the long nets use
-about 62% of them. M6 over the macro rows is free (the blockage ends at M4) and
-is the relief.
+west, and it also holds most of the logic. In 69 um it has about 1,770 M2,
+1,440 M4 and 1,080 M6 tracks. The band's height decided the routing. With
+bands of 23 and 48 um (aspect 1.5 and 1.2) the first global-route pass over
+the legalized placement overflowed by 250,200 and 70,968, nearly all on M2,
+M4 and M6 in the band (place-7). Over the global placement it overflowed by
+65,857 at aspect 1.2 and by 19,648 at aspect 1.0 (place-8). M6 over the macro rows
+is free (the blockage ends at M4) and is the relief.
 
 =======  =========================================================  ====  ======  =======
 Edge     Pins                                                       Pins  Length  Pitch
 =======  =========================================================  ====  ======  =======
-west     ``s_axis_*``                                               259   200 um  0.77 um
-east     ``m_axis_*``, ``cmp_*``                                    325   200 um  0.62 um
-north    ``clk_ts``, ``rst_ts_n``, ``ts_slot_gray`` (west half),    70    300 um  4.3 um
+west     ``s_axis_*``                                               259   241 um  0.93 um
+east     ``m_axis_*``, ``cmp_*``                                    325   241 um  0.74 um
+north    ``clk_ts``, ``rst_ts_n``, ``ts_slot_gray`` (west half),    70    242 um  3.5 um
          ``clk_core``, ``rst_core_n`` (centre), scan ports
 south    none                                                       0
 =======  =========================================================  ====  ======  =======
 
 West and east pins are on M4 and M6 (horizontal), north pins on M5 and M7. At
-0.62 um the densest edge uses one M4 track in thirteen. Signals route on M1 to
+0.74 um the densest edge uses one M4 track in fifteen. Signals route on M1 to
 M7. M8 and M9 carry the power grid, and its M9 straps are the block's supply
 pins. The macros get their own grid from M5 down to their M4 pins.
 
