@@ -30,6 +30,8 @@ cts-10      794ebf6+    cts        -7.1    -10        10.0   n/a       n/a    8,
 route-2     794ebf6     global     n/a     n/a        n/a    13,771    n/a    n/a        n/a     n/a
 route-3     9459c41     global     -256.5  -252,054   -83.8  8,589     n/a    n/a        n/a     n/a
 place-8     9459c41+    placement  0.0     0.0        -2.4   19,648 *  n/a    7,570      53,585  54.6%
+cts-11      ed73b4f     cts        -1.9    -3.3       7.2    n/a       n/a    8,255      n/a     n/a
+route-4     ed73b4f     global     n/a     n/a        n/a    1,342     n/a    n/a        n/a     n/a
 ==========  ==========  =========  ======  =========  =====  ========  =====  =========  ======  ======
 
 Cells count placed standard cells without the taps (9,361, and 9,421 from
@@ -45,7 +47,8 @@ of the commit after 794ebf6 on the same placement, cts-9 without its setup
 repair. route-2 and route-3 were stopped in global and detailed routing;
 the timing of route-3 is at global-route parasitics. place-8 is the square
 core of the commit after 9459c41 (58,264 um2, 9,723 taps), with a
-first-pass overflow on its global placement.
+first-pass overflow on its global placement. cts-11 and route-4 are the
+tree and global route on place-8, run with six threads.
 
 Records
 -------
@@ -66,3 +69,4 @@ Records
    cts-8
    route-2
    place-8
+   cts-11

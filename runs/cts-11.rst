@@ -1,0 +1,33 @@
+cts-11 and route-4: the tree and routing on the square core
+===========================================================
+
+cts-11 and route-4 are the tree and routing stages of the flow of commit
+ed73b4f on the place-8 placement, run in a clone of 9459c41 with the aspect
+set to 1.0 and six threads. They are not a full run.
+
+::
+
+   cts-11  ss setup_wns_ps -1.9 setup_tns_ps -3.3 hold_worst_ps 24.3
+   cts-11  ff hold_worst_ps 7.2  hold_buffers 951 hold_share_pct 0.87
+   cts-11  clk_core ss insertion 454.0 to 556.6 ps, skew 102.5 ps
+
+Setup repair on the tree found 193 endpoints short (worst -99.8 ps, a
+clock gate's enable) and met them all; its legalization and the hold
+passes then left -1.9 ps. The skew is wider than on the
+aspect-1.2 tree (59.7 ps, cts-10), because the latest registers (541.9 ps
+before balancing) are not moved by the balancing, which only delays early
+leaves.
+
+Global routing with the tree, against route-3 on the aspect-1.2 core::
+
+   route-3  first pass, 3 extra iterations  total 12877
+   route-3  after repair and legalization   M2 2160  M4 3833  M6 2211  total 8589
+   route-4  first pass, 3 extra iterations  M2  322  M4  443  M6  338  total 1435
+   route-4  after repair and legalization   M2  313  M4  407  M6  282  total 1342
+
+The square core leaves a sixth of the overflow that route-3 took into
+detailed routing, and the scan inputs needed 157 delay cells after global
+routing against 691. Detailed routing of route-4 began at 14:26; its first
+iteration had covered 20% of the design after 12.5 minutes, the same pace
+as route-3. Its result, extraction and the later stages were not reached
+when this record was written.

@@ -29,16 +29,19 @@ route-3 (aspect 1.2) in its first detailed-routing iteration, with 59,455
 violations at half the design, because global routing left 8,589 overflow
 in the band between the macro rows. There is no routed database, GDS or
 sign-off report yet, so every whole-run item stays in `signoff/pending`.
-The flow now builds a square core (place-8), whose first global-route pass
-overflows a third as much; it has had no clock tree or routing in a full
-run.
+The flow now builds a square core (place-8). Outside a full run, its tree
+ends 1.9 ps short at SS with estimated parasitics (cts-11) and its global
+route leaves 1,342 overflow after repair, a sixth of route-3's (route-4);
+its detailed routing had not finished when these figures were taken.
 
 Closed: the full-size RTL at `NUM_SOURCES = 64` passes the bench, the coverage
 and the mutant checks of `signoff run --only lock,design,bench,coverage,mutants`;
 both Murphi models pass `make model`; the scan chains flush on the netlist
 of run cts-5 (scan_shift); no control output is unknown after reset in the
-four-state Icarus run, on the RTL and on that netlist (four_state). The
-tree stage, which now legalizes each of its steps in place and then repairs
+four-state Icarus run, on the RTL and on that netlist (four_state). CI
+(`bash .ci/run` in a fresh clone, with an empty HOME) passed at commit
+b9f3994 in 16 minutes; the commits after it change documents and records
+only. The tree stage, which now legalizes each of its steps in place and then repairs
 setup, ends 7.1 ps short at SS with estimated parasitics (cts-10, against
 -200.1 ps before, cts-8).
 
@@ -59,8 +62,8 @@ slack is an estimate.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| clk_core setup at SS | 1.176 ns, WNS >= 0 | -7.1 ps after the clock tree (estimated parasitics); -256.5 ps at global-route parasitics | cts-10 (commit 68cda6e), route-3 (9459c41) |
-| hold at FF | >= 0 | +10.0 ps after the tree; -83.8 ps at global-route parasitics | cts-10, route-3 |
+| clk_core setup at SS | 1.176 ns, WNS >= 0 | -1.9 ps after the clock tree on the square core (estimated parasitics); -7.1 ps on the aspect-1.2 core, -256.5 ps there at global-route parasitics | cts-11 (commit ed73b4f), cts-10 (68cda6e), route-3 (9459c41) |
+| hold at FF | >= 0 | +7.2 ps after the tree; -83.8 ps at global-route parasitics on the aspect-1.2 core | cts-11, route-3 |
 | sustained rate in / out | <= 2.0 cycles per cell | 2.000 / 2.000 | bench run workload |
 | head latency, uncontended | <= 12 cycles | 6 cycles | bench run latency |
 | flops behind clock gates | >= 90% | 92.8% (8,298 of 8,938, synthesis) | place-8 |
@@ -68,15 +71,15 @@ slack is an estimate.
 | starting utilization | 52% | 52.2% at floorplan, 54.6% placed | place-8 |
 | SLVT cells | none | none can be placed: the set-up has no SLVT library; the own check has not run on a final netlist | |
 | idle / full-load power | <= 15% | not measured | |
-| hold buffers | < 10% of cell area | 0.83% after the tree (902 cells) | cts-10 |
+| hold buffers | < 10% of cell area | 0.87% after the tree (951 cells) | cts-11 |
 | static IR drop | <= 2.5% per rail | not measured | |
 | mutants caught | 26 of 30, 14 of 20 | 28 of 30, 19 of 20 | signoff --only mutants |
 | coverage | 90% lines and branches | 98.0% lines, 98.1% branches | signoff --only coverage |
 
 `NUM_SOURCES` is 64, the planned figure. With the tracker's per-entry next
 head and marker test, placement has 53,585 cells without taps, 7% over the
-planned 50,000 (place-8); the clock tree and repair add about 3,500 more
-(run cts-10). 48 sources gave 32,880 synthesized cells on older RTL.
+planned 50,000 (place-8); the clock tree and repair add about 3,700 more
+(run cts-11). 48 sources gave 32,880 synthesized cells on older RTL.
 
 The floorplan of the flow is now square: die 246.240 x 245.160 um, core
 241.920 x 240.840 um (58,264 um2), 52.2% utilization at floorplan and 54.6%
