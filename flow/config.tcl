@@ -25,10 +25,10 @@ set flow(utilization) 0.52
 set flow(max_utilization) 0.70
 # Width over height. At 1.5 the band between the two buffer macro rows was
 # 23 um and global routing overflowed there (route-1). At 1.2 the band was
-# 48 um and the route still left 8,589 overflow on M2, M4 and M6 there,
-# which detailed routing could not work off in time (route-3). At 1.0 the
-# band is 69 um and the first global-route pass overflows a third as much
-# (place-8).
+# 48 um and the route still left 8,589 overflow on M2, M4 and M6 there
+# (route-3). At 1.0 the band is 69 um and the first global-route pass
+# overflows a third as much (place-8), and 1,342 are left after the tree
+# and repair (route-4).
 set flow(aspect) 1.0
 
 # Rows stop one halo short of every macro, so its pins stay reachable. The

@@ -25,10 +25,12 @@ stage then ran to detailed routing::
    after repair and legalization   M2 2160  M4 3833  M6 2211  total  8589 (route-3)
    detailed route, iteration 0     50% of the design, 59,455 violations, 24 min, 25 GB
 
-At that rate the first iteration alone would have taken about 50 minutes
-and the later ones start from far more violations than the 20-iteration cap
-can remove, so the run was stopped at 13:30. Most of the overflow lies in
-the band between the macro rows, from x = 40 to 140 um.
+At that rate the first iteration alone would have taken about 50 minutes,
+and with the later iterations, the ECO, the views and the sign-off the run
+could not have ended within the working session, so it was stopped at
+13:30. Whether its detailed routing would have converged was not seen.
+Most of the global-route overflow lies in the band between the macro rows,
+from x = 40 to 140 um.
 
 Timing at global-route parasitics comes from a run of the same stage on the
 same tree with six threads (it saved the database before detailed routing)::

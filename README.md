@@ -25,9 +25,9 @@ No whole `signoff run` has been made yet. Three full runs (`make signoff
 SIGNOFF_ARGS=--record` in a clean clone with an empty build folder) went
 through synthesis, placement and the clock tree and stopped in routing:
 route-1 (aspect 1.5) and route-2 on flow faults in the routing script, and
-route-3 (aspect 1.2) in its first detailed-routing iteration, with 59,455
-violations at half the design, because global routing left 8,589 overflow
-in the band between the macro rows. There is no routed database, GDS or
+route-3 (aspect 1.2) in its first detailed-routing iteration (59,455
+violations at half the design), for time, after global routing had left
+8,589 overflow in the band between the macro rows. There is no routed database, GDS or
 sign-off report yet, so every whole-run item stays in `signoff/pending`.
 The flow now builds a square core (place-8). Outside a full run, its tree
 ends 1.9 ps short at SS with estimated parasitics (cts-11) and its global
