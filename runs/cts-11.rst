@@ -27,7 +27,19 @@ Global routing with the tree, against route-3 on the aspect-1.2 core::
 
 The square core leaves a sixth of the overflow that route-3 took into
 detailed routing, and the scan inputs needed 157 delay cells after global
-routing against 691. Detailed routing of route-4 began at 14:26; its first
-iteration had covered 20% of the design after 12.5 minutes, the same pace
-as route-3. Its result, extraction and the later stages were not reached
-when this record was written.
+routing against 691. Detailed routing did not follow the global route's
+figures::
+
+   route-3  iteration 0   50% of the design  59,455 violations  24 min  25 GB
+   route-4  iteration 0   50% of the design  44,321 violations  29 min  24 GB
+   route-4  iteration 0   80% of the design 121,382 violations  55 min  29 GB
+
+With a sixth of the overflow, route-4's first iteration still ended with
+more violations than route-3 had halfway, so the global route's overflow is
+not what limits detailed routing. One cause that fits is the layer
+adjustment: M4 and M6 are given to the global router at their full track
+count (adjustment 0, chosen on the aspect-1.2 map), which the detailed
+router cannot use around pins and vias. This has not been tried. The
+violation types were not read, because the router writes its report only
+at the end of an iteration. Extraction and the later stages were not
+reached.

@@ -31,8 +31,10 @@ violations at half the design), for time, after global routing had left
 sign-off report yet, so every whole-run item stays in `signoff/pending`.
 The flow now builds a square core (place-8). Outside a full run, its tree
 ends 1.9 ps short at SS with estimated parasitics (cts-11) and its global
-route leaves 1,342 overflow after repair, a sixth of route-3's (route-4);
-its detailed routing had not finished when these figures were taken.
+route leaves 1,342 overflow after repair, a sixth of route-3's (route-4),
+but its first detailed-routing iteration still had 121,382 violations at
+80% of the design, so the cause of the detailed router's violations is
+open.
 
 Closed: the full-size RTL at `NUM_SOURCES = 64` passes the bench, the coverage
 and the mutant checks of `signoff run --only lock,design,bench,coverage,mutants`;
@@ -40,8 +42,8 @@ both Murphi models pass `make model`; the scan chains flush on the netlist
 of run cts-5 (scan_shift); no control output is unknown after reset in the
 four-state Icarus run, on the RTL and on that netlist (four_state). CI
 (`bash .ci/run` in a fresh clone, with an empty HOME) passed at commit
-b9f3994 in 16 minutes; the commits after it change documents and records
-only. The tree stage, which now legalizes each of its steps in place and then repairs
+5411dcf in 23 minutes, on a loaded machine; the commits after it change
+records only. The tree stage, which now legalizes each of its steps in place and then repairs
 setup, ends 7.1 ps short at SS with estimated parasitics (cts-10, against
 -200.1 ps before, cts-8).
 
