@@ -130,6 +130,10 @@ if {[check_antennas -report_file $out/reports/antenna_global.txt]} {
   check_placement
 }
 
+# The global route is saved, so that detailed routing can be tried again
+# without it.
+write_db $out/global.odb
+
 # detailed route, on the layers of set_routing_layers
 detailed_route -output_drc $out/reports/drc.rpt -output_maze $out/maze.log -droute_end_iter 20 -verbose 1
 check_antennas -report_file $out/reports/antenna.txt

@@ -43,7 +43,7 @@ of run cts-5 (scan_shift); no control output is unknown after reset in the
 four-state Icarus run, on the RTL and on that netlist (four_state). CI
 (`bash .ci/run` in a fresh clone, with an empty HOME) passed at commit
 5411dcf in 23 minutes, on a loaded machine; the commits after it change
-records only. The tree stage, which now legalizes each of its steps in place and then repairs
+records and the routing stage only, which CI does not run. The tree stage, which now legalizes each of its steps in place and then repairs
 setup, ends 7.1 ps short at SS with estimated parasitics (cts-10, against
 -200.1 ps before, cts-8).
 
