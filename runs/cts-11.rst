@@ -33,13 +33,20 @@ figures::
    route-3  iteration 0   50% of the design  59,455 violations  24 min  25 GB
    route-4  iteration 0   50% of the design  44,321 violations  29 min  24 GB
    route-4  iteration 0   80% of the design 121,382 violations  55 min  29 GB
+   route-4  iteration 0   end               160,572 violations  72 min  30 GB
+
+   route-4 iteration 0 by type   M2      M3      M4     M5     M6
+   eolKeepOut                    28,890  13,586  17,284  5,462  1,801
+   Short                         25,582   8,335  11,812  2,274  2,521
+   EOL                            6,927   4,120   2,720    934    308
+   Metal Spacing                  4,784   4,266   2,041    777    402
 
 With a sixth of the overflow, route-4's first iteration still ended with
 more violations than route-3 had halfway, so the global route's overflow is
 not what limits detailed routing. One cause that fits is the layer
 adjustment: M4 and M6 are given to the global router at their full track
 count (adjustment 0, chosen on the aspect-1.2 map), which the detailed
-router cannot use around pins and vias. This has not been tried. The
-violation types were not read, because the router writes its report only
-at the end of an iteration. Extraction and the later stages were not
-reached.
+router cannot use around pins and vias. This has not been tried. Most of
+the violations are end-of-line keep-outs and shorts on M2 to M4, where the
+cells' pins are reached. Iteration 1 had begun when this record was
+written; extraction and the later stages were not reached.

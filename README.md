@@ -32,9 +32,9 @@ sign-off report yet, so every whole-run item stays in `signoff/pending`.
 The flow now builds a square core (place-8). Outside a full run, its tree
 ends 1.9 ps short at SS with estimated parasitics (cts-11) and its global
 route leaves 1,342 overflow after repair, a sixth of route-3's (route-4),
-but its first detailed-routing iteration still had 121,382 violations at
-80% of the design, so the cause of the detailed router's violations is
-open.
+but its first detailed-routing iteration still ended with 160,572
+violations (end-of-line keep-outs and shorts on M2 to M4), so the cause of
+the detailed router's violations is open.
 
 Closed: the full-size RTL at `NUM_SOURCES = 64` passes the bench, the coverage
 and the mutant checks of `signoff run --only lock,design,bench,coverage,mutants`;
