@@ -5,7 +5,7 @@
 source flow/config.tcl
 set build [expr {[info exists ::env(FLOW_BUILD)] ? $::env(FLOW_BUILD) : "build"}]
 source $build/tech/tech.tcl
-set_thread_count $flow(threads)
+set_thread_count $flow(route_threads)
 set out $build/eco
 file mkdir $out/reports
 

@@ -36,6 +36,15 @@ set dont_use {
 # scan swap, clock gates from the clockgate pass only.
 set synth_dont_use {SDF* ICG*}
 
+# Fractional-strength cells (xp33, xp5, xp67, x1p5 ...) are barred for their
+# pin access, as the platform's own set-up does: the detailed router's first
+# iteration left 160,572 violations, mostly end-of-line keep-outs and shorts
+# on M2 to M4, with 26,731 of them among 59,657 placed cells (route-4). The
+# delay cells stay for hold repair (the flow bars them from repair_design),
+# and the fillers for the row gaps.
+set pin_access_dont_use {*x1p*_ASAP7_75t_* *xp*_ASAP7_75t_*}
+set pin_access_kept {HB*xp67_ASAP7_75t_* FILLERxp5_ASAP7_75t_*}
+
 file delete -force $out/lef $out/lib $out/gds $out/tech.tcl $out/tech.mk
 file mkdir $out/lef $out/lib $out/gds
 
@@ -57,7 +66,7 @@ proc matches_any {name patterns} {
 }
 
 # Copy one Liberty file, unpacked, with dont_use set on the barred cells.
-proc copy_liberty {source target patterns} {
+proc copy_liberty {source target patterns pin_patterns kept} {
   if {![file exists $source]} { fail "missing kit file $source" }
   if {[file extension $source] eq ".gz"} {
     set text [exec gzip -dc $source]
@@ -71,7 +80,8 @@ proc copy_liberty {source target patterns} {
   foreach line [split $text "\n"] {
     lappend result $line
     if {[regexp {^\s*cell\s*\(\s*"?([A-Za-z0-9_]+)"?\s*\)\s*\{} $line -> cell]} {
-      if {[matches_any $cell $patterns]} {
+      if {[matches_any $cell $patterns] ||
+          ([matches_any $cell $pin_patterns] && ![matches_any $cell $kept])} {
         lappend result "    dont_use : true ;"
         lappend barred $cell
       }
@@ -117,7 +127,7 @@ foreach corner $corners {
       set source $platform/lib/NLDM/$base
       if {![file exists $source]} { set source $source.gz }
       set target $out/lib/$base
-      lappend barred_cells {*}[copy_liberty $source $target $dont_use]
+      lappend barred_cells {*}[copy_liberty $source $target $dont_use $pin_access_dont_use $pin_access_kept]
       lappend libs($corner) $target
     }
   }
@@ -147,8 +157,14 @@ foreach corner $corners {
 puts $handle "set tech(cell_libs_ss) [list $libs(SS)]"
 puts $handle "set tech(macro_libs) [list $macro_libs]"
 puts $handle "set tech(macros) [list $macros]"
-puts $handle "set tech(dont_use) [list [list {*}$dont_use]]"
-puts $handle "set tech(synth_dont_use) [list [list {*}$dont_use {*}$synth_dont_use]]"
+# The flow gets the patterns and the barred cells by name, since the delay
+# cells and fillers match the fractional patterns; synthesis needs neither.
+set pin_access_barred {}
+foreach cell $barred_cells {
+  if {![matches_any $cell $dont_use]} { lappend pin_access_barred $cell }
+}
+puts $handle "set tech(dont_use) [list [list {*}$dont_use {*}$pin_access_barred]]"
+puts $handle "set tech(synth_dont_use) [list [list {*}$dont_use {*}$pin_access_dont_use {*}$synth_dont_use]]"
 puts $handle "set tech(site) asap7sc7p5t"
 puts $handle "set tech(tap_cell) TAPCELL_ASAP7_75t_R"
 puts $handle "set tech(tie_hi) {TIEHIx1_ASAP7_75t_R H}"
@@ -170,7 +186,7 @@ puts $handle "TECH_GDS := $cell_gds"
 foreach corner $corners {
   puts $handle "TECH_LIBS_$corner := [concat $libs($corner) $macro_libs]"
 }
-puts $handle "TECH_DONT_USE := [list {*}$dont_use]"
+puts $handle "TECH_DONT_USE := [list {*}$dont_use {*}$pin_access_barred]"
 close $handle
 
 puts "make_tech: set-up written to $out"
