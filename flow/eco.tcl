@@ -1,6 +1,7 @@
 # ECO stage of rob on the routed database: openroad -exit flow/eco.tcl
-# With hold clean at both corners it only passes the database on. A hold
-# miss gets one repair round, rerouted in place. Setup misses are reported.
+# With setup and hold clean at both corners it only passes the database on.
+# Otherwise one round repairs setup, then hold, on the extracted parasitics,
+# legalizes only what it added or resized, and reroutes the nets it touched.
 
 source flow/config.tcl
 set build [expr {[info exists ::env(FLOW_BUILD)] ? $::env(FLOW_BUILD) : "build"}]
@@ -29,6 +30,7 @@ read_sdc constraints/rob_func.sdc
 set_false_path -from [get_ports scan_en]
 source $tech(rc_script)
 set_routing_layers -signal M2-M7 -clock $flow(clock_layers)
+source flow/legalize.tcl
 foreach pattern $tech(dont_use) {
   set barred [get_lib_cells -quiet */$pattern]
   if {[llength $barred]} { set_dont_use $barred }
@@ -69,14 +71,26 @@ puts $handle "before: [join $before {; }]"
 # Hold repair times the whole design after each buffer, so a round is only
 # made for a few hundred endpoints. More are reported and left as they are.
 set failing [llength [find_timing_paths -path_delay min -slack_max 0 -group_path_count 100000 -endpoint_path_count 1]]
-set needed [expr {$failing > 0 && $failing <= 300}]
+set setup_failing [llength [find_timing_paths -path_delay max -slack_max 0 -group_path_count 100000 -endpoint_path_count 1]]
+set needed [expr {($failing > 0 || $setup_failing > 0) && $failing <= 600}]
 puts $handle "hold: $failing failing endpoints at ss and ff"
+puts $handle "setup: $setup_failing failing endpoints at ss and ff"
 
 if {$needed} {
   set start [net_pins]
+  set frozen_cells [placed_cells]
   global_route -start_incremental
-  repair_timing -hold -hold_margin 5
-  detailed_placement
+  # Delay cells are kept for hold, as in the earlier stages.
+  set delay_cells [get_lib_cells */HB*]
+  if {$setup_failing > 0} {
+    set_dont_use $delay_cells
+    repair_timing -setup -setup_margin 0 -max_iterations 300
+    unset_dont_use $delay_cells
+  }
+  if {$failing > 0} {
+    repair_timing -hold -hold_margin 5
+  }
+  legalize_added 0
   set changed 0
   dict for {name terms} [net_pins] {
     if {![dict exists $start $name] || [dict get $start $name] ne $terms} {
@@ -88,10 +102,16 @@ if {$needed} {
   global_route -end_incremental -allow_congestion
   detailed_route -output_drc $out/reports/drc.rpt -droute_end_iter 20 -verbose 1
   puts $handle "repair round: $changed nets rerouted"
+  define_process_corner -ext_model_index 0 X
+  extract_parasitics -ext_model_file $tech(platform)/rcx_patterns.rules
+  write_spef $out/$flow(top).spef
+  read_spef -corner ss $out/$flow(top).spef
+  read_spef -corner ff $out/$flow(top).spef
+  puts $handle "after: [join [slack_line] {; }]"
 } elseif {$failing > 0} {
   puts $handle "no edits: $failing failing hold endpoints are more than a round can take"
 } else {
-  puts $handle "no edits: hold clean at both corners"
+  puts $handle "no edits: setup and hold clean at both corners"
 }
 close $handle
 
