@@ -67,7 +67,12 @@ set flow(ts_clock_port) clk_ts
 set flow(sync_first_stage) [list {*.meta\[*} {*.meta$*} {*.stage\[0\]*}]
 
 # placement
-set flow(place_density) 0.62
+# Target density of global placement. At 0.62 the band between the macro
+# rows was 55 to 87% full in 10 um bins after the tree (route-5), while the
+# rest of the free area stayed under 40%, and the global route could not be
+# given the layer adjustments that detailed routing needs there (79,512
+# overflow with them). 0.45 spreads the band's logic.
+set flow(place_density) 0.45
 # Setup repair after the tree is too slow here, so placement repairs with
 # the margin that the tree takes back (about 100 ps on the tracker in cts-3).
 set flow(setup_margin) 80
