@@ -52,7 +52,7 @@ band edge, x 50-130, y 78-92 um         flow's     1,388   566          n/a
 ======================================  =========  ======  ===========  ===========
 
 The flow's adjustments on M2 to M7 were 0.15, 0.25, 0, 0.15, 0 and 0.15;
-the higher set was 0.5, 0.4, 0.4 and 0.25 on M5 to M7. Of the 1,422 markers
+the higher set was 0.5, 0.4 and 0.4 on M2 to M4 and 0.25 on M5 to M7. Of the 1,422 markers
 left after iteration 1 of the first window, 1,241 were between two signal
 nets, 65 between a net and a pin and 106 with a supply net: the detailed
 router runs out of room between wires, which the global router, with
