@@ -32,6 +32,9 @@ route-3     9459c41     global     -256.5  -252,054   -83.8  8,589     n/a    n/
 place-8     9459c41+    placement  0.0     0.0        -2.4   19,648 *  n/a    7,570      53,585  54.6%
 cts-11      ed73b4f     cts        -1.9    -3.3       7.2    n/a       n/a    8,255      n/a     n/a
 route-4     ed73b4f     global     n/a     n/a        n/a    1,342     n/a    n/a        n/a     n/a
+place-9     500f171     placement  0.0     0.0        -2.5   n/a       n/a    8,093      52,129  53.7%
+cts-12      500f171     cts        0.0     0.0        9.4    n/a       n/a    8,741      n/a     n/a
+route-5     cc8f923     global     n/a     n/a        n/a    227       n/a    n/a        n/a     n/a
 ==========  ==========  =========  ======  =========  =====  ========  =====  =========  ======  ======
 
 Cells count placed standard cells without the taps (9,361, and 9,421 from
@@ -48,7 +51,10 @@ repair. route-2 and route-3 were stopped in global and detailed routing;
 the timing of route-3 is at global-route parasitics. place-8 is the square
 core of the commit after 9459c41 (58,264 um2, 9,723 taps), with a
 first-pass overflow on its global placement. cts-11 and route-4 are the
-tree and global route on place-8, run with six threads.
+tree and global route on place-8, run with six threads. place-9, cts-12 and
+route-5 are the fourth full run, without the fractional-strength cells
+(core 60,156 um2, 9,827 taps); its routing was stopped in the second
+detailed-routing iteration.
 
 Records
 -------
@@ -70,3 +76,4 @@ Records
    route-2
    place-8
    cts-11
+   route-5
