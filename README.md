@@ -9,9 +9,9 @@ fabric's slot schedule, and emits a completion record when a flow's last cell
 leaves. It is one flat block on ASAP7 (RVT and LVT cells, no SLVT) at 850 MHz with
 19 fakeram macros.
 
-![Placement of the square core, run place-8](runs/place-8.png)
+![Placement of the square core at density 0.45, run place-10](runs/place-10.png)
 
-The picture is the placed design of run place-8 (no routed design exists
+The picture is the placed design of run place-10 (no routed design exists
 yet): 16 cell-buffer macros in two rows on the bottom and top edges with a
 pin channel between each facing pair, the schedule SRAM in the north-west
 corner and the two flow-table SRAMs on the east edge.
@@ -21,20 +21,31 @@ corner and the two flow-table SRAMs on the east edge.
 The design is **not signed off**. RTL is frozen at commit 25d4b00: later
 changes to it need a cause from a report, a review or a failing test.
 
-No whole `signoff run` has been made yet. Three full runs (`make signoff
+No whole `signoff run` has been made yet. Four full runs (`make signoff
 SIGNOFF_ARGS=--record` in a clean clone with an empty build folder) went
 through synthesis, placement and the clock tree and stopped in routing:
-route-1 (aspect 1.5) and route-2 on flow faults in the routing script, and
-route-3 (aspect 1.2) in its first detailed-routing iteration (59,455
-violations at half the design), for time, after global routing had left
-8,589 overflow in the band between the macro rows. There is no routed database, GDS or
-sign-off report yet, so every whole-run item stays in `signoff/pending`.
-The flow now builds a square core (place-8). Outside a full run, its tree
-ends 1.9 ps short at SS with estimated parasitics (cts-11) and its global
-route leaves 1,342 overflow after repair, a sixth of route-3's (route-4),
-but its first detailed-routing iteration still ended with 160,572
-violations (end-of-line keep-outs and shorts on M2 to M4), so the cause of
-the detailed router's violations is open.
+route-1 (aspect 1.5) and route-2 on flow faults in the routing script,
+route-3 (aspect 1.2) and route-5 (square core) in detailed routing, whose
+first iteration left 10^5 violations (115,254 in route-5) that the second
+did not reduce. There is no routed database, GDS or sign-off report yet,
+so every whole-run item stays in `signoff/pending`.
+
+What route-5 showed (runs/route-5.rst): the fractional-strength cells
+(xp33, xp5, xp67, x1p drives), which the flow now bars for their pin
+access, were not the main cause (28% fewer violations without them). In a
+window of the band between the macro rows, cut out of route-5's
+global-route database, 1,241 of 1,422 markers left after two iterations
+were wire against wire, and higher global-route layer adjustments on M2 to
+M4 cut the violations 2.8 and 4.7 times. That band was 55 to 87% full in 10
+um bins, too full to take those adjustments (79,512 overflow). The flow now
+places at density 0.45 (the band is 40 to 52% full after placement) and
+routes globally with adjustments 0.40, 0.35, 0.20, 0.20, 0 and 0.20 on M2 to
+M7 (commit 9071876). The fifth full run on these settings (place-10,
+cts-13, route-6) met setup at SS and hold at FF after the tree (estimated
+parasitics); its global route left 5,691 overflow after repair, in a stripe
+at x 70 to 130 um across both macro rows and the band, and its first
+detailed-routing iteration had 11,267 violations at 30% of the design
+against 32,089 in route-5.
 
 Closed: the full-size RTL at `NUM_SOURCES = 64` passes the bench, the coverage
 and the mutant checks of `signoff run --only lock,design,bench,coverage,mutants`;
@@ -42,16 +53,14 @@ both Murphi models pass `make model`; the scan chains flush on the netlist
 of run cts-5 (scan_shift); no control output is unknown after reset in the
 four-state Icarus run, on the RTL and on that netlist (four_state). CI
 (`bash .ci/run` in a fresh clone, with an empty HOME) passed at commit
-5411dcf in 23 minutes, on a loaded machine; the commits after it change
-records and the routing stage only, which CI does not run. The tree stage, which now legalizes each of its steps in place and then repairs
-setup, ends 7.1 ps short at SS with estimated parasitics (cts-10, against
--200.1 ps before, cts-8).
+cc8f923 in 18 minutes; the commits after it change the placement density,
+the routing stage and records, and CI runs placement with the changed
+density only in its next run.
 
-Open: routing does not finish (route-3); at global-route parasitics setup is
-256.5 ps short and hold 83.8 ps short, mostly because clock nets were routed
-around the congestion (a 10-sink tree net with 220 um of wire and 174 ps of
-slew at a register); every item is listed in `signoff/pending` with its
-figure.
+Open: detailed routing has not finished on any full run; setup after
+routing is not known (at global-route parasitics route-3 was 256.5 ps short
+at SS, mostly from clock nets routed around the congestion); every item is
+listed in `signoff/pending` with its figure.
 
 ## Targets and results
 
@@ -64,28 +73,29 @@ slack is an estimate.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| clk_core setup at SS | 1.176 ns, WNS >= 0 | -1.9 ps after the clock tree on the square core (estimated parasitics); -7.1 ps on the aspect-1.2 core, -256.5 ps there at global-route parasitics | cts-11 (commit ed73b4f), cts-10 (68cda6e), route-3 (9459c41) |
-| hold at FF | >= 0 | +7.2 ps after the tree; -83.8 ps at global-route parasitics on the aspect-1.2 core | cts-11, route-3 |
+| clk_core setup at SS | 1.176 ns, WNS >= 0 | 0.0 ps after the clock tree (estimated parasitics); on the aspect-1.2 core -256.5 ps at global-route parasitics | cts-13 (commit b5d9bbc), route-3 (9459c41) |
+| hold at FF | >= 0 | +9.9 ps after the tree; -83.8 ps at global-route parasitics on the aspect-1.2 core | cts-13, route-3 |
 | sustained rate in / out | <= 2.0 cycles per cell | 2.000 / 2.000 | bench run workload |
 | head latency, uncontended | <= 12 cycles | 6 cycles | bench run latency |
-| flops behind clock gates | >= 90% | 92.8% (8,298 of 8,938, synthesis) | place-8 |
-| placed cells | about 50,000 | 53,585 without taps | place-8 (ed73b4f) |
-| starting utilization | 52% | 52.2% at floorplan, 54.6% placed | place-8 |
+| flops behind clock gates | >= 90% | 92.8% (8,298 of 8,938, synthesis) | place-10 |
+| placed cells | about 50,000 | 53,392 without taps | place-10 (b5d9bbc) |
+| starting utilization | 52% | 51.9% at floorplan, 54.0% placed | place-10 |
 | SLVT cells | none | none can be placed: the set-up has no SLVT library; the own check has not run on a final netlist | |
 | idle / full-load power | <= 15% | not measured | |
-| hold buffers | < 10% of cell area | 0.87% after the tree (951 cells) | cts-11 |
+| hold buffers | < 10% of cell area | 0.60% after the tree (691 cells) | cts-13 |
 | static IR drop | <= 2.5% per rail | not measured | |
 | mutants caught | 26 of 30, 14 of 20 | 28 of 30, 19 of 20 | signoff --only mutants |
 | coverage | 90% lines and branches | 98.0% lines, 98.1% branches | signoff --only coverage |
 
 `NUM_SOURCES` is 64, the planned figure. With the tracker's per-entry next
-head and marker test, placement has 53,585 cells without taps, 7% over the
-planned 50,000 (place-8); the clock tree and repair add about 3,700 more
-(run cts-11). 48 sources gave 32,880 synthesized cells on older RTL.
+head and marker test, placement has 53,392 cells without taps, 7% over the
+planned 50,000 (place-10); the clock tree and repair add some 3,000 to
+4,000 more (cts-11, cts-13). 48 sources gave 32,880 synthesized cells on older RTL.
 
-The floorplan of the flow is now square: die 246.240 x 245.160 um, core
-241.920 x 240.840 um (58,264 um2), 52.2% utilization at floorplan and 54.6%
-placed, WNS 0.0 ps with ideal clocks (run place-8). The 16 buffer macros sit
+The floorplan of the flow is square: die 249.696 x 249.480 um, core
+245.376 x 245.160 um (60,156 um2, larger than place-8's 58,264 since the
+fractional-strength cells went), 51.9% utilization at floorplan and 54.0%
+placed, WNS 0.0 ps with ideal clocks (run place-10). The 16 buffer macros sit
 in two rows on the bottom and top edges with a 69 um band between them. At
 aspect 1.5 (place-6) and 1.2 (place-7) that band was 23 and 48 um, and the
 first global-route pass overflowed 250,200 and 70,968.
@@ -113,13 +123,22 @@ Known weaknesses:
   whose SE is held at 1, so the flow does not time shift mode; sign-off does.
 - The tree's timing is judged on placement estimates, which put the clock
   nets on M5 values. After global routing the tree was 80 ps later and its
-  leaf slews up to 174 ps (route-3), so the tree stage's -7.1 ps does not
-  carry over to the routed design.
+  leaf slews up to 174 ps (route-3), so the tree stage's met setup
+  (cts-13) does not carry over to the routed design.
 - Clock gates sit 100 to 180 ps ahead of their registers in the tree, which
   the gating checks of their enables lose; the worst paths after the tree
   are such checks from input ports and pipeline flops.
 - Global routing is capped at three extra iterations and detailed routing at
-  20 passes, for time. Setup is not repaired after global routing.
+  20 passes, for time. Setup is not repaired after global routing; the ECO
+  stage repairs setup and hold once on the extracted parasitics, which has
+  not yet run on a routed database.
+- The global route's overflow sits in a stripe at x 70 to 130 um that runs
+  across both macro rows (route-6), where only M5 to M7 pass over the
+  macros; its cause (the buses between the pin channels or the logic
+  there) has not been traced.
+- The layer adjustments were judged on one window of the band cut out of
+  the design, and on global placements; the detailed router's answer on the
+  whole design is route-6.
 - The SDC sets no clock-path transition limit, so the own clock_slew check
   has nothing to judge; sign-off's clock check holds clock pins to 60 ps at
   the typical corner.
