@@ -35,6 +35,8 @@ route-4     ed73b4f     global     n/a     n/a        n/a    1,342     n/a    n/
 place-9     500f171     placement  0.0     0.0        -2.5   n/a       n/a    8,093      52,129  53.7%
 cts-12      500f171     cts        0.0     0.0        9.4    n/a       n/a    8,741      n/a     n/a
 route-5     cc8f923     global     n/a     n/a        n/a    227       n/a    n/a        n/a     n/a
+place-10    b5d9bbc     placement  0.0     0.0        -2.7   n/a       n/a    8,246      53,392  54.0%
+cts-13      b5d9bbc     cts        0.0     0.0        9.9    n/a       n/a    8,882      n/a     n/a
 ==========  ==========  =========  ======  =========  =====  ========  =====  =========  ======  ======
 
 Cells count placed standard cells without the taps (9,361, and 9,421 from
@@ -54,7 +56,9 @@ first-pass overflow on its global placement. cts-11 and route-4 are the
 tree and global route on place-8, run with six threads. place-9, cts-12 and
 route-5 are the fourth full run, without the fractional-strength cells
 (core 60,156 um2, 9,827 taps); its routing was stopped in the second
-detailed-routing iteration.
+detailed-routing iteration. place-10 and cts-13 are the fifth full run,
+at placement density 0.45 (b5d9bbc; the clone was brought to 9071876, which
+changes the routing stage only, before routing began).
 
 Records
 -------
