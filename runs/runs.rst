@@ -37,6 +37,7 @@ cts-12      500f171     cts        0.0     0.0        9.4    n/a       n/a    8,
 route-5     cc8f923     global     n/a     n/a        n/a    227       n/a    n/a        n/a     n/a
 place-10    b5d9bbc     placement  0.0     0.0        -2.7   n/a       n/a    8,246      53,392  54.0%
 cts-13      b5d9bbc     cts        0.0     0.0        9.9    n/a       n/a    8,882      n/a     n/a
+route-6     9071876     global     n/a     n/a        n/a    5,691     n/a    n/a        n/a     n/a
 ==========  ==========  =========  ======  =========  =====  ========  =====  =========  ======  ======
 
 Cells count placed standard cells without the taps (9,361, and 9,421 from
@@ -58,7 +59,9 @@ route-5 are the fourth full run, without the fractional-strength cells
 (core 60,156 um2, 9,827 taps); its routing was stopped in the second
 detailed-routing iteration. place-10 and cts-13 are the fifth full run,
 at placement density 0.45 (b5d9bbc; the clone was brought to 9071876, which
-changes the routing stage only, before routing began).
+changes the routing stage only, before routing began). route-6 is its
+routing, stopped after the third detailed-routing iteration (17,116
+violations).
 
 Records
 -------
@@ -81,3 +84,4 @@ Records
    place-8
    cts-11
    route-5
+   route-6

@@ -21,14 +21,17 @@ corner and the two flow-table SRAMs on the east edge.
 The design is **not signed off**. RTL is frozen at commit 25d4b00: later
 changes to it need a cause from a report, a review or a failing test.
 
-No whole `signoff run` has been made yet. Four full runs (`make signoff
-SIGNOFF_ARGS=--record` in a clean clone with an empty build folder) went
+No whole `signoff run` has been made yet. Five full runs (`make signoff
+SIGNOFF_ARGS=--record` in a clean clone; the first four with an empty build
+folder, the fifth in the fourth's clone, with every stage from synthesis
+redone since the flow settings had changed) went
 through synthesis, placement and the clock tree and stopped in routing:
 route-1 (aspect 1.5) and route-2 on flow faults in the routing script,
-route-3 (aspect 1.2) and route-5 (square core) in detailed routing, whose
-first iteration left 10^5 violations (115,254 in route-5) that the second
-did not reduce. There is no routed database, GDS or sign-off report yet,
-so every whole-run item stays in `signoff/pending`.
+route-3 (aspect 1.2), route-5 and route-6 (square core) in detailed
+routing, which did not converge (route-5: 115,254 violations after the
+first iteration, which the second did not reduce). There is no routed
+database, GDS or sign-off report yet, so every whole-run item stays in
+`signoff/pending`.
 
 What route-5 showed (runs/route-5.rst): the fractional-strength cells
 (xp33, xp5, xp67, x1p drives), which the flow now bars for their pin
@@ -43,9 +46,11 @@ routes globally with adjustments 0.40, 0.35, 0.20, 0.20, 0 and 0.20 on M2 to
 M7 (commit 9071876). The fifth full run on these settings (place-10,
 cts-13, route-6) met setup at SS and hold at FF after the tree (estimated
 parasitics); its global route left 5,691 overflow after repair, in a stripe
-at x 70 to 130 um across both macro rows and the band, and its first
-detailed-routing iteration had 11,267 violations at 30% of the design
-against 32,089 in route-5.
+at x 70 to 130 um across both macro rows and the band. Detailed routing
+then left 35,233, 16,866 and 17,116 violations after its first three
+iterations (runs/route-6.rst), and the run was stopped for time: the third
+iteration did not reduce them, while the same window cut out of route-6
+converged (1,267, 196, 95).
 
 Closed: the full-size RTL at `NUM_SOURCES = 64` passes the bench, the coverage
 and the mutant checks of `signoff run --only lock,design,bench,coverage,mutants`;
@@ -137,8 +142,9 @@ Known weaknesses:
   macros; its cause (the buses between the pin channels or the logic
   there) has not been traced.
 - The layer adjustments were judged on one window of the band cut out of
-  the design, and on global placements; the detailed router's answer on the
-  whole design is route-6.
+  the design, and on global placements; on the whole design detailed
+  routing stalled at about 17,000 violations in its third iteration
+  (route-6), with M4 now the worst layer.
 - The SDC sets no clock-path transition limit, so the own clock_slew check
   has nothing to judge; sign-off's clock check holds clock pins to 60 ps at
   the typical corner.
