@@ -31,6 +31,7 @@ buffers' nets and plain logic. Detailed routing, ten threads::
    route-6  iteration 0   35,233 violations  27 min  31 GB
    route-6  iteration 1   16,866 violations  28 min  35 GB
    route-6  iteration 2   17,116 violations  23 min  36 GB (peak)
+   route-6  iteration 3    4,747 violations  17 min
 
    route-6 iteration 0 by type   M2     M3     M4     M5     M6
    eolKeepOut                    7,839  1,521  3,036  1,162    756
@@ -44,11 +45,13 @@ adjustments and four threads, held 6,975 cells and had 1,267, 196 and 95
 violations after iterations 0, 1 and 2 (route-5's window: 8,540 cells,
 4,664 and 1,422 after iterations 0 and 1).
 
-The first iteration left a third of route-5's violations, and the second
-halved them, but the third did not reduce them (M4 end-of-line keep-outs
-3,107 and shorts 1,134, M2 2,376 and 1,152, M3 1,099 and 566, M6 shorts
-908). The cut window of the band converges where the whole design does
-not, which points at traffic that passes through rather than at the
+The first iteration left a third of route-5's violations, the second
+halved them, the third did not reduce them (M4 end-of-line keep-outs 3,107
+and shorts 1,134, M2 2,376 and 1,152, M3 1,099 and 566, M6 shorts 908), and
+the fourth cut them to 4,747 (M6 shorts 683, M4 keep-outs 630, M2 519).
+The run was still in its fifth iteration (4,105 violations at 60% of the
+design) when this record was written; its later figures are not here. The cut window of the band converged within three iterations where the
+whole design stalled in its third, which points at traffic that passes through rather than at the
 window's own wiring, as does the global route's overflow stripe at x 70 to
 130 um; this has not been traced further.
 

@@ -25,11 +25,12 @@ No whole `signoff run` has been made yet. Five full runs (`make signoff
 SIGNOFF_ARGS=--record` in a clean clone; the first four with an empty build
 folder, the fifth in the fourth's clone, with every stage from synthesis
 redone since the flow settings had changed) went
-through synthesis, placement and the clock tree and stopped in routing:
+through synthesis, placement and the clock tree. Four stopped in routing:
 route-1 (aspect 1.5) and route-2 on flow faults in the routing script,
-route-3 (aspect 1.2), route-5 and route-6 (square core) in detailed
-routing, which did not converge (route-5: 115,254 violations after the
-first iteration, which the second did not reduce). There is no routed
+route-3 (aspect 1.2) and route-5 (square core) in detailed routing, which
+did not converge (route-5: 115,254 violations after the first iteration,
+which the second did not reduce). The fifth (route-6) was still in
+detailed routing when this state was written. There is no routed
 database, GDS or sign-off report yet, so every whole-run item stays in
 `signoff/pending`.
 
@@ -47,10 +48,10 @@ M7 (commit 9071876). The fifth full run on these settings (place-10,
 cts-13, route-6) met setup at SS and hold at FF after the tree (estimated
 parasitics); its global route left 5,691 overflow after repair, in a stripe
 at x 70 to 130 um across both macro rows and the band. Detailed routing
-then left 35,233, 16,866 and 17,116 violations after its first three
-iterations (runs/route-6.rst), and the run was stopped for time: the third
-iteration did not reduce them, while the same window cut out of route-6
-converged (1,267, 196, 95).
+then left 35,233, 16,866, 17,116 and 4,747 violations after its first four
+iterations (runs/route-6.rst; the same window cut out of route-6 converged
+faster: 1,267, 196, 95). The run was still in detailed routing when these
+figures were committed, and nothing after it has run.
 
 Closed: the full-size RTL at `NUM_SOURCES = 64` passes the bench, the coverage
 and the mutant checks of `signoff run --only lock,design,bench,coverage,mutants`;
@@ -58,9 +59,8 @@ both Murphi models pass `make model`; the scan chains flush on the netlist
 of run cts-5 (scan_shift); no control output is unknown after reset in the
 four-state Icarus run, on the RTL and on that netlist (four_state). CI
 (`bash .ci/run` in a fresh clone, with an empty HOME) passed at commit
-cc8f923 in 18 minutes; the commits after it change the placement density,
-the routing stage and records, and CI runs placement with the changed
-density only in its next run.
+50898f9 in 19 minutes; the commits after it change the routing stage and
+records, which CI does not run.
 
 Open: detailed routing has not finished on any full run; setup after
 routing is not known (at global-route parasitics route-3 was 256.5 ps short
@@ -143,8 +143,9 @@ Known weaknesses:
   there) has not been traced.
 - The layer adjustments were judged on one window of the band cut out of
   the design, and on global placements; on the whole design detailed
-  routing stalled at about 17,000 violations in its third iteration
-  (route-6), with M4 now the worst layer.
+  routing stalled at about 17,000 violations in its third iteration before
+  the fourth cut them to 4,747 (route-6); whether it converges is not yet
+  known.
 - The SDC sets no clock-path transition limit, so the own clock_slew check
   has nothing to judge; sign-off's clock check holds clock pins to 60 ps at
   the typical corner.
