@@ -32,6 +32,7 @@ buffers' nets and plain logic. Detailed routing, ten threads::
    route-6  iteration 1   16,866 violations  28 min  35 GB
    route-6  iteration 2   17,116 violations  23 min  36 GB (peak)
    route-6  iteration 3    4,747 violations  17 min
+   route-6  iteration 4    3,167 violations  10 min
 
    route-6 iteration 0 by type   M2     M3     M4     M5     M6
    eolKeepOut                    7,839  1,521  3,036  1,162    756
@@ -48,9 +49,12 @@ violations after iterations 0, 1 and 2 (route-5's window: 8,540 cells,
 The first iteration left a third of route-5's violations, the second
 halved them, the third did not reduce them (M4 end-of-line keep-outs 3,107
 and shorts 1,134, M2 2,376 and 1,152, M3 1,099 and 566, M6 shorts 908), and
-the fourth cut them to 4,747 (M6 shorts 683, M4 keep-outs 630, M2 519).
-The run was still in its fifth iteration (4,105 violations at 60% of the
-design) when this record was written; its later figures are not here. The cut window of the band converged within three iterations where the
+the fourth and fifth cut them to 4,747 and 3,167 (after the fifth: M6
+shorts 659, M4 end-of-line keep-outs 287, M2 270). The run was stopped for
+the session's landing time in its sixth iteration (3,038 at 30% of the
+design), after about 1 hour 53 minutes of detailed routing, so no routed
+database was written. The M6 shorts held at about 650 from the fourth
+iteration on; where they lie was not looked at. The cut window of the band converged within three iterations where the
 whole design stalled in its third, which points at traffic that passes through rather than at the
 window's own wiring, as does the global route's overflow stripe at x 70 to
 130 um; this has not been traced further.

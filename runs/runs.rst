@@ -60,8 +60,8 @@ route-5 are the fourth full run, without the fractional-strength cells
 detailed-routing iteration. place-10 and cts-13 are the fifth full run,
 at placement density 0.45 (b5d9bbc; the clone was brought to 9071876, which
 changes the routing stage only, before routing began). route-6 is its
-routing, stopped after the third detailed-routing iteration (17,116
-violations).
+routing, stopped for time in the sixth detailed-routing iteration (3,167
+violations after the fifth).
 
 Records
 -------

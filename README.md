@@ -25,12 +25,12 @@ No whole `signoff run` has been made yet. Five full runs (`make signoff
 SIGNOFF_ARGS=--record` in a clean clone; the first four with an empty build
 folder, the fifth in the fourth's clone, with every stage from synthesis
 redone since the flow settings had changed) went
-through synthesis, placement and the clock tree. Four stopped in routing:
+through synthesis, placement and the clock tree and stopped in routing:
 route-1 (aspect 1.5) and route-2 on flow faults in the routing script,
 route-3 (aspect 1.2) and route-5 (square core) in detailed routing, which
 did not converge (route-5: 115,254 violations after the first iteration,
-which the second did not reduce). The fifth (route-6) was still in
-detailed routing when this state was written. There is no routed
+which the second did not reduce), and route-6 (square core, density 0.45)
+in detailed routing for time, converging. There is no routed
 database, GDS or sign-off report yet, so every whole-run item stays in
 `signoff/pending`.
 
@@ -48,10 +48,10 @@ M7 (commit 9071876). The fifth full run on these settings (place-10,
 cts-13, route-6) met setup at SS and hold at FF after the tree (estimated
 parasitics); its global route left 5,691 overflow after repair, in a stripe
 at x 70 to 130 um across both macro rows and the band. Detailed routing
-then left 35,233, 16,866, 17,116 and 4,747 violations after its first four
-iterations (runs/route-6.rst; the same window cut out of route-6 converged
-faster: 1,267, 196, 95). The run was still in detailed routing when these
-figures were committed, and nothing after it has run.
+then left 35,233, 16,866, 17,116, 4,747 and 3,167 violations after its
+first five iterations (runs/route-6.rst; the same window cut out of
+route-6 converged faster: 1,267, 196, 95), and the run was stopped in the
+sixth for the session's time, with no routed database written.
 
 Closed: the full-size RTL at `NUM_SOURCES = 64` passes the bench, the coverage
 and the mutant checks of `signoff run --only lock,design,bench,coverage,mutants`;
@@ -144,8 +144,13 @@ Known weaknesses:
 - The layer adjustments were judged on one window of the band cut out of
   the design, and on global placements; on the whole design detailed
   routing stalled at about 17,000 violations in its third iteration before
-  the fourth cut them to 4,747 (route-6); whether it converges is not yet
-  known.
+  the fourth and fifth cut them to 4,747 and 3,167 (route-6); whether it
+  reaches zero within its 20 iterations is not known, and about 650 shorts
+  on M6 held from the fourth iteration on.
+- A full run takes longer than a session can give it (route-6: synthesis,
+  placement and tree in 58 minutes, global route and repair in about 20,
+  detailed routing over 1 hour 53 minutes), and the routing stage saves no database inside
+  detailed routing.
 - The SDC sets no clock-path transition limit, so the own clock_slew check
   has nothing to judge; sign-off's clock check holds clock pins to 60 ps at
   the typical corner.
