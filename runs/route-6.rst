@@ -51,7 +51,7 @@ halved them, the third did not reduce them (M4 end-of-line keep-outs 3,107
 and shorts 1,134, M2 2,376 and 1,152, M3 1,099 and 566, M6 shorts 908), and
 the fourth and fifth cut them to 4,747 and 3,167 (after the fifth: M6
 shorts 659, M4 end-of-line keep-outs 287, M2 270). The run was stopped for
-the session's landing time in its sixth iteration (3,038 at 30% of the
+time in its sixth iteration (3,038 at 30% of the
 design), after about 1 hour 53 minutes of detailed routing, so no routed
 database was written. The M6 shorts held at about 650 from the fourth
 iteration on; where they lie was not looked at. The cut window of the band converged within three iterations where the
@@ -61,5 +61,5 @@ window's own wiring, as does the global route's overflow stripe at x 70 to
 
 A detailed route resumes from a written database: the window above, routed
 for two iterations (196 violations) and written, was read into a new
-session whose `detailed_route` began from those wires and ended its first
+OpenROAD process whose `detailed_route` began from those wires and ended its first
 iteration with 183 violations in 4 minutes.

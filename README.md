@@ -51,7 +51,7 @@ at x 70 to 130 um across both macro rows and the band. Detailed routing
 then left 35,233, 16,866, 17,116, 4,747 and 3,167 violations after its
 first five iterations (runs/route-6.rst; the same window cut out of
 route-6 converged faster: 1,267, 196, 95), and the run was stopped in the
-sixth for the session's time, with no routed database written.
+sixth for time, with no routed database written.
 
 Closed: the full-size RTL at `NUM_SOURCES = 64` passes the bench, the coverage
 and the mutant checks of `signoff run --only lock,design,bench,coverage,mutants`;
@@ -147,10 +147,10 @@ Known weaknesses:
   the fourth and fifth cut them to 4,747 and 3,167 (route-6); whether it
   reaches zero within its 20 iterations is not known, and about 650 shorts
   on M6 held from the fourth iteration on.
-- A full run takes longer than a session can give it (route-6: synthesis,
+- A full run takes over three hours (route-6: synthesis,
   placement and tree in 58 minutes, global route and repair in about 20,
-  detailed routing over 1 hour 53 minutes), and the routing stage saves no database inside
-  detailed routing.
+  detailed routing over 1 hour 53 minutes), and the routing stage saves
+  no database inside detailed routing.
 - The SDC sets no clock-path transition limit, so the own clock_slew check
   has nothing to judge; sign-off's clock check holds clock pins to 60 ps at
   the typical corner.
