@@ -146,8 +146,11 @@ if {[check_antennas -report_file $out/reports/antenna_global.txt]} {
 # without it.
 write_db $out/global.odb
 
-# detailed route, on the layers of set_routing_layers
-detailed_route -output_drc $out/reports/drc.rpt -output_maze $out/maze.log -droute_end_iter 20 -verbose 1
+# detailed route, on the layers of set_routing_layers; the markers are
+# written after every iteration as well (one file each beside drc.rpt), so
+# that a run stopped for time still shows where its violations are
+detailed_route -output_drc $out/reports/drc.rpt -output_maze $out/maze.log -droute_end_iter 20 \
+  -drc_report_iter_step 1 -verbose 1
 check_antennas -report_file $out/reports/antenna.txt
 
 # The database goes out before extraction, which drops the router's patches.
