@@ -100,7 +100,9 @@ if {$needed} {
     }
   }
   global_route -end_incremental -allow_congestion
-  detailed_route -output_drc $out/reports/drc.rpt -droute_end_iter 20 -verbose 1
+  # On a route with markers left, each iteration reworks all of them as
+  # well, so the round is capped at three.
+  detailed_route -output_drc $out/reports/drc.rpt -droute_end_iter 3 -verbose 1
   puts $handle "repair round: $changed nets rerouted"
   define_process_corner -ext_model_index 0 X
   extract_parasitics -ext_model_file $tech(platform)/rcx_patterns.rules

@@ -147,9 +147,12 @@ if {[check_antennas -report_file $out/reports/antenna_global.txt]} {
 write_db $out/global.odb
 
 # detailed route, on the layers of set_routing_layers; the markers are
-# written after every iteration as well (one file each beside drc.rpt), so
-# that a run stopped for time still shows where its violations are
-detailed_route -output_drc $out/reports/drc.rpt -output_maze $out/maze.log -droute_end_iter 20 \
+# written after every iteration as well (one file each beside drc.rpt)
+# Eight iterations keep a full run inside one working day: route-6 took
+# 105 minutes for the first five (35,233 down to 3,167 violations) and
+# about 10 minutes for each one after. What is left goes to the ECO stage
+# and to the sign-off's routing check.
+detailed_route -output_drc $out/reports/drc.rpt -output_maze $out/maze.log -droute_end_iter 8 \
   -drc_report_iter_step 1 -verbose 1
 check_antennas -report_file $out/reports/antenna.txt
 
