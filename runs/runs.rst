@@ -38,8 +38,8 @@ route-5     cc8f923     global     n/a     n/a        n/a    227       n/a    n/
 place-10    b5d9bbc     placement  0.0     0.0        -2.7   n/a       n/a    8,246      53,392  54.0%
 cts-13      b5d9bbc     cts        0.0     0.0        9.9    n/a       n/a    8,882      n/a     n/a
 route-6     9071876     global     n/a     n/a        n/a    5,691     n/a    n/a        n/a     n/a
-place-11b   b5d9bbc+    placement n/a     n/a        n/a    33,723 *  n/a    n/a        n/a     n/a
-place-11c   b5d9bbc+    placement n/a     n/a        n/a    84,807 *  n/a    n/a        n/a     n/a
+place-11b   b5d9bbc+    placement  n/a     n/a        n/a    33,723 *  n/a    n/a        n/a     n/a
+place-11c   b5d9bbc+    placement  n/a     n/a        n/a    84,807 *  n/a    n/a        n/a     n/a
 ==========  ==========  =========  ======  =========  =====  ========  =====  =========  ======  ======
 
 Cells count placed standard cells without the taps (9,361, and 9,421 from
