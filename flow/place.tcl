@@ -39,7 +39,13 @@ foreach pattern $tech(dont_use) {
 
 if {$place_step eq "global"} {
 
-  global_placement -timing_driven -density $flow(place_density)
+  # Routability-driven placement inflates cells where its trial global
+  # route overflows. On place-10's grid database it cut the global route's
+  # overflow (same adjustments, no pin access) from 3,550 to 2 and the nets
+  # across the band at x = 90 um from 3,861 to 2,723, for 17% more
+  # wirelength (place-12).
+  source flow/layer_adjustments.tcl
+  global_placement -timing_driven -routability_driven -density $flow(place_density)
 
   # Timing-driven placement keeps the buffers that it tried, unpowered.
   global_connect

@@ -7,7 +7,7 @@
 
 BACKEND_SETTINGS := build/tech/inputs.sha flow/config.tcl flow/legalize.tcl constraints/rob_func.sdc
 CTS_INPUTS := $(BACKEND_SETTINGS) flow/cts.tcl build/place/rob.odb
-ROUTE_INPUTS := $(BACKEND_SETTINGS) flow/route.tcl build/cts/rob.odb
+ROUTE_INPUTS := $(BACKEND_SETTINGS) flow/route.tcl flow/layer_adjustments.tcl build/cts/rob.odb
 ECO_INPUTS := $(BACKEND_SETTINGS) flow/eco.tcl build/route/rob.odb build/route/rob.spef
 FINISH_INPUTS := $(BACKEND_SETTINGS) flow/finish.tcl build/eco/rob.odb
 VIEWS_INPUTS := $(BACKEND_SETTINGS) flow/views.tcl build/final/rob.odb build/final/rob.gds

@@ -21,7 +21,7 @@ TECH_INPUTS := scripts/make_tech.tcl \
 SYNTH_INPUTS := build/tech/inputs.sha flow/synth.tcl flow/config.tcl design.json $(RTL_FILES)
 FLOORPLAN_INPUTS := build/tech/inputs.sha flow/floorplan.tcl flow/scan.tcl flow/config.tcl build/synth/rob.v
 PDN_INPUTS := build/tech/inputs.sha flow/pdn.tcl flow/config.tcl build/floorplan/rob.odb
-GLOBAL_INPUTS := build/tech/inputs.sha flow/place.tcl flow/scan.tcl flow/config.tcl constraints/rob_func.sdc \
+GLOBAL_INPUTS := build/tech/inputs.sha flow/place.tcl flow/layer_adjustments.tcl flow/scan.tcl flow/config.tcl constraints/rob_func.sdc \
   build/pdn/rob.odb
 DETAIL_INPUTS := build/tech/inputs.sha flow/place.tcl flow/config.tcl constraints/rob_func.sdc build/place/global.odb
 
