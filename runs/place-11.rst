@@ -36,14 +36,23 @@ adjustments (three extra iterations, no pin access)::
    b  as a, resizer changes not kept               993,000        3,813      33,723
    c  west region only (x < 36 um)               1,088,000          n/a      84,807
    d  aspect 1.5, west region (x < 62 um)        diverged (HPWL 7.6e6 at iteration 1,550), stopped
+   e  no fence, routability-driven                965,000        2,723           2
 
 Probe a placed fenced cells over the buffer macros inside the region's
 bounding box. In b the crossing count did not fall but moved to the fence's
 edge, where the horizontal overflow reached 4,000 in each 20 um bin. In c
 the strip overflowed on M3 and M5 and at its edge. The tracker's interface
 to the rest of the design is as wide as its own wiring, so confining it
-moves the wall rather than removing it. The flow keeps the unfenced
-placement, and the fence probes are not part of it (scratch scripts only).
+moves the wall rather than removing it. The fence probes are not part of
+the flow (scratch scripts only).
+
+Probe e is the flow's global placement with `-routability_driven` added
+and the routing stage's layer adjustments set before it. Its trial routes
+inflated the cells in the stripe, whose logic then took the empty
+south-west corner as well, and the lowest congestion it reached (1.09) was
+kept at a target density of 0.468. The crossing count at x = 90 um fell by
+29% and the global route on it overflowed by 2, for 17% more wirelength.
+The flow takes this from commit 1c012d1 on (place-12).
 
 What d would have shown, the plan's 3:2 outline with the tracker in a 62 um
 west region, stays open: global placement did not converge once the fenced

@@ -40,6 +40,7 @@ cts-13      b5d9bbc     cts        0.0     0.0        9.9    n/a       n/a    8,
 route-6     9071876     global     n/a     n/a        n/a    5,691     n/a    n/a        n/a     n/a
 place-11b   b5d9bbc+    placement  n/a     n/a        n/a    33,723 *  n/a    n/a        n/a     n/a
 place-11c   b5d9bbc+    placement  n/a     n/a        n/a    84,807 *  n/a    n/a        n/a     n/a
+place-11e   b5d9bbc+    placement  n/a     n/a        n/a    2 *       n/a    n/a        n/a     n/a
 ==========  ==========  =========  ======  =========  =====  ========  =====  =========  ======  ======
 
 Cells count placed standard cells without the taps (9,361, and 9,421 from
@@ -65,7 +66,7 @@ changes the routing stage only, before routing began). route-6 is its
 routing, stopped for time in the sixth detailed-routing iteration (3,167
 violations after the fifth).
 
-place-11b and place-11c are fence probes on place-10's power-grid database
+place-11b and place-11c are fence probes, and place-11e a routability-driven one, on place-10's power-grid database
 (runs/place-11.rst): global placement with the tracker in a region, then a
 global route without pin access (overflow marked *).
 
