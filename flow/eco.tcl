@@ -84,7 +84,11 @@ if {$needed} {
   set delay_cells [get_lib_cells */HB*]
   if {$setup_failing > 0} {
     set_dont_use $delay_cells
-    repair_timing -setup -setup_margin 0 -max_iterations 300
+    # Moves that insert buffers rebuild each net's tree from its global
+    # route, which on the routed database of route-7 stopped on RSZ-0074
+    # (a net whose guides reached one of its ten pins). Setup is repaired
+    # by sizing, swaps and removal only.
+    repair_timing -setup -setup_margin 0 -max_iterations 300 -sequence "unbuffer,sizeup,swap,vt_swap"
     unset_dont_use $delay_cells
   }
   if {$failing > 0} {
