@@ -79,16 +79,15 @@ puts $handle "setup: $setup_failing failing endpoints at ss and ff"
 if {$needed} {
   set start [net_pins]
   set frozen_cells [placed_cells]
+  # Fresh guides for every net first: up to route-7 the routing stage left
+  # its repaired nets on stale guides, and repair stopped on them (RSZ-0074).
+  global_route -congestion_iterations 3 -allow_congestion
   global_route -start_incremental
   # Delay cells are kept for hold, as in the earlier stages.
   set delay_cells [get_lib_cells */HB*]
   if {$setup_failing > 0} {
     set_dont_use $delay_cells
-    # Moves that insert buffers rebuild each net's tree from its global
-    # route, which on the routed database of route-7 stopped on RSZ-0074
-    # (a net whose guides reached one of its ten pins). Setup is repaired
-    # by sizing, swaps and removal only.
-    repair_timing -setup -setup_margin 0 -max_iterations 300 -sequence "unbuffer,sizeup,swap,vt_swap"
+    repair_timing -setup -setup_margin 0 -max_iterations 300
     unset_dont_use $delay_cells
   }
   if {$failing > 0} {

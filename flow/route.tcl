@@ -62,6 +62,10 @@ estimate_parasitics -global_routing
 # left short. Setup repair is left to the tree stage.
 set hold_margin 10
 set frozen_cells [placed_cells]
+# The incremental route starts before the first repair, so that every net
+# that repair changes gets new guides. Started after it (up to route-7), it
+# left those nets on their old guides.
+global_route -start_incremental
 set delay_cells [get_lib_cells */HB*]
 set_dont_use $delay_cells
 repair_design
@@ -106,7 +110,6 @@ puts "route: $scan_fixes delay cells on scan inputs"
 # The incremental route must allow congestion in its own call. Without it,
 # the second full run spent 30 minutes here in rip-up rounds over the 13,771
 # overflow left by the first pass, which end in an error if any is left.
-global_route -start_incremental
 legalize_added 0
 tee -file $out/reports/global_route_repair.txt "global_route -end_incremental -allow_congestion \
   -congestion_report_file $out/reports/congestion_repair.rpt -verbose"
