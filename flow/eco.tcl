@@ -35,6 +35,11 @@ foreach pattern $tech(dont_use) {
   set barred [get_lib_cells -quiet */$pattern]
   if {[llength $barred]} { set_dont_use $barred }
 }
+# Nets that repair changes are estimated from placement. With parasitics
+# from the global routes, repair on route-7's database stopped on RSZ-0074,
+# a net whose guides reached one of its ten pins, before and after a fresh
+# global route.
+estimate_parasitics -placement
 read_spef -corner ss $build/route/$flow(top).spef
 read_spef -corner ff $build/route/$flow(top).spef
 
@@ -79,10 +84,6 @@ puts $handle "setup: $setup_failing failing endpoints at ss and ff"
 if {$needed} {
   set start [net_pins]
   set frozen_cells [placed_cells]
-  # Fresh guides for every net first: up to route-7 the routing stage left
-  # its repaired nets on stale guides, and repair stopped on them (RSZ-0074).
-  global_route -congestion_iterations 3 -allow_congestion
-  global_route -start_incremental
   # Delay cells are kept for hold, as in the earlier stages.
   set delay_cells [get_lib_cells */HB*]
   if {$setup_failing > 0} {
@@ -102,7 +103,9 @@ if {$needed} {
       incr changed
     }
   }
-  global_route -end_incremental -allow_congestion
+  # New guides for every net. Detailed routing keeps the wires that are
+  # left and routes the nets whose wires were taken off.
+  global_route -congestion_iterations 3 -allow_congestion
   # On a route with markers left, each iteration reworks all of them as
   # well, so the round is capped at three.
   detailed_route -output_drc $out/reports/drc.rpt -droute_end_iter 3 -verbose 1
