@@ -35,11 +35,6 @@ foreach pattern $tech(dont_use) {
   set barred [get_lib_cells -quiet */$pattern]
   if {[llength $barred]} { set_dont_use $barred }
 }
-# Nets that repair changes are estimated from placement. With parasitics
-# from the global routes, repair on route-7's database stopped on RSZ-0074,
-# a net whose guides reached one of its ten pins, before and after a fresh
-# global route.
-estimate_parasitics -placement
 read_spef -corner ss $build/route/$flow(top).spef
 read_spef -corner ff $build/route/$flow(top).spef
 
@@ -84,15 +79,27 @@ puts $handle "setup: $setup_failing failing endpoints at ss and ff"
 if {$needed} {
   set start [net_pins]
   set frozen_cells [placed_cells]
+  global_route -start_incremental
   # Delay cells are kept for hold, as in the earlier stages.
   set delay_cells [get_lib_cells */HB*]
-  if {$setup_failing > 0} {
-    set_dont_use $delay_cells
-    repair_timing -setup -setup_margin 0 -max_iterations 300
-    unset_dont_use $delay_cells
-  }
-  if {$failing > 0} {
-    repair_timing -hold -hold_margin 5
+  # A repair that stops with an error leaves the database half edited, so
+  # the routed database is then passed on as it is, with the error in the
+  # report (route-7: RSZ-0074 on a net routed from stale guides).
+  set stopped [catch {
+    if {$setup_failing > 0} {
+      set_dont_use $delay_cells
+      repair_timing -setup -setup_margin 0 -max_iterations 300
+      unset_dont_use $delay_cells
+    }
+    if {$failing > 0} {
+      repair_timing -hold -hold_margin 5
+    }
+  } message]
+  if {$stopped} {
+    puts $handle "no edits: repair stopped: [string map {\n { }} $message]"
+    close $handle
+    file copy -force $build/route/$flow(top).odb $out/$flow(top).odb
+    exit
   }
   legalize_added 0
   set changed 0
@@ -103,9 +110,7 @@ if {$needed} {
       incr changed
     }
   }
-  # New guides for every net. Detailed routing keeps the wires that are
-  # left and routes the nets whose wires were taken off.
-  global_route -congestion_iterations 3 -allow_congestion
+  global_route -end_incremental -allow_congestion
   # On a route with markers left, each iteration reworks all of them as
   # well, so the round is capped at three.
   detailed_route -output_drc $out/reports/drc.rpt -droute_end_iter 3 -verbose 1
