@@ -62,10 +62,6 @@ estimate_parasitics -global_routing
 # left short. Setup repair is left to the tree stage.
 set hold_margin 10
 set frozen_cells [placed_cells]
-# The incremental route starts before the first repair, so that every net
-# that repair changes gets new guides. Started after it (up to route-7), it
-# left those nets on their old guides.
-global_route -start_incremental
 set delay_cells [get_lib_cells */HB*]
 set_dont_use $delay_cells
 repair_design
@@ -107,11 +103,15 @@ puts "route: $scan_fixes delay cells on scan inputs"
 # first full run the global route's detours put 2,264 endpoints up to 307 ps
 # short, and repair_timing had not finished its first pass after 10 minutes.
 #
-# The incremental route must allow congestion in its own call. Without it,
-# the second full run spent 30 minutes here in rip-up rounds over the 13,771
-# overflow left by the first pass, which end in an error if any is left.
+# After repair and legalization every net is routed globally again. An
+# incremental route started after repair (up to route-7) rerouted only the
+# nets that legalization moved, so nets that repair had changed kept their
+# old guides. The ECO stage's repair on route-7 stopped on a net whose
+# guides reached one of its ten pins (RSZ-0074), which we take to be one of
+# them (not traced). Started before repair_design, the incremental route
+# held repair for over 40 minutes without a step (route-8).
 legalize_added 0
-tee -file $out/reports/global_route_repair.txt "global_route -end_incremental -allow_congestion \
+tee -file $out/reports/global_route_repair.txt "global_route -congestion_iterations 3 -allow_congestion \
   -congestion_report_file $out/reports/congestion_repair.rpt -verbose"
 estimate_parasitics -global_routing
 
