@@ -81,7 +81,7 @@ foreach lib $tech(cell_libs_ss) {
 }
 abc -D $flow(core_period) -constr $constraints {*}$liberty_args {*}$dont_use_args
 
-splitnets -ports
+splitnets
 opt_clean -purge
 hilomap -hicell {*}$tech(tie_hi) -locell {*}$tech(tie_lo)
 insbuf -buf BUFx2_ASAP7_75t_R A Y

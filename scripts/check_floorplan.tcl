@@ -280,7 +280,9 @@ if {[file exists $chain_report]} {
   miss "no chain report $chain_report"
 }
 for {set chain 0} {$chain < $flow(scan_chains)} {incr chain} {
-  set port [$block findBTerm [format {scan_in\[%d\]} $chain]]
+  # vector bit or bit-blasted port
+  set port [$block findBTerm "scan_in\[$chain\]"]
+  if {$port eq "NULL"} { set port [$block findBTerm [format {scan_in\[%d\]} $chain]] }
   if {$port eq "NULL" || [$port getNet] eq "NULL"} { miss "scan_in\[$chain\] drives nothing"; continue }
   set net [$port getNet]
   set length 0

@@ -1,6 +1,7 @@
 #!/usr/bin/env tclsh
-# The final rob netlist for simulation: its bit-blasted top renamed rob_flat,
-# under a module rob with the vector ports of the RTL.
+# The final rob netlist for simulation: its top renamed rob_flat, under a
+# module rob with the vector ports of the RTL. Netlists with bit-blasted
+# ports (up to route-7) are taken as well.
 #   tclsh scripts/checks/netlist_wrapper.tcl NETLIST OUT.v
 
 package require json
@@ -18,12 +19,18 @@ if {![regsub {(?n)^module rob\s*\(} $text "module rob_flat (" text]} {
   exit 1
 }
 
-# port directions and bits by name
+# port directions and bits by name, from vector or bit-blasted declarations
 set directions {}
 set bits_of {}
-foreach {all direction name bit} [regexp -all -inline -line {^\s*(input|output)\s+\\?([A-Za-z_]\w*)(?:\[(\d+)\])?\s*;} $text] {
+set vectors {}
+foreach {all direction msb lsb name bit} [regexp -all -inline -line \
+    {^\s*(input|output)\s+(?:\[(\d+):(\d+)\]\s*)?\\?([A-Za-z_]\w*)(?:\[(\d+)\])?\s*;} $text] {
   dict set directions $name $direction
-  dict lappend bits_of $name $bit
+  if {$msb ne ""} {
+    dict set vectors $name "\[$msb:$lsb\] "
+  } else {
+    dict lappend bits_of $name $bit
+  }
 }
 if {![dict size $directions]} {
   puts stderr "netlist_wrapper: no ports found in $netlist"
@@ -51,9 +58,14 @@ set declarations {}
 set connections {}
 set copies {}
 dict for {name direction} $directions {
-  set bits [dict get $bits_of $name]
   set range ""
-  if {[lindex $bits 0] ne ""} { set range "\[[tcl::mathfunc::max {*}$bits]:0\] " }
+  set bits {}
+  if {[dict exists $vectors $name]} {
+    set range [dict get $vectors $name]
+  } else {
+    set bits [dict get $bits_of $name]
+    if {[lindex $bits 0] ne ""} { set range "\[[tcl::mathfunc::max {*}$bits]:0\] " }
+  }
   lappend declarations "  $direction $range$name"
   set net $name
   if {$direction eq "input" && $name ni $clocks} {
@@ -61,7 +73,7 @@ dict for {name direction} $directions {
     lappend copies "  logic $range$net;" "  initial begin" "    $net = $name;" \
       "    forever @($name) $net = $name;" "  end"
   }
-  if {$range eq ""} {
+  if {$range eq "" || [dict exists $vectors $name]} {
     lappend connections "    .$name\($net\)"
   } else {
     foreach bit $bits {
