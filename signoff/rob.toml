@@ -31,8 +31,8 @@ sdc = ["constraints/rob_shift.sdc"]
 # Slot counter crossing
 [[crossing]]
 scheme = "synchroniser"
-from = ["ts_slot_gray", "u_hole_timer.*"]
-reason = "Gray-coded slot count and its alive flag, captured in clk_ts and synchronized bit by bit into clk_core"
+from = ["u_hole_timer.*"]
+reason = "Gray-coded slot count and its alive flag, captured in clk_ts registers from the clk_ts-timed slot counter input and synchronized bit by bit into clk_core"
 
 [[inserted]]
 hold = { scan_en = 0, scan_mode = 0 }
