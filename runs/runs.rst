@@ -41,6 +41,10 @@ route-6     9071876     global     n/a     n/a        n/a    5,691     n/a    n/
 place-11b   b5d9bbc+    placement  n/a     n/a        n/a    33,723 *  n/a    n/a        n/a     n/a
 place-11c   b5d9bbc+    placement  n/a     n/a        n/a    84,807 *  n/a    n/a        n/a     n/a
 place-11e   b5d9bbc+    placement  n/a     n/a        n/a    2 *       n/a    n/a        n/a     n/a
+route-7     c6831b7     routed     -365.4  -359,045   -70.4  5,691     1,810  9,073      59,534  n/a
+place-12    1c012d1     placement  0.0     0.0        -2.2   n/a       n/a    8,542      55,211  54.5%
+cts-14      1c012d1     cts        -12.6   -18.6      6.5    n/a       n/a    9,211      n/a     n/a
+route-8     1c012d1+    global     n/a     n/a        n/a    4,719 ‡   n/a    n/a        n/a     n/a
 ==========  ==========  =========  ======  =========  =====  ========  =====  =========  ======  ======
 
 Cells count placed standard cells without the taps (9,361, and 9,421 from
@@ -70,6 +74,15 @@ place-11b and place-11c are fence probes, and place-11e a routability-driven one
 (runs/place-11.rst): global placement with the tracker in a region, then a
 global route without pin access (overflow marked *).
 
+route-7 is the sixth full run, in route-6's clone with its build folder (the
+stages to the tree were kept, their hashes matching), and the first routed,
+extracted and signed-off one (runs/route-7.rst); its figures are the
+sign-off's, and its cell count is the final netlist's standard cells with
+the tie cells, without taps and fill. place-12, cts-14 and route-8 are the seventh, with
+routability-driven placement; route-8 (the clone brought to ca961bf for the
+routing stage) was stopped in repair after its first global-route pass
+(overflow marked ‡).
+
 Records
 -------
 
@@ -93,3 +106,5 @@ Records
    route-5
    route-6
    place-11
+   route-7
+   place-12
