@@ -13,7 +13,8 @@ Block outline and pins
 =======================  ==========================================================
 Item                     Value
 =======================  ==========================================================
-outline                  about 300 x 200 um, wider than tall (not yet measured)
+outline                  249.696 x 249.480 um (route-7); the plan's 300 x 200 um
+                         is open, see the README
 signal layers            M1 to M7
 power                    M8 and M9 grid, supply pins are the M9 straps
                          (``VDD``, ``VSS``)
@@ -27,7 +28,8 @@ south edge               no pins
 =======================  ==========================================================
 
 The top should not route over the block on M1 to M9. Pin coordinates come with
-the LEF abstract and are not yet measured.
+the LEF abstract (build/views/rob.lef); route-7 wrote the first one, from a
+layout that is not yet clean.
 
 Clocks and timing at the ports
 ------------------------------
@@ -111,17 +113,19 @@ Hand-off views
 =====================  ==================================================  ===================
 View                   Content                                             Status
 =====================  ==================================================  ===================
-GDS                    full layout of ``rob``                              not yet produced
-LEF abstract           outline, pins, M1 to M9 obstructions, M9 supply     not yet produced
+GDS                    full layout of ``rob``                              route-7, not clean
+LEF abstract           outline, pins, M1 to M9 obstructions, M9 supply     route-7, not clean
                        straps
-Liberty timing model   ``func`` mode at the slow and fast corners          not yet produced
-netlist                Verilog, after scan insertion                       not yet produced
-SPEF                   extracted parasitics of the routed block            not yet produced
-SDC                    ``func`` and ``shift`` constraints of the block     not yet produced
-technology set-up      script that builds the set-up without SLVT          not yet produced
+Liberty timing model   ``func`` mode at the slow and fast corners          route-7, not clean
+netlist                Verilog, after scan insertion                       route-7, not clean
+SPEF                   extracted parasitics of the routed block            route-7, not clean
+SDC                    ``func`` and ``shift`` constraints of the block     route-7, not clean
+technology set-up      script that builds the set-up without SLVT          scripts/make_tech.tcl
 =====================  ==================================================  ===================
 
-The make target that builds these views is part of the block's Makefile.
+`make views` builds these views (build/views/), at the slow, typical and
+fast corners. Route-7's layout still has routing violations and misses
+timing (see the README), so its views serve trial integration only.
 
 Power and IR drop
 -----------------
@@ -139,5 +143,5 @@ Scan
 
 About 16 scan chains on ``scan_in[15:0]`` and ``scan_out[15:0]``, shifted at
 100 MHz with ``scan_en`` high and ``scan_mode`` high. The ``clk_ts`` flops form a
-chain of their own. Chain lengths are not yet measured. In functional mode
+chain of their own. Chains 0 to 14 hold 573 to 624 flops each and chain 15 holds 37 (route-7). In functional mode
 ``scan_en`` and ``scan_mode`` must be 0.
