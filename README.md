@@ -9,86 +9,94 @@ fabric's slot schedule, and emits a completion record when a flow's last cell
 leaves. It is one flat block on ASAP7 (RVT and LVT cells, no SLVT) at 850 MHz with
 19 fakeram macros.
 
-![Placement of the square core at density 0.45, run place-10](runs/place-10.png)
+![Routed layout of run route-7](runs/route-7.png)
 
-The picture is the placed design of run place-10 (no routed design exists
-yet): 16 cell-buffer macros in two rows on the bottom and top edges with a
-pin channel between each facing pair, the schedule SRAM in the north-west
-corner and the two flow-table SRAMs on the east edge.
+The picture is the routed design of run route-7: 16 cell-buffer macros in
+two rows on the bottom and top edges with a pin channel between each facing
+pair, the schedule SRAM in the north-west corner and the two flow-table
+SRAMs on the east edge.
 
 ## State
 
 The design is **not signed off**. RTL is frozen at commit 25d4b00: later
 changes to it need a cause from a report, a review or a failing test.
 
-No whole `signoff run` has been made yet. Five full runs (`make signoff
-SIGNOFF_ARGS=--record` in a clean clone; the first four with an empty build
-folder, the fifth in the fourth's clone, with every stage from synthesis
-redone since the flow settings had changed) went
-through synthesis, placement and the clock tree and stopped in routing:
-route-1 (aspect 1.5) and route-2 on flow faults in the routing script,
-route-3 (aspect 1.2) and route-5 (square core) in detailed routing, which
-did not converge (route-5: 115,254 violations after the first iteration,
-which the second did not reduce), and route-6 (square core, density 0.45)
-in detailed routing for time, converging. There is no routed
-database, GDS or sign-off report yet, so every whole-run item stays in
-`signoff/pending`.
+Run route-7 (commit c6831b7, with the ECO stage of ca961bf) is the first to
+reach GDS and a whole `signoff run signoff/rob.toml --record`. Its routed
+database still has 1,810 detailed-routing violations, from a global route
+that overflows in a stripe at x 70 to 130 um, and its extracted timing
+misses setup at SS by 365.4 ps and hold at FF by 70.4 ps
+(runs/route-7.rst). Sign-off passed 9 checks (size, design, bench,
+coverage, mutants, sdc, constrained, exceptions, goals), and every other
+item is in `signoff/pending` with route-7's figure. The project's own
+checks ran on it as well (see the table).
 
-What route-5 showed (runs/route-5.rst): the fractional-strength cells
-(xp33, xp5, xp67, x1p drives), which the flow now bars for their pin
-access, were not the main cause (28% fewer violations without them). In a
-window of the band between the macro rows, cut out of route-5's
-global-route database, 1,241 of 1,422 markers left after two iterations
-were wire against wire, and higher global-route layer adjustments on M2 to
-M4 cut the violations 2.8 and 4.7 times. That band was 55 to 87% full in 10
-um bins, too full to take those adjustments (79,512 overflow). The flow now
-places at density 0.45 (the band is 40 to 52% full after placement) and
-routes globally with adjustments 0.40, 0.35, 0.20, 0.20, 0 and 0.20 on M2 to
-M7 (commit 9071876). The fifth full run on these settings (place-10,
-cts-13, route-6) met setup at SS and hold at FF after the tree (estimated
-parasitics); its global route left 5,691 overflow after repair, in a stripe
-at x 70 to 130 um across both macro rows and the band. Detailed routing
-then left 35,233, 16,866, 17,116, 4,747 and 3,167 violations after its
-first five iterations (runs/route-6.rst; the same window cut out of
-route-6 converged faster: 1,267, 196, 95), and the run was stopped in the
-sixth for time, with no routed database written.
+That run also showed two faults of the project, both fixed since and not
+yet through a full run: synthesis wrote bit-blasted ports, so the tool's
+gate-level simulation, power and IR-drop checks could not read the
+netlists (commit 260f9a3), and the slot-counter crossing entry named a
+clk_ts-timed input as asynchronous (commit ea360f2; crossings then passes
+on route-7's netlist). The routing stage now routes every net globally
+after its repair, since the ECO round on route-7 stopped on a net whose
+global route reached one of its ten pins, which we take to be stale guides
+left by the incremental route (commit 7edd2dd, not traced, untested).
 
-Closed: the full-size RTL at `NUM_SOURCES = 64` passes the bench, the coverage
-and the mutant checks of `signoff run --only lock,design,bench,coverage,mutants`;
-both Murphi models pass `make model`; the scan chains flush on the netlist
-of run cts-5 (scan_shift); no control output is unknown after reset in the
-four-state Icarus run, on the RTL and on that netlist (four_state). CI
-(`bash .ci/run` in a fresh clone, with an empty HOME) passed at commit
-50898f9 in 19 minutes; the commits after it change the routing stage and
-records, which CI does not run.
+Most of the stripe's traffic is the tracker's wiring: 2,277 of the 4,158 nets that cross the
+band at x = 90 um belong to the tracker's 64 entries, which the placer
+spread over the first 160 um of the band (runs/place-11.rst). Fences for
+the tracker only moved the congestion to their edge. Routability-driven
+global placement, which the flow uses from commit 1c012d1 on, cut that
+crossing count by 29% and the global route on the global placement from
+3,550 to 2 overflow; after repair and the clock tree its global route
+overflowed by 4,719 (route-8, against 8,822 in route-7), and route-8 was
+stopped in its repair, which an incremental global route started ahead of
+it held for over 40 minutes.
 
-Open: detailed routing has not finished on any full run; setup after
-routing is not known (at global-route parasitics route-3 was 256.5 ps short
-at SS, mostly from clock nets routed around the congestion); every item is
-listed in `signoff/pending` with its figure.
+Closed: the full-size RTL at `NUM_SOURCES = 64` passes the bench, the
+coverage and the mutant checks; both Murphi models pass `make model`. On
+route-7's final layout the project's own checks found no SLVT cell in the
+netlist or GDS (no_slvt), hold buffers at 0.78% of the cell area
+(hold_buffer_share), all 16 scan chains flushed (scan_shift) and no control
+output unknown after reset on the RTL and the netlist (four_state); the
+idle power ratio failed (19.3%). Their self-tests were still running when
+these figures were taken: no_slvt, hold_buffer_share and clock_slew failed
+on their bad inputs as they must, and the rest had not finished. The
+clock_slew check has nothing to judge, since the SDC sets no clock-path
+transition limit; sign-off's clock check holds clock pins to 60 ps at TT.
+CI (`bash .ci/run` in a fresh clone, with an empty HOME) passed at commit
+ea360f2 in 27 minutes (1,606 s), over its 20-minute aim: routability-driven
+placement took its global placement from 779 s (CI at 50898f9) to 1,150 s, and the machine was running route-7's
+checks at the same time.
+
+Open: routing, timing, clock slew and the layout checks, as listed in
+`signoff/pending`, and the floorplan's aspect (square, against the 3:2 of
+the requirements).
 
 ## Targets and results
 
-RTL of commit 25d4b00. Bench, coverage and mutants from
-`signoff run --only lock,design,bench,coverage,mutants` on that RTL; layout
-figures from the runs named in the last column (runs/runs.rst gives each
+RTL of commit 25d4b00. Figures marked route-7 come from that run's whole
+sign-off (`signoff run signoff/rob.toml --record`, runs/signoff.csv) and the
+project's own checks on its final layout, with extracted parasitics; the
+others from the runs named in the last column (runs/runs.rst gives each
 run's commit). Setup is at SS 0.63 V 100 C and hold at FF, with the SRAMs on
-typical-only views derated by 10%. Nothing here is extracted, so every
-slack is an estimate.
+typical-only views derated by 10%, so every slack that touches them is an
+estimate.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| clk_core setup at SS | 1.176 ns, WNS >= 0 | 0.0 ps after the clock tree (estimated parasitics); on the aspect-1.2 core -256.5 ps at global-route parasitics | cts-13 (commit b5d9bbc), route-3 (9459c41) |
-| hold at FF | >= 0 | +9.9 ps after the tree; -83.8 ps at global-route parasitics on the aspect-1.2 core | cts-13, route-3 |
+| clk_core setup at SS | 1.176 ns, WNS >= 0 | -365.4 ps, 2,796 endpoints (0.0 ps after the tree on estimated parasitics) | route-7 (c6831b7), cts-13 |
+| hold at FF | >= 0 | -70.4 ps, 195 endpoints (+9.9 ps after the tree) | route-7, cts-13 |
+| detailed routing | no violation | 1,810 violations, 132 shorts in the layout check | route-7 |
+| clock slew | <= 60 ps at TT | 227.8 ps, 379 clock pins over | route-7 |
 | sustained rate in / out | <= 2.0 cycles per cell | 2.000 / 2.000 | bench run workload |
 | head latency, uncontended | <= 12 cycles | 6 cycles | bench run latency |
-| flops behind clock gates | >= 90% | 92.8% (8,298 of 8,938, synthesis) | place-10 |
-| placed cells | about 50,000 | 53,392 without taps | place-10 (b5d9bbc) |
+| flops behind clock gates | >= 90% | 92.8% (8,298 of 8,938) | route-7 (power_ratio) |
+| placed cells | about 50,000 | 53,392 without taps (55,211 with routability-driven placement) | place-10 (b5d9bbc), place-12 |
 | starting utilization | 52% | 51.9% at floorplan, 54.0% placed | place-10 |
-| SLVT cells | none | none can be placed: the set-up has no SLVT library; the own check has not run on a final netlist | |
-| idle / full-load power | <= 15% | not measured | |
-| hold buffers | < 10% of cell area | 0.60% after the tree (691 cells) | cts-13 |
-| static IR drop | <= 2.5% per rail | not measured | |
+| SLVT cells | none | none in the netlist (157 cell types) or the GDS (180 cells) | route-7 (no_slvt) |
+| idle / full-load power | <= 15% | 19.3% (idle 3.533 mW, full load 18.272 mW, standard cells) | route-7 (power_ratio) |
+| hold buffers | < 10% of cell area | 0.78% (981 cells, 70.4 of 9,072.3 um2) | route-7 (hold_buffer_share) |
+| static IR drop | <= 2.5% per rail | not measured: the netlist's bit-blasted ports stopped the check | route-7 |
 | mutants caught | 26 of 30, 14 of 20 | 28 of 30, 19 of 20 | signoff --only mutants |
 | coverage | 90% lines and branches | 98.0% lines, 98.1% branches | signoff --only coverage |
 
@@ -127,30 +135,25 @@ Known weaknesses:
   sign-off does not read. OpenSTA passes no clock edge through a clock gate
   whose SE is held at 1, so the flow does not time shift mode; sign-off does.
 - The tree's timing is judged on placement estimates, which put the clock
-  nets on M5 values. After global routing the tree was 80 ps later and its
-  leaf slews up to 174 ps (route-3), so the tree stage's met setup
-  (cts-13) does not carry over to the routed design.
+  nets on M5 values. After routing, the worst path's launch clock came 166
+  ps after its capture clock with 234 ps of slew at the flop (route-7), so
+  the tree stage's met setup (cts-13) does not carry over.
 - Clock gates sit 100 to 180 ps ahead of their registers in the tree, which
   the gating checks of their enables lose; the worst paths after the tree
   are such checks from input ports and pipeline flops.
 - Global routing is capped at three extra iterations and detailed routing at
-  20 passes, for time. Setup is not repaired after global routing; the ECO
-  stage repairs setup and hold once on the extracted parasitics, which has
-  not yet run on a routed database.
-- The global route's overflow sits in a stripe at x 70 to 130 um that runs
-  across both macro rows (route-6), where only M5 to M7 pass over the
-  macros; its cause (the buses between the pin channels or the logic
-  there) has not been traced.
-- The layer adjustments were judged on one window of the band cut out of
-  the design, and on global placements; on the whole design detailed
-  routing stalled at about 17,000 violations in its third iteration before
-  the fourth and fifth cut them to 4,747 and 3,167 (route-6); whether it
-  reaches zero within its 20 iterations is not known, and about 650 shorts
-  on M6 held from the fourth iteration on.
-- A full run takes over three hours (route-6: synthesis,
-  placement and tree in 58 minutes, global route and repair in about 20,
-  detailed routing over 1 hour 53 minutes), and the routing stage saves
-  no database inside detailed routing.
+  eight (nine passes), for time. Setup is not repaired after global routing.
+  The ECO stage repairs setup and hold once on the extracted parasitics; on
+  route-7 it stopped on RSZ-0074 and passed the routed database on unchanged.
+- The tracker's 64 entries are spread over the band between the macro rows,
+  and their nets are most of the horizontal traffic at x 70 to 130 um
+  (runs/place-11.rst), where route-7's global route overflowed and its
+  detailed route left 595 M6 shorts over the macro rows next to the band.
+  Routability-driven placement halves that global-route overflow (route-8);
+  whether detailed routing then closes is not known.
+- A full run takes about four hours (route-7's routing stage alone 2 h 54
+  min, 2 h 20 min of it detailed routing, 36.6 GB at its peak), and the
+  routing stage saves no database inside detailed routing.
 - The SDC sets no clock-path transition limit, so the own clock_slew check
   has nothing to judge; sign-off's clock check holds clock pins to 60 ps at
   the typical corner.
