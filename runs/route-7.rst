@@ -77,4 +77,18 @@ project came out as well:
   `ts_slot_gray` as asynchronous although the SDC times it against clk_ts,
   so the clk_ts capture register was judged as a synchronizer's first
   stage. The entry now names the hole timer's registers only (tested by
-  `signoff run --only crossings` on route-7's netlist, see below).
+  `signoff run --only crossings` on route-7's netlist with the new entry:
+  3 of 4 items passed, the fourth being the pending row).
+
+The project's own checks ran after it (`make -k checks checks-selftest`)::
+
+   no_slvt            PASS  157 cell types in the netlist, 180 GDS cells, none SLVT
+   hold_buffer_share  PASS  981 hold buffers, 70.4 of 9,072.3 um2, 0.78%
+   clock_slew         N/A   the SDC sets no clock-path transition limit
+   power_ratio        FAIL  idle 3.533 mW, full load 18.272 mW, 19.3% (limit 15%); 92.8% of flops gated
+   scan_shift         PASS  16 chains flushed (lengths 573 to 624, and 37 on clk_ts)
+   four_state         PASS  524 cycles, no unknown control output (RTL and netlist)
+
+The self-tests of no_slvt, hold_buffer_share and clock_slew failed on their
+bad inputs as they must; the others were still running when this record
+was written.

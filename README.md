@@ -66,10 +66,11 @@ transition limit; sign-off's clock check holds clock pins to 60 ps at TT.
 CI (`bash .ci/run` in a fresh clone, with an empty HOME) passed at commit
 ea360f2 in 27 minutes (1,606 s), over its 20-minute aim: routability-driven
 placement took its global placement from 779 s (CI at 50898f9) to 1,150 s, and the machine was running route-7's
-checks at the same time.
+checks at the same time. The commits after ea360f2 change records and
+documents only.
 
-Open: routing, timing, clock slew and the layout checks, as listed in
-`signoff/pending`, and the floorplan's aspect (square, against the 3:2 of
+Open: routing, timing, clock slew, the layout checks and the idle power
+ratio, as listed in `signoff/pending`, and the floorplan's aspect (square, against the 3:2 of
 the requirements).
 
 ## Targets and results
