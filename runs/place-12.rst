@@ -28,3 +28,9 @@ placement without the tree, repair buffers and pin access. That stage of
 ca961bf started an incremental global route ahead of `repair_design`, and
 repair then printed no step for over 40 minutes, so the run was stopped.
 The routing stage now routes every net globally after repair (7edd2dd).
+
+The routing stage of commit 7edd2dd (full global route after repair) was
+then run by hand on cts-14 up to the start of detailed routing and stopped
+there for time: repair_design took 13 minutes (507 buffers, 148 resized),
+364 delay cells went on scan inputs, and the global route after repair
+left 3,780 overflow (route-7: 5,691).

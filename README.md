@@ -39,7 +39,8 @@ clk_ts-timed input as asynchronous (commit ea360f2; crossings then passes
 on route-7's netlist). The routing stage now routes every net globally
 after its repair, since the ECO round on route-7 stopped on a net whose
 global route reached one of its ten pins, which we take to be stale guides
-left by the incremental route (commit 7edd2dd, not traced, untested).
+left by the incremental route (commit 7edd2dd, not traced; its global route ran on cts-14, the ECO
+round has not).
 
 Most of the stripe's traffic is the tracker's wiring: 2,277 of the 4,158 nets that cross the
 band at x = 90 um belong to the tracker's 64 entries, which the placer
@@ -50,7 +51,9 @@ crossing count by 29% and the global route on the global placement from
 3,550 to 2 overflow; after repair and the clock tree its global route
 overflowed by 4,719 (route-8, against 8,822 in route-7), and route-8 was
 stopped in its repair, which an incremental global route started ahead of
-it held for over 40 minutes.
+it held for over 40 minutes. The routing stage of commit 7edd2dd, run on
+cts-14 up to detailed routing, left 3,780 overflow after repair (route-7:
+5,691).
 
 Closed: the full-size RTL at `NUM_SOURCES = 64` passes the bench, the
 coverage and the mutant checks; both Murphi models pass `make model`. On
