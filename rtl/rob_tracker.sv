@@ -514,9 +514,16 @@ module rob_tracker #(
     entry_t state_q;
     entry_t state_next;
 
+    // The entry resets from gate_reset_q, as its gate does, not from rst_n.
+    // Synthesis gives the fields that only W or a commit changes clock gates
+    // of their own, below the entry's gate; with rst_n in their enables,
+    // those enables waited for the reset tree. The entry enters reset one
+    // cycle after the rest of the design and leaves it one cycle later; in
+    // that last cycle the rest has just left reset, so no arrival,
+    // configuration write or commit is in flight.
     always_comb begin
       state_next = state_q;
-      if (!rst_n) begin
+      if (gate_reset_q) begin
         state_next = ENTRY_RESET;
       end else if (w_select[s]) begin
         state_next = w_value;
