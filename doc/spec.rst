@@ -337,7 +337,8 @@ control with the buffer.
      - write data registers and their fan-out, bank read mux and read
        registers of each slice at the mouths of its channels, pin escape
    * - east
-     - x 269.62 to 302.40, full height
+     - x 269.62 to 302.40, y 46.44 to 157.68 (between the flow macros and
+       their halos)
      - egress by the east pins, flow table and record FIFO; the two flow
        macros flush with the east edge in the north-east and south-east
        corners, pins facing west
@@ -349,9 +350,16 @@ control with the buffer.
   and 3 north). A row is 4 x (2 x 16.74 + 10.8) = 177.1 um.
 * The rows sit east of the middle. At synthesis the west units hold
   4,625 um2 of cells and the east units 974 um2, so the east region is kept to
-  32.8 um (13.9 um beside the flow macros and their halos) and the west
-  region gets the rest. The band between the macro rows is 199.80 - 2 x 84 =
-  31.8 um (27.5 um of rows inside the halos).
+  32.8 um and the west region gets the rest. The band between the macro rows
+  is 199.80 - 2 x 84 = 31.8 um (27.5 um of rows inside the halos).
+* The east region spans only the 111.2 um between the flow macros' halos,
+  which is the span of the east pins. At full height (place-15) the egress's
+  256 ``m_axis_tdata`` registers spread from y 10 to 194 um, and
+  ``m_axis_tready``, which selects every register's next beat, took 649 ps
+  to reach them against its 559 ps (cts-17). The flow-table logic reaches
+  its macros' west pins from there within one macro height (42 um). The
+  corners west of the flow macros (13.9 um wide) belong to no region and
+  take repair and tree cells only.
 
 =======  ===================  ================  ==========  ================
 Region   Rows (um2)           Cells at          Full at     Full at +30%
@@ -359,12 +367,12 @@ Region   Rows (um2)           Cells at          Full at     Full at +30%
 =======  ===================  ================  ==========  ================
 west     16,291               4,625             28%         37%
 band     4,867 (the band)     1,370             28%         37%
-east     4,882                974               20%         26%
+east     3,646                974               27%         35%
 =======  ===================  ================  ==========  ================
 
 The region rows leave out the macros and their halos (the schedule macro's
-10.52 x 44.16 um and each flow macro's 18.88 x 44.16 um). The band region's
-cells also use the partially blocked pin channels.
+10.52 x 44.16 um in the west region); the east region lies between the flow
+macros. The band region's cells also use the partially blocked pin channels.
 
 * Corner macros: the south-east flow macro is ``R0`` and the north-east one
   ``MX``, so both face west, and the schedule macro in the north-west corner is
@@ -504,6 +512,16 @@ see no change, so idle power is the clock root and trunk up to the gates, the
 ungated flops, the ``clk_ts`` capture at 312.5 MHz and leakage. Our estimate is
 10 to 13% of full load. Full load is the activity of the workload run and idle
 that of the idle run.
+
+The grid: M1 and M2 rails on every row; M5 straps of 0.12 um and M6 straps
+of 0.288 um every 10.8 um; M7 straps of 0.544 um every 21.6 um; M8 and M9
+straps of 1.6 um every 36 um from 4 um inside the core, each a VDD and VSS
+pair 1.92 um apart. The M9 straps are the block's supply pins, nine pairs at
+x 5.4 to 296.9 um, so no cell or macro lies more than 18 um across from one.
+The outermost pair runs over the east flow-table macros in the die's corners,
+where route-9's grid (pitch 43.2 um, the last pair 17 um west of the
+north-east macro) had its worst drop (2.92% on VDD). Each macro has M5
+straps every 2.16 um over its M4 supply pins, joined to the core grid on M6.
 
 The macros draw 16 x 3.0 + 2 x 1.5 + 1.0 = 52 mW for the drop analysis. With
 the standard cells at an estimated 20 to 30 mW the block draws about 110 mA at

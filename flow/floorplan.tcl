@@ -214,13 +214,34 @@ foreach inst [$block getInsts] {
 # has a region. A strip of four sites between the regions stays outside
 # all three, because the placer refuses regions that cover the whole core
 # (GPL-0301).
+#
+# The east region spans only the height between the flow-table macros and
+# their halos, which is where the east edge's pins lie (m_axis and cmp). At
+# full height (place-15) the east units filled a fifth of the region, and
+# the 256 m_axis_tdata registers spread from y 10 to 194 um while their
+# pins lie from 46 to 158 um: the ready input, which selects each
+# register's next beat, took 649 ps to reach them against the 559 ps that
+# its port budget leaves (cts-17). The flow-table logic reaches its macros'
+# west pins from there within their height (42 um). The corners west of
+# those macros stay outside every region.
 set strip 1.08
 set band_x0 [expr {$row_x0 - $flow(macro_halo)}]
 set band_x1 [expr {$row_x0 + $row_width + $flow(macro_halo)}]
+set east_rows [expr {int(ceil(($flow_height + $flow(macro_halo)) / 0.27))}]
+set east_box_y0 [expr {$core_y0 + 0.27 * $east_rows}]
+set east_box_y1 [expr {$core_y1 - 0.27 * $east_rows}]
+# The band region is the band between the macro rows' halos. The placer
+# counts the channels' partial blockages into every region's fixed area
+# (4,183 um2), which left the short east region no room (GPL-0305), so
+# global placement runs without them (flow/place.tcl) and the band region
+# keeps its cells out of the channels instead.
+set band_rows [expr {int(ceil(($buffer_height + $flow(macro_halo)) / 0.27))}]
+set band_y0 [expr {$core_y0 + 0.27 * $band_rows}]
+set band_y1 [expr {$core_y1 - 0.27 * $band_rows}]
 set region_boxes [dict create \
   west [list $core_x0 $core_y0 [expr {$band_x0 - $strip}] $core_y1] \
-  band [list $band_x0 $core_y0 $band_x1 $core_y1] \
-  east [list [expr {$band_x1 + $strip}] $core_y0 $core_x1 $core_y1]]
+  band [list $band_x0 $band_y0 $band_x1 $band_y1] \
+  east [list [expr {$band_x1 + $strip}] $east_box_y0 $core_x1 $east_box_y1]]
 set groups [dict create]
 set region_area [dict create]
 dict for {side box} $region_boxes {

@@ -51,7 +51,25 @@ if {$place_step eq "global"} {
   if {![info exists ::env(PLACE_TIMING_DRIVEN)] || $::env(PLACE_TIMING_DRIVEN)} {
     lappend placement_options -timing_driven -keep_resize_below_overflow 0
   }
+  # The placer counts every partial blockage into the fixed area of every
+  # region, which left the east region between the flow macros less room
+  # than its fixed area (GPL-0305). The band region keeps cells out of the
+  # channels during global placement, so their blockages are taken off for
+  # it and put back as they were.
+  set channel_blockages {}
+  foreach blockage [[ord::get_db_block] getBlockages] {
+    if {[$blockage getMaxDensity] < 100} {
+      set box [$blockage getBBox]
+      lappend channel_blockages [list [$box xMin] [$box yMin] [$box xMax] [$box yMax] [$blockage getMaxDensity]]
+      odb::dbBlockage_destroy $blockage
+    }
+  }
   global_placement {*}$placement_options
+  foreach entry $channel_blockages {
+    lassign $entry x0 y0 x1 y1 density
+    set blockage [odb::dbBlockage_create [ord::get_db_block] $x0 $y0 $x1 $y1]
+    $blockage setMaxDensity $density
+  }
 
   # supply pins of every cell
   global_connect
