@@ -159,8 +159,36 @@ a root buffer of its own and no dummy loads are added. The macro clock pins
 hang on the register tree about 60 ps early at SS, each through a
 ``BUFx6f`` beside the macro, for their 50 ps of hold. Clock nets are routed
 with double spacing on M5 to M7, so that they keep to the straight routes
-that the slew budget assumes. The flow's tree script does not yet build this
-tree: cts-17 was the builder's two-level tree with 5,550 cells.
+that the slew budget assumes.
+
+The flow's tree script (flow/cts.tcl) builds the plan in these steps:
+
+* Gate copies: a gate whose loads span more than 90 um gets a copy for each
+  60 um tile holding 8 of its loads or more, at their centre, on the same
+  clock, enable and test enable. Placement puts a gate by its enable logic,
+  and the read registers' gate sat at one end of the 180 um band (cts-18).
+* Trunk: from a ``BUFx16f`` at the pin, ``BUFx12f`` links split the port
+  net's loads (gate clock pins and ungated registers) in quarters down to
+  40 um tiles, with a repeater at least every 80 um. A tile of more than 24
+  loads gets a tree from the tree builder (``BUFx8`` to ``BUFx16f``, clusters
+  of 12 within 30 um, no dummy loads, no insertion-delay buffers).
+* Gates: each gets the smallest of ``ICGx1`` to ``ICGx8DC`` that keeps the
+  slew at its loads within 70 ps at SS (about 45 ps at TT). A gate that no
+  cell can drive gets a planned tree of ``BUFx8`` links in 60 um tiles.
+* Buffers whose loads see more than 65 ps at SS are sized up, from the root
+  down.
+* Balancing: registers are brought up to the 95% point of their arrivals at
+  SS by delay cells (``HB4xp67``, ``BUFx2`` last) placed as high in the tree
+  as they can go, so a delay in front of a gate also gives its enable that
+  time.
+* Macros: each clock pin gets a ``BUFx6f`` beside it on the nearest trunk or
+  tap net, and delay cells ahead of it to 60 ps before the mean arrival of
+  its driving registers at SS, in passes until none is a ``BUFx2`` step
+  early.
+
+The routing stage routes the tree without the double-spacing rule for now
+(flow/route.tcl says why). Run records cts-17 (route-9's script) and cts-18
+(this script before the gate copies) compare the two.
 
 Reorder rules and hole timing
 -----------------------------

@@ -4,6 +4,37 @@ source flow/config.tcl
 set build [expr {[info exists ::env(FLOW_BUILD)] ? $::env(FLOW_BUILD) : "build"}]
 source $build/tech/tech.tcl
 set_thread_count $flow(threads)
+
+# Tree settings. They live here rather than in flow/config.tcl, so that a
+# change to the tree does not redo placement.
+# LVT throughout the tree: a shorter insertion delay loses less to the 5%
+# derates. Slews are held at ss, where 70 ps is about 45 ps at tt, which
+# leaves room under the 60 ps sign-off bar there for the routed wires.
+set flow(clock_leaf_slew) 70
+# Tiles (um) by which the port trunks and the gates' own trees group their
+# loads, and the longest trunk link without a repeater.
+set flow(clock_tile) 40
+set flow(gate_tile) 60
+set flow(clock_repeater_distance) 80
+set flow(clock_root_buffer) BUFx16f_ASAP7_75t_L
+set flow(clock_trunk_buffer) BUFx12f_ASAP7_75t_L
+set flow(gate_trunk_buffer) BUFx8_ASAP7_75t_L
+set flow(clock_tap_buffer) BUFx12f_ASAP7_75t_L
+# A tap with more loads than this gets a tree from the tree builder.
+set flow(clock_tap_loads) 24
+set flow(clock_buffers) {BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L}
+set flow(clock_buffer_sizes) {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L}
+set flow(clock_cluster_size) 12
+set flow(clock_cluster_diameter) 30
+set flow(clock_gate_cells) {ICGx1_ASAP7_75t_L ICGx2_ASAP7_75t_L ICGx3_ASAP7_75t_L ICGx4_ASAP7_75t_L ICGx5_ASAP7_75t_L ICGx8DC_ASAP7_75t_L}
+# delay cells of the balancing and their delays (ps) at ss with a light load
+set flow(clock_delays) {HB4xp67_ASAP7_75t_L 70 BUFx2_ASAP7_75t_L 27}
+set flow(clock_balance_fraction) 0.95
+# A gate whose loads span more than this (um) gets copies by tile, each
+# for at least the given number of loads.
+set flow(gate_clone_span) 90
+set flow(gate_clone_loads) 8
+
 set out $build/cts
 file mkdir $out/reports
 
@@ -52,28 +83,8 @@ foreach inst [$block getInsts] {
 }
 puts "cts: [dict size $macro_clock_pins] macro clock pins taken off the clock nets"
 
-# tree
-# LVT buffers give a shorter insertion delay, so less of it is lost to the
-# 5% derates. Clock gates enter the top tree as sinks that carry the
-# insertion delay of their own subtree. The builder's own delay buffers are
-# left out: in cts-3 it put them below the tracker's entry gates, 250 ps
-# that the gates' enables lost at the gating check. The balancing below puts
-# such delays in front of the gates instead.
-set frozen_cells [placed_cells]
-repair_clock_inverters
-set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
-clock_tree_synthesis -buf_list $clock_buffers -root_buf BUFx16f_ASAP7_75t_L \
-  -sink_clustering_enable -repair_clock_nets -delay_buffer_derate 0
-set_propagated_clock [all_clocks]
-legalize_added
-
-# Port budgets and the reference registers follow the built tree.
-set ::clock_tree_built 1
-read_sdc constraints/rob_func.sdc
-set_false_path -from [get_ports scan_en]
-
-# Nets of a tree from its root net down through buffers and inverters. Clock
-# gates end it.
+# Nets of a tree from its root net down through buffers, inverters and
+# delay cells. Clock gates end it.
 proc tree_nets {root} {
   set nets [list $root]
   set found {}
@@ -84,7 +95,7 @@ proc tree_nets {root} {
     foreach iterm [$net getITerms] {
       if {![$iterm isInputSignal]} continue
       set inst [$iterm getInst]
-      if {![regexp {^(BUF|INV)} [[$inst getMaster] getName]]} continue
+      if {![regexp {^(BUF|INV|HB)} [[$inst getMaster] getName]]} continue
       foreach output [$inst getITerms] {
         if {[$output isOutputSignal] && [$output getNet] ne "NULL"} { lappend nets [$output getNet] }
       }
@@ -138,9 +149,9 @@ proc tree_taps {} {
 }
 
 # Moves a clock pin onto the tap whose arrival at ss is nearest to the
-# target. Distance to the nearest pin of the tap counts 0.5 ps a micron,
-# which keeps the new wire short.
-proc hang_on_tree {iterm target taps} {
+# target. Distance to the nearest pin of the tap counts 0.5 ps a micron
+# unless told otherwise, which keeps the new wire short.
+proc hang_on_tree {iterm target taps {ps_per_micron 0.5}} {
   set dbu [[ord::get_db_block] getDbUnitsPerMicron]
   lassign [$iterm getAvgXY] found pin_x pin_y
   set best ""
@@ -152,7 +163,7 @@ proc hang_on_tree {iterm target taps} {
       lassign $point x y
       set distance [expr {min($distance, (abs($x - $pin_x) + abs($y - $pin_y)) / double($dbu))}]
     }
-    set cost [expr {abs($arrival - $target) + 0.5 * $distance}]
+    set cost [expr {abs($arrival - $target) + $ps_per_micron * $distance}]
     if {$cost < $best_cost} {
       set best_cost $cost
       set best $net
@@ -163,25 +174,19 @@ proc hang_on_tree {iterm target taps} {
   return [$best getName]
 }
 
+# {pin {corner ps}} of every register clock pin
 proc register_arrivals {} {
   set arrivals {}
-  dict for {pin corners} [dict get [::clock_arrival::latencies [::clock_arrival::macros]] clk_core] {
-    dict set arrivals [get_full_name $pin] [dict map {corner seconds} $corners { expr {$seconds * 1e12} }]
+  dict for {clock pins} [::clock_arrival::latencies [::clock_arrival::macros]] {
+    dict for {pin corners} $pins {
+      dict set arrivals [get_full_name $pin] [dict map {corner seconds} $corners { expr {$seconds * 1e12} }]
+    }
   }
   return $arrivals
 }
 
-# Leaf balancing
-# The tree builder balances gated branches against free ones coarsely: after
-# cts-2 the gated groups' mean arrivals at ss spread from 411 to 551 ps and
-# the free registers from 504 to 604. Every leaf net (a net that reaches
-# register clock pins) whose registers are early against the target gets
-# delay buffers in front of its driver's input. A buffer drives one net, so
-# this delays that leaf alone. The target is the arrival below which 90% of
-# the registers lie. A target at 97% (cts-5) took 5,684 delay buffers and
-# spread the arrivals further (113 ps against 85).
-
-# every net of a clock below a port, through buffers, inverters and clock gates
+# every net of a clock below a port, through buffers, inverters, delay cells
+# and clock gates
 proc all_tree_nets {root} {
   set nets [list $root]
   set found {}
@@ -196,7 +201,7 @@ proc all_tree_nets {root} {
       if {[string match ICG* $master_name]} {
         if {[[$iterm getMTerm] getName] ne "CLK"} continue
         set output [$inst findITerm GCLK]
-      } elseif {[regexp {^(BUF|INV)} $master_name]} {
+      } elseif {[regexp {^(BUF|INV|HB)} $master_name]} {
         set output [$inst findITerm Y]
       } else {
         continue
@@ -207,138 +212,520 @@ proc all_tree_nets {root} {
   return $found
 }
 
-# {net loads mean count mixed} for each net of clk_core that reaches registers.
-# Loads are the pins in front of which a delay goes: the driver's input on a
-# net that reaches only registers, else the net's own register pins, which
-# then get a buffer of their own, since a delay at that driver would move
-# every branch and gate below it too (in the first full run it pushed 830
-# gated registers past the target).
-proc leaf_means {arrivals} {
-  set leaves {}
-  foreach net [all_tree_nets [[[ord::get_db_block] findBTerm clk_core] getNet]] {
-    set times {}
-    set pins {}
-    set trunk 0
-    foreach sink [$net getITerms] {
-      if {[$sink isInputSignal] && [regexp {^(BUF|INV|ICG)} [[[$sink getInst] getMaster] getName]]} { set trunk 1 }
-      set name [iterm_name $sink]
-      if {[dict exists $arrivals $name]} {
-        lappend times [dict get $arrivals $name ss]
-        lappend pins $name
-      }
-    }
-    if {![llength $times]} continue
-    set driver [net_driver $net]
-    if {$driver eq ""} continue
-    set inst [$driver getInst]
-    set input [$inst findITerm A]
-    if {$input eq "NULL"} { set input [$inst findITerm CLK] }
-    set mixed [expr {$input eq "NULL" || $trunk}]
-    set loads [expr {$mixed ? $pins : [list [iterm_name $input]]}]
-    lappend leaves [list $net $loads [mean $times] [llength $times] $mixed]
-  }
-  return $leaves
-}
-
-# {clock_pin latest} for each clock gate with no gate below it: its clock
-# pin and the latest mean arrival of a leaf below it
-proc gate_latest {arrivals} {
+# clock gates of the port nets, each after the gate that drives it
+proc clock_gates {roots} {
   set gates {}
-  foreach net [all_tree_nets [[[ord::get_db_block] findBTerm clk_core] getNet]] {
-    foreach iterm [$net getITerms] {
-      if {![$iterm isInputSignal] || [[$iterm getMTerm] getName] ne "CLK"} continue
-      set inst [$iterm getInst]
-      if {![string match ICG* [[$inst getMaster] getName]]} continue
-      set nested 0
-      set latest ""
-      foreach below [all_tree_nets [[$inst findITerm GCLK] getNet]] {
-        set times {}
-        foreach sink [$below getITerms] {
-          if {[$sink isInputSignal] && [string match ICG* [[[$sink getInst] getMaster] getName]]} { set nested 1 }
-          set name [iterm_name $sink]
-          if {[dict exists $arrivals $name]} { lappend times [dict get $arrivals $name ss] }
-        }
-        if {[llength $times]} {
-          set leaf [mean $times]
-          if {$latest eq "" || $leaf > $latest} { set latest $leaf }
+  foreach root $roots {
+    foreach net [all_tree_nets $root] {
+      foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal] && [[$iterm getMTerm] getName] eq "CLK"
+            && [string match ICG* [[[$iterm getInst] getMaster] getName]]} {
+          lappend gates [$iterm getInst]
         }
       }
-      if {!$nested && $latest ne ""} { lappend gates [list [iterm_name $iterm] $latest] }
     }
   }
   return $gates
 }
 
-proc register_target {arrivals fraction} {
-  set times {}
-  dict for {pin corners} $arrivals { lappend times [dict get $corners ss] }
-  set times [lsort -real $times]
-  return [lindex $times [expr {int($fraction * ([llength $times] - 1))}]]
+# worst slew at the loads of a net (ps, the slow corner)
+proc load_slew {net} {
+  set worst 0.0
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      set worst [expr {max($worst, [get_property [get_pins [iterm_name $iterm]] slew_max])}]
+    }
+  }
+  return $worst
 }
 
-# A delay buffer adds 16 ps and more with its wire. The first pass counts
-# 26 ps a buffer, so that it stays short of the target, and the later ones
-# round with 16.
-set delay_buffer [lindex [get_lib_cells */BUFx2_ASAP7_75t_L] 0]
-set leaf_buffer [lindex [get_lib_cells */BUFx8_ASAP7_75t_L] 0]
-set delay_step_ps 16.0
-set first_step_ps 26.0
+# Gives a clock cell the first master of the list that keeps the slew at
+# the loads of its output within the limit. With none, the last master
+# stays and the result is 0.
+proc size_for_slew {inst output masters limit} {
+  foreach master $masters {
+    $inst swapMaster [[ord::get_db] findMaster $master]
+    if {[load_slew [[$inst findITerm $output] getNet]] <= $limit} { return 1 }
+  }
+  return 0
+}
+
+# free places for new clock cells: 5 um bins that hold a placed standard cell
+set bin_size [expr {5 * $dbu}]
+set free_bins {}
+foreach inst [$block getInsts] {
+  if {[$inst getPlacementStatus] ne "PLACED" || [[$inst getMaster] getType] ne "CORE"} continue
+  lassign [$inst getLocation] x y
+  dict set free_bins "[expr {$x / $bin_size}] [expr {$y / $bin_size}]" 1
+}
+
+# the centre of the free bin nearest to a point (dbu)
+proc free_point {x y} {
+  global bin_size free_bins
+  set column [expr {int($x) / $bin_size}]
+  set row [expr {int($y) / $bin_size}]
+  for {set ring 0} {$ring < 40} {incr ring} {
+    for {set i 0} {$i <= $ring} {incr i} {
+      foreach {dx dy} [list $i [expr {$i - $ring}] $i [expr {$ring - $i}] -$i [expr {$i - $ring}] -$i [expr {$ring - $i}]] {
+        if {[dict exists $free_bins "[expr {$column + $dx}] [expr {$row + $dy}]"]} {
+          return [list [expr {($column + $dx) * $bin_size + $bin_size / 2}] [expr {($row + $dy) * $bin_size + $bin_size / 2}]]
+        }
+      }
+    }
+  }
+  error "cts: no free place near $x $y"
+}
+
+# A trunk buffer at the free place nearest to (x, y), its input on a net.
+# Returns {output_net x y}.
+proc trunk_buffer {net x y master} {
+  global trunk_count
+  set block [ord::get_db_block]
+  lassign [free_point $x $y] x y
+  set inst [odb::dbInst_create $block $master clktrunk_$trunk_count]
+  $inst setLocation $x $y
+  $inst setPlacementStatus PLACED
+  set output [odb::dbNet_create $block clktrunk_net_$trunk_count]
+  $output setSigType CLOCK
+  [$inst findITerm A] connect $net
+  [$inst findITerm Y] connect $output
+  incr trunk_count
+  return [list $output $x $y]
+}
+
+# Carries a net from (x0, y0) to (x1, y1) through repeaters at most
+# flow(clock_repeater_distance) apart, and ends in a buffer at (x1, y1).
+proc trunk_link {net x0 y0 x1 y1 master} {
+  global flow dbu
+  set distance [expr {(abs($x1 - $x0) + abs($y1 - $y0)) / double($dbu)}]
+  set repeaters [expr {max(0, int(ceil($distance / $flow(clock_repeater_distance))) - 1)}]
+  for {set step 1} {$step <= $repeaters} {incr step} {
+    set fraction [expr {double($step) / ($repeaters + 1)}]
+    lassign [trunk_buffer $net [expr {$x0 + $fraction * ($x1 - $x0)}] [expr {$y0 + $fraction * ($y1 - $y0)}] $master] net
+  }
+  return [trunk_buffer $net $x1 $y1 $master]
+}
+
+# halves of a list of taps {x y loads}, split along the wider side of their box
+proc split_taps {taps} {
+  set xs [lmap tap $taps {lindex $tap 0}]
+  set ys [lmap tap $taps {lindex $tap 1}]
+  set axis [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >= [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 0 : 1}]
+  set taps [lsort -real -index $axis $taps]
+  set half [expr {[llength $taps] / 2}]
+  return [list [lrange $taps 0 [expr {$half - 1}]] [lrange $taps $half end]]
+}
+
+# Splits the taps in quarters, each driven from a buffer at its centre,
+# down to single taps, whose buffers take over their loads. A tap of one or
+# two loads within half a tile hangs on the branch itself. Returns the tap
+# nets.
+proc trunk_branch {net x y taps master} {
+  global flow dbu
+  if {[llength $taps] == 1} {
+    lassign [lindex $taps 0] tap_x tap_y loads
+    set distance [expr {(abs($tap_x - $x) + abs($tap_y - $y)) / double($dbu)}]
+    set tap_net $net
+    if {[llength $loads] > 2 || $distance > $flow(clock_tile) / 2.0} {
+      lassign [trunk_link $net $x $y $tap_x $tap_y $master] tap_net
+    }
+    foreach iterm $loads { $iterm connect $tap_net }
+    return [expr {$tap_net eq $net ? {} : [list $tap_net]}]
+  }
+  set groups {}
+  foreach half [split_taps $taps] {
+    if {[llength $half] > 1} { lappend groups {*}[split_taps $half] } else { lappend groups $half }
+  }
+  set tap_nets {}
+  foreach group $groups {
+    if {[llength $group] == 1} {
+      lappend tap_nets {*}[trunk_branch $net $x $y $group $master]
+      continue
+    }
+    set centre_x [expr {[tcl::mathop::+ {*}[lmap tap $group {lindex $tap 0}]] / double([llength $group])}]
+    set centre_y [expr {[tcl::mathop::+ {*}[lmap tap $group {lindex $tap 1}]] / double([llength $group])}]
+    lassign [trunk_link $net $x $y $centre_x $centre_y $master] branch_net branch_x branch_y
+    lappend tap_nets {*}[trunk_branch $branch_net $branch_x $branch_y $group $master]
+  }
+  return $tap_nets
+}
+
+# Takes the loads of a net off it and reaches them again through a planned
+# trunk from (x, y), behind a root buffer of its own if one is named: the
+# loads are grouped in square tiles of the given size (um) and each group
+# is a tap at the centre of its loads. Returns the tap nets.
+proc plan_tree {net x y tile master {root ""}} {
+  global dbu
+  set size [expr {round($tile * $dbu)}]
+  set tiles {}
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} continue
+    lassign [$iterm getAvgXY] found load_x load_y
+    dict lappend tiles "[expr {$load_x / $size}] [expr {$load_y / $size}]" [list $iterm $load_x $load_y]
+  }
+  set taps {}
+  dict for {key loads} $tiles {
+    set tap_x [expr {[tcl::mathop::+ {*}[lmap load $loads {lindex $load 1}]] / double([llength $loads])}]
+    set tap_y [expr {[tcl::mathop::+ {*}[lmap load $loads {lindex $load 2}]] / double([llength $loads])}]
+    lappend taps [list $tap_x $tap_y [lmap load $loads {lindex $load 0}]]
+    foreach load $loads { [lindex $load 0] disconnect }
+  }
+  if {$root ne ""} { lassign [trunk_buffer $net $x $y $root] net x y }
+  return [trunk_branch $net $x $y $taps $master]
+}
+
+# Builds the tree of every tap with more than flow(clock_tap_loads) loads;
+# a smaller tap is driven by its own buffer. The builder keeps the wire
+# unit that it derives in dbu and reads it as microns in its next run
+# (CTS-0065), so the unit is cleared before each run.
+proc tap_trees {nets} {
+  global flow
+  set trees {}
+  foreach net $nets {
+    if {[llength [$net getITerms]] > $flow(clock_tap_loads) + 1} { lappend trees [$net getName] }
+  }
+  if {![llength $trees]} return
+  set_cts_config -wire_unit 0
+  clock_tree_synthesis -clk_nets [join $trees] -buf_list $flow(clock_buffers) \
+    -root_buf $flow(clock_tap_buffer) -sink_clustering_enable \
+    -sink_clustering_size $flow(clock_cluster_size) \
+    -sink_clustering_max_diameter $flow(clock_cluster_diameter) \
+    -no_insertion_delay -dont_use_dummy_load
+}
+
+set port_nets {}
+set port_clocks {}
+foreach clock [all_clocks] {
+  foreach source [get_property $clock sources] {
+    set net [[$block findBTerm [get_full_name $source]] getNet]
+    lappend port_nets $net
+    dict set port_clocks [$net getName] [get_full_name $clock]
+  }
+}
+set frozen_cells [placed_cells]
+repair_clock_inverters
+
+# Clock gates whose registers spread widely
+# A gate sits where placement put it, near its enable logic. In cts-18 the
+# read registers' gate (512 cell_out registers across the band) sat at the
+# band's west end, and its own tree reached the far registers 130 ps after
+# the rest of the design. A gate whose loads span more than
+# flow(gate_clone_span) um gets a copy for each tile of flow(gate_tile) um
+# that holds flow(gate_clone_loads) of its loads or more, at the centre of
+# those loads and on the same clock, enable and test enable. Smaller tiles
+# join the nearest copy; the original keeps the tile nearest to it.
+proc clone_spread_gates {} {
+  global flow dbu
+  set block [ord::get_db_block]
+  set size [expr {round($flow(gate_tile) * $dbu)}]
+  set clones 0
+  set cloned 0
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {![string match ICG* [$master getName]]} continue
+    set net [[$inst findITerm GCLK] getNet]
+    if {$net eq "NULL"} continue
+    set loads {}
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} continue
+      lassign [$iterm getAvgXY] found x y
+      lappend loads [list $iterm $x $y]
+    }
+    if {[llength $loads] < 2 * $flow(gate_clone_loads)} continue
+    set xs [lmap load $loads {lindex $load 1}]
+    set ys [lmap load $loads {lindex $load 2}]
+    set span [expr {max([tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs], \
+      [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]) / double($dbu)}]
+    if {$span <= $flow(gate_clone_span)} continue
+    set tiles {}
+    foreach load $loads {
+      dict lappend tiles "[expr {[lindex $load 1] / $size}] [expr {[lindex $load 2] / $size}]" $load
+    }
+    # {x y loads} of the tiles large enough for a gate of their own
+    set groups {}
+    set rest {}
+    dict for {key members} $tiles {
+      if {[llength $members] >= $flow(gate_clone_loads)} {
+        set cx [expr {[tcl::mathop::+ {*}[lmap m $members {lindex $m 1}]] / double([llength $members])}]
+        set cy [expr {[tcl::mathop::+ {*}[lmap m $members {lindex $m 2}]] / double([llength $members])}]
+        lappend groups [list $cx $cy $members]
+      } else {
+        lappend rest {*}$members
+      }
+    }
+    if {[llength $groups] < 2} continue
+    foreach load $rest {
+      lassign $load iterm x y
+      set best 0
+      set best_distance 1e18
+      for {set i 0} {$i < [llength $groups]} {incr i} {
+        lassign [lindex $groups $i] cx cy
+        set distance [expr {abs($cx - $x) + abs($cy - $y)}]
+        if {$distance < $best_distance} { set best $i; set best_distance $distance }
+      }
+      set group [lindex $groups $best]
+      lset groups $best 2 [concat [lindex $group 2] [list $load]]
+    }
+    lassign [$inst getLocation] gate_x gate_y
+    set keep 0
+    set best_distance 1e18
+    for {set i 0} {$i < [llength $groups]} {incr i} {
+      lassign [lindex $groups $i] cx cy
+      set distance [expr {abs($cx - $gate_x) + abs($cy - $gate_y)}]
+      if {$distance < $best_distance} { set keep $i; set best_distance $distance }
+    }
+    for {set i 0} {$i < [llength $groups]} {incr i} {
+      if {$i == $keep} continue
+      lassign [lindex $groups $i] cx cy members
+      set clone [odb::dbInst_create $block $master clkgate_clone_$clones]
+      lassign [free_point $cx $cy] x y
+      $clone setLocation $x $y
+      $clone setPlacementStatus PLACED
+      foreach pin {CLK ENA SE} {
+        set pin_net [[$inst findITerm $pin] getNet]
+        if {$pin_net ne "NULL"} { [$clone findITerm $pin] connect $pin_net }
+      }
+      set clone_net [odb::dbNet_create $block clkgate_clone_net_$clones]
+      $clone_net setSigType CLOCK
+      [$clone findITerm GCLK] connect $clone_net
+      foreach member $members {
+        set iterm [lindex $member 0]
+        $iterm disconnect
+        $iterm connect $clone_net
+      }
+      incr clones
+    }
+    incr cloned
+  }
+  puts "cts: $cloned clock gates with widely spread loads get $clones copies"
+}
+clone_spread_gates
+
+# port trees
+# The loads of each clock port (gate clock pins and free registers) are
+# grouped in tiles of flow(clock_tile) um. A trunk from a root buffer beside
+# the port splits in quarters down to the tiles, with repeaters on its long
+# links, and the tree builder makes the trees of the larger tiles. The
+# builder's own top levels are not used: on this floorplan its branch
+# buffers drove their loads across half the die, 120 to 650 ps of slew at
+# ss. Every load is plain: the builder's macro split, latency buffers and
+# dummy loads are left out, and the balancing below does that work.
+set trunk_count 0
+set tap_nets {}
+foreach net $port_nets {
+  set port [$net get1stBTerm]
+  lassign [$port getFirstPinLocation] found port_x port_y
+  lappend tap_nets {*}[plan_tree $net $port_x $port_y $flow(clock_tile) \
+    [[ord::get_db] findMaster $flow(clock_trunk_buffer)] [[ord::get_db] findMaster $flow(clock_root_buffer)]]
+}
+puts "cts: $trunk_count trunk buffers, [llength $tap_nets] taps on the port nets"
+tap_trees $tap_nets
+set_propagated_clock [all_clocks]
+legalize_added
+
+# clock gates
+# A gate drives its registers itself wherever its largest cell keeps their
+# clock slew within flow(clock_leaf_slew) at ss, and gets the smallest cell
+# that does. The gated nets that no gate cell can drive get a planned tree
+# of their own in tiles of flow(gate_tile) um, with the gate at its root.
+# Their gates are sized again in the next round, which can leave a gate
+# ahead of them short in turn. A gate that cannot drive the first links of
+# its own tree gets a root buffer beside it.
+set gate_trees 0
+set gate_master [[ord::get_db] findMaster $flow(gate_trunk_buffer)]
+set planned {}
+while 1 {
+  set gate_nets {}
+  foreach inst [clock_gates $port_nets] {
+    if {![size_for_slew $inst GCLK $flow(clock_gate_cells) $flow(clock_leaf_slew)]} {
+      lappend gate_nets [[$inst findITerm GCLK] getNet]
+    }
+  }
+  if {![llength $gate_nets] || $gate_trees == 3} break
+  set tap_nets {}
+  foreach net $gate_nets {
+    lassign [[$net getFirstOutput] getAvgXY] found x y
+    if {[dict exists $planned [$net getName]]} {
+      set loads [lmap iterm [$net getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
+      foreach iterm $loads { $iterm disconnect }
+      lassign [trunk_buffer $net $x $y [[ord::get_db] findMaster $flow(clock_trunk_buffer)]] root_net
+      foreach iterm $loads { $iterm connect $root_net }
+      continue
+    }
+    dict set planned [$net getName] 1
+    lappend tap_nets {*}[plan_tree $net $x $y $flow(gate_tile) $gate_master]
+  }
+  puts "cts: [llength $gate_nets] gated nets get planned trees with [llength $tap_nets] taps"
+  tap_trees $tap_nets
+  set_propagated_clock [all_clocks]
+  legalize_added
+  incr gate_trees
+}
+legalize_added
+
+# clock buffers
+# A buffer of the trunks and taps whose loads see more than the leaf slew
+# gets the next larger cell, from the root down, so that each size sees the
+# input slew that it will have. Buffers are never made smaller, since a
+# smaller cell adds delay at every level. They are sized to 5 ps short of
+# the leaf slew, which the legalization after them can take.
+set buffer_misses {}
+foreach net [concat {*}[lmap net $port_nets {all_tree_nets $net}]] {
+  set driver [$net getFirstOutput]
+  if {$driver eq "NULL" || ![regexp {^BUF} [[[$driver getInst] getMaster] getName]]} continue
+  set inst [$driver getInst]
+  set sizes [lrange $flow(clock_buffer_sizes) [lsearch $flow(clock_buffer_sizes) [[$inst getMaster] getName]] end]
+  if {![size_for_slew $inst Y $sizes [expr {$flow(clock_leaf_slew) - 5}]]} {
+    lappend buffer_misses [$net getName]
+  }
+}
+legalize_added
+puts "cts: [llength $gate_nets] gated nets and [llength $buffer_misses] buffer nets over the leaf slew:\
+  [lmap net [lrange $gate_nets 0 4] {$net getName}] [lrange $buffer_misses 0 4]"
+
+# balancing
+# Registers are brought up to the target, the flow(clock_balance_fraction)
+# point of their arrivals at ss, by delay buffers set as high in the tree
+# as they can go. A net whose latest register is early by a step or more
+# gets that delay in front of its driver, which moves everything below it
+# alike, and the nets below take only what is left. A delay in front of a
+# gate also gives its enable that time. Registers that share a net with
+# other clock cells take their rest at their own clock pins.
+
+# {net {child nets}} for every net below a root, through buffers and gates
+proc tree_children {root} {
+  set children {}
+  foreach net [all_tree_nets $root] {
+    set below {}
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} continue
+      set inst [$iterm getInst]
+      set master_name [[$inst getMaster] getName]
+      if {[string match ICG* $master_name]} {
+        set output [[$inst findITerm GCLK] getNet]
+      } elseif {[regexp {^(BUF|INV|HB)} $master_name]} {
+        set output [[$inst findITerm Y] getNet]
+      } else {
+        continue
+      }
+      if {$output ne "NULL"} { lappend below $output }
+    }
+    dict set children $net $below
+  }
+  return $children
+}
+
+# the input pin of the cell that drives a net, in front of which a delay goes
+proc driver_input {net} {
+  set driver [$net getFirstOutput]
+  if {$driver eq "NULL"} { return "" }
+  set inst [$driver getInst]
+  set input [$inst findITerm A]
+  if {$input eq "NULL"} { set input [$inst findITerm CLK] }
+  return [expr {$input eq "NULL" ? "" : $input}]
+}
+
+# A chain of delay cells in front of a clock pin, for a delay in ps: slow delay
+# cells first, and a buffer last, whose output keeps the slew at the pin
+# within that of the tree. The step delays are those of flow(clock_delays)
+# at ss with a light load.
+proc delay_chain {iterm delay} {
+  global flow inserted
+  lassign $flow(clock_delays) slow_cell slow_ps fast_cell fast_ps
+  set slow [expr {max(0, int(floor(($delay - $fast_ps) / $slow_ps)))}]
+  set fast [expr {max(1, int(round(($delay - $slow * $slow_ps) / $fast_ps)))}]
+  set loads [list [iterm_name $iterm]]
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  lassign [$iterm getAvgXY] found x y
+  set location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]]
+  foreach cell [concat [lrepeat $fast $fast_cell] [lrepeat $slow $slow_cell]] {
+    # The chain sits at the pin, so that the driver ahead of it carries the
+    # wire. insert_buffer appends a number to the names, so the chain goes
+    # on from the instance that it returns.
+    set buffer [insert_buffer -buffer_cell [lindex [get_lib_cells */$cell] 0] -load_pins [get_pins $loads] \
+      -location $location -buffer_name clkdelay_$inserted -net_name clkdelay_net_$inserted]
+    set loads [list "[get_full_name $buffer]/A"]
+    incr inserted
+  }
+  return [expr {$slow * $slow_ps + $fast * $fast_ps}]
+}
+
+# {clock {low target high}} of the register arrivals at ss
+proc clock_spread {fraction} {
+  set spread {}
+  dict for {clock pins} [::clock_arrival::latencies [::clock_arrival::macros]] {
+    set times [lsort -real [lmap {pin corners} $pins {expr {[dict get $corners ss] * 1e12}}]]
+    dict set spread $clock [list [lindex $times 0] [lindex $times [expr {int($fraction * ([llength $times] - 1))}]] [lindex $times end]]
+  }
+  return $spread
+}
+
+set before [clock_spread $flow(clock_balance_fraction)]
 set arrivals [register_arrivals]
-set before_low [register_target $arrivals 0.0]
-set before_high [register_target $arrivals 1.0]
-set target [register_target $arrivals 0.9]
 set inserted 0
-
-# A gate's delay goes in front of its clock pin, up to its latest leaf, so
-# that its enable keeps the time that the registers have. The leaves below
-# it then take the rest.
-foreach pass {1 2} {
-  foreach gate [gate_latest $arrivals] {
-    lassign $gate pin latest
-    set steps [expr {int(floor(($target - $latest) / ($pass == 1 ? $first_step_ps : $delay_step_ps)))}]
-    set loads [list $pin]
-    for {set step 0} {$step < min($steps, 10)} {incr step} {
-      # insert_buffer appends a number to the names, so the chain goes on
-      # from the instance that it returns.
-      set buffer [insert_buffer -buffer_cell $delay_buffer -load_pins [get_pins $loads] \
-        -buffer_name clkdelay_$inserted -net_name clkdelay_net_$inserted]
-      set loads [list "[get_full_name $buffer]/A"]
-      incr inserted
-    }
-  }
-  legalize_added
-  set arrivals [register_arrivals]
-}
-set gate_buffers $inserted
-
 foreach pass {1 2 3} {
-  foreach leaf [leaf_means $arrivals] {
-    lassign $leaf net loads leaf_mean count mixed
-    set early [expr {$target - $leaf_mean}]
-    # The first pass stays short of the target; the later ones round.
-    set steps [expr {$pass == 1 ? int(floor($early / $first_step_ps)) : int(round($early / $delay_step_ps))}]
-    for {set step 0} {$step < min($steps, 10)} {incr step} {
-      # A buffer that takes over register pins drives them as a leaf buffer
-      # does; a BUFx2 there left 111 ps of slew at a clock pin.
-      set cell [expr {$step == 0 && $mixed ? $leaf_buffer : $delay_buffer}]
-      set buffer [insert_buffer -buffer_cell $cell -load_pins [get_pins $loads] \
-        -buffer_name clkdelay_$inserted -net_name clkdelay_net_$inserted]
-      set loads [list "[get_full_name $buffer]/A"]
-      incr inserted
+  # The first pass stays a step short of the target, since wires add to
+  # the step delays; the later ones round to the nearest step.
+  set short [expr {$pass == 1 ? [lindex $flow(clock_delays) 3] : 0.0}]
+  set latest {}
+  set credit {}
+  foreach root $port_nets {
+    set children [tree_children $root]
+    set nets [dict keys $children]
+    foreach net [lreverse $nets] {
+      set times {}
+      foreach iterm [$net getITerms] {
+        set name [iterm_name $iterm]
+        if {[dict exists $arrivals $name]} { lappend times [dict get $arrivals $name ss] }
+      }
+      foreach child [dict get $children $net] {
+        if {[dict exists $latest $child]} { lappend times [dict get $latest $child] }
+      }
+      if {[llength $times]} { dict set latest $net [tcl::mathfunc::max {*}$times] }
+    }
+    set target [lindex [dict get $before [dict get $port_clocks [$root getName]]] 1]
+    dict set credit $root 0.0
+    foreach net $nets {
+      if {![dict exists $latest $net]} continue
+      set above [dict get $credit $net]
+      set early [expr {$target - [dict get $latest $net] - $above - $short}]
+      set input [driver_input $net]
+      if {$input ne "" && $early >= [lindex $flow(clock_delays) 3] / 2.0} {
+        set above [expr {$above + [delay_chain $input $early]}]
+      }
+      foreach child [dict get $children $net] { dict set credit $child $above }
+      if {![llength [dict get $children $net]]} continue
+      foreach iterm [$net getITerms] {
+        set name [iterm_name $iterm]
+        if {![dict exists $arrivals $name]} continue
+        set early [expr {$target - [dict get $arrivals $name ss] - $above - $short}]
+        if {$early >= [lindex $flow(clock_delays) 3] / 2.0} { delay_chain $iterm $early }
+      }
     }
   }
   legalize_added
   set arrivals [register_arrivals]
 }
-puts [format "cts: registers at ss %.1f to %.1f ps before balancing, target %.1f, %d delay buffers (%d at gates), %.1f to %.1f ps after" \
-  $before_low $before_high $target $inserted $gate_buffers [register_target $arrivals 0.0] [register_target $arrivals 1.0]]
+dict for {clock spread} [clock_spread $flow(clock_balance_fraction)] {
+  lassign [dict get $before $clock] low target high
+  puts [format "cts: %s registers at ss %.1f to %.1f ps before balancing, target %.1f, %.1f to %.1f ps after" \
+    $clock $low $high $target [lindex $spread 0] [lindex $spread 2]]
+}
+puts "cts: $inserted delay cells"
+
+# Port budgets and the reference registers follow the built tree.
+set ::clock_tree_built 1
+read_sdc constraints/rob_func.sdc
+set_false_path -from [get_ports scan_en]
 
 # SRAM clock pins
-# Each macro clock pin (25 fF) gets a buffer of its own beside the pin, whose
-# input goes on the tap that puts the macro 60 ps at ss (about 30 ps at ff)
-# before the mean arrival at the registers that drive it. This leaves the
-# 50 ps macro hold mostly to the clock. A second pass corrects each choice
-# by the delay that its buffer and wire turned out to have.
+# Each macro clock pin (25 fF) gets a buffer of its own beside the pin, on
+# the nearest net of the clk_core trunks and taps, and delay cells in front
+# of that buffer which put the macro 60 ps at ss (about 30 ps at ff) before
+# the mean arrival at the registers that drive it. This leaves the 50 ps
+# macro hold mostly to the clock. No tap of this tree has the macros'
+# arrival near the macro rows: chosen by arrival (cts-16 and before), the
+# buffer inputs took wires of up to 120 um and 335 ps of slew.
 set macro_early_ps 60.0
 set macro_buffer [[ord::get_db] findMaster BUFx6f_ASAP7_75t_L]
 set arrivals [register_arrivals]
@@ -376,33 +763,49 @@ dict for {name net_name} $macro_clock_pins {
   $net setSigType CLOCK
   $clock_iterm connect $net
   [$buffer findITerm Y] connect $net
-  dict set macro_plan $name [list [mean $drivers_ss] [mean $drivers_ff] [llength $drivers_ss] $buffer 25.0]
+  dict set macro_plan $name [list [mean $drivers_ss] [mean $drivers_ff] [llength $drivers_ss] $buffer ""]
   incr index
 }
 legalize_added
 
-proc hang_macro_buffers {plan early} {
-  set taps {}
-  foreach tap [tree_taps] {
-    if {![string match macro_clk_* [[lindex $tap 0] getName]]} { lappend taps $tap }
-  }
-  set hung {}
-  dict for {name entry} $plan {
-    lassign $entry register_ss register_ff count buffer delay
-    set tap [hang_on_tree [$buffer findITerm A] [expr {$register_ss - $early - $delay}] $taps]
-    dict set hung $name [concat [lrange $entry 0 4] [list $tap]]
-  }
-  estimate_parasitics -placement
-  return $hung
+set taps {}
+foreach tap [tree_taps] {
+  set name [[lindex $tap 0] getName]
+  if {![string match macro_clk_* $name] && ![string match clkdelay_net_* $name]} { lappend taps $tap }
 }
-
-set macro_plan [hang_macro_buffers $macro_plan $macro_early_ps]
+# Only a tap that reaches the buffer 30 ps or more ahead of the macro's
+# target can be delayed onto it. The first pass stays a slow step short,
+# since the chains came out up to 30 ps long.
 dict for {name entry} $macro_plan {
-  set buffer [lindex $entry 3]
-  set delay [expr {[dict get [pin_arrival [[$block findInst $name] findITerm clk]] ss] - [dict get [pin_arrival [$buffer findITerm A]] ss]}]
-  dict set macro_plan $name [lreplace $entry 4 4 $delay]
+  lassign $entry register_ss register_ff count buffer
+  set latest [expr {$register_ss - $macro_early_ps - 30.0}]
+  set early_taps [lmap tap $taps {expr {[lindex $tap 1] <= $latest ? $tap : [continue]}}]
+  set tap [hang_on_tree [$buffer findITerm A] 0 $early_taps 1000.0]
+  dict set macro_plan $name [lreplace $entry 4 4 $tap]
 }
-set macro_plan [hang_macro_buffers $macro_plan $macro_early_ps]
+estimate_parasitics -placement
+# Passes go on until no macro is a fast step or more ahead of its target.
+# Each pass prints what it found, since with two passes (cts-18) macros were
+# left up to 41 ps ahead.
+for {set pass 1} {$pass <= 4} {incr pass} {
+  set short [expr {$pass == 1 ? [lindex $flow(clock_delays) 1] : 0.0}]
+  set chained 0
+  set worst 0.0
+  dict for {name entry} $macro_plan {
+    lassign $entry register_ss register_ff count buffer
+    set arrival [dict get [pin_arrival [[$block findInst $name] findITerm clk]] ss]
+    set early [expr {$register_ss - $macro_early_ps - $arrival}]
+    set worst [expr {max($worst, $early)}]
+    if {$early - $short >= [lindex $flow(clock_delays) 3] / 2.0} {
+      delay_chain [$buffer findITerm A] [expr {$early - $short}]
+      incr chained
+    }
+  }
+  puts [format "cts: macro pass %d: up to %.1f ps ahead of the target, %d chains added" $pass $worst $chained]
+  if {!$chained} break
+  legalize_added
+  estimate_parasitics -placement
+}
 
 # macro clock report: arrival at the macro against its driving registers
 set handle [open $out/reports/macro_clocks.txt w]
@@ -410,7 +813,7 @@ puts $handle "# Generated by flow/cts.tcl: macro clock pins against the mean clo
 puts $handle "# registers that drive them, before timing repair"
 puts $handle "# macro drivers tap ss_registers ss_macro ss_early ff_registers ff_macro ff_early"
 dict for {name plan} $macro_plan {
-  lassign $plan register_ss register_ff count buffer delay tap
+  lassign $plan register_ss register_ff count buffer tap
   set arrival [pin_arrival [[$block findInst $name] findITerm clk]]
   set macro_ss [dict get $arrival ss]
   set macro_ff [dict get $arrival ff]
@@ -507,26 +910,91 @@ dict for {clock pins} [::clock_arrival::latencies [::clock_arrival::macros]] {
   }
 }
 
-# Depth of each clock gate below the port, in tree buffers
-set depths {}
-foreach inst [$block getInsts] {
-  if {![string match ICG* [[$inst getMaster] getName]]} continue
-  set net [[$inst findITerm CLK] getNet]
-  set depth 0
-  while {$net ne "NULL" && [llength [$net getBTerms]] == 0 && $depth < 32} {
-    set driver [net_driver $net]
-    if {$driver eq ""} break
-    set input [[$driver getInst] findITerm A]
-    if {$input eq "NULL"} break
-    set net [$input getNet]
-    incr depth
+# clock cells by kind, ahead of every gate (top) or behind one (gated)
+proc cell_kind {inst} {
+  set name [$inst getName]
+  set master [$inst getMaster]
+  if {[$master isBlock]} { return macro }
+  if {[string match ICG* [$master getName]]} { return gate }
+  if {[$master isSequential]} { return register }
+  if {[string match clkdelay_* $name]} { return delay }
+  if {[string match clktrunk_* $name]} { return trunk }
+  if {[string match macro_clkbuf_* $name]} { return macro_buffer }
+  if {[string match clkbuf_* $name]} { return builder }
+  return other
+}
+set counts {}
+set areas {}
+set nets [lmap net $port_nets {list $net top}]
+while {[llength $nets]} {
+  lassign [lindex $nets 0] net side
+  set nets [lrange $nets 1 end]
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} continue
+    set inst [$iterm getInst]
+    set kind [cell_kind $inst]
+    dict incr counts "$side $kind"
+    set master [$inst getMaster]
+    dict set areas "$side $kind" [expr {[dict exists $areas "$side $kind"] ? [dict get $areas "$side $kind"] : 0.0}]
+    if {[$master isBlock]} continue
+    dict set areas "$side $kind" [expr {[dict get $areas "$side $kind"] + double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
+    if {$kind eq "register"} continue
+    set below [expr {$kind eq "gate" ? "gated" : $side}]
+    set output [$inst findITerm [expr {$kind eq "gate" ? "GCLK" : "Y"}]]
+    if {$output ne "NULL" && [$output getNet] ne "NULL"} { lappend nets [list [$output getNet] $below] }
   }
-  dict incr depths $depth
 }
-puts $handle "# clock gates by tree buffers between port and gate: depth count"
-foreach depth [lsort -integer [dict keys $depths]] {
-  puts $handle "gate_depth $depth [dict get $depths $depth]"
+puts $handle "# clock cells: side kind count area_um2"
+foreach key [lsort [dict keys $counts]] {
+  puts $handle [format "cells %s %d %.2f" $key [dict get $counts $key] [dict get $areas $key]]
 }
+close $handle
+
+# clock gates: cell, gates above, loads, worst load slew, enable slack at ss
+# and the registers below, by name
+proc registers_below {net} {
+  set names {}
+  foreach below [all_tree_nets $net] {
+    foreach iterm [$below getITerms] {
+      set inst [$iterm getInst]
+      if {![$iterm isInputSignal] || ![[$inst getMaster] isSequential] || [string match ICG* [[$inst getMaster] getName]]} continue
+      set name [string map {\\ ""} [$inst getName]]
+      regsub {\$.*$} $name "" name
+      regsub {\[[0-9]+\]$} $name "" name
+      dict incr names $name
+    }
+  }
+  return [lmap {name count} [lsort -stride 2 -index 1 -integer -decreasing $names] {string cat $name : $count}]
+}
+set handle [open $out/reports/gates.txt w]
+puts $handle "# Generated by flow/cts.tcl (propagated clocks, estimated parasitics, ps)"
+puts $handle "# gate cell level loads load_slew_ss enable_slack_ss registers"
+set rows {}
+foreach root $port_nets {
+  set levels [dict create $root 0]
+  foreach net [all_tree_nets $root] {
+    set level [dict get $levels $net]
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} continue
+      set inst [$iterm getInst]
+      set master_name [[$inst getMaster] getName]
+      if {[string match ICG* $master_name]} {
+        set output [[$inst findITerm GCLK] getNet]
+        if {$output eq "NULL"} continue
+        dict set levels $output [expr {$level + 1}]
+        set name [string map {\\ ""} [$inst getName]]
+        set loads [expr {[llength [$output getITerms]] - 1}]
+        set slack [get_property [get_pins $name/ENA] slack_max]
+        lappend rows [list $slack [format "%s %s %d %d %.1f %.1f %s" $name $master_name $level $loads \
+          [load_slew $output] $slack [join [lrange [registers_below $output] 0 2] ,]]]
+      } elseif {[regexp {^(BUF|INV|HB)} $master_name]} {
+        set output [[$inst findITerm Y] getNet]
+        if {$output ne "NULL"} { dict set levels $output $level }
+      }
+    }
+  }
+}
+foreach row [lsort -real -index 0 $rows] { puts $handle [lindex $row 1] }
 close $handle
 report_clock_skew > $out/reports/skew.txt
 

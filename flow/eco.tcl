@@ -79,24 +79,46 @@ puts $handle "setup: $setup_failing failing endpoints at ss and ff"
 if {$needed} {
   set start [net_pins]
   set frozen_cells [placed_cells]
+  # The session's global routes come from a global route of its own. Loaded
+  # from the routed database's guides, they reached one pin of a repair
+  # buffer's net of ten or eleven, and the repair stopped on it (RSZ-0074 in
+  # route-7 and route-9, on different nets, with every net routed globally
+  # after repair in route-9).
+  source flow/layer_adjustments.tcl
+  global_route -congestion_iterations 3 -allow_congestion
   global_route -start_incremental
   # Delay cells are kept for hold, as in the earlier stages.
   set delay_cells [get_lib_cells */HB*]
-  # A repair that stops with an error leaves the database half edited, so
-  # the routed database is then passed on as it is, with the error in the
-  # report (route-7: RSZ-0074 on a net routed from stale guides).
-  set stopped [catch {
+  # A repair that stops on RSZ-0074 names the net whose route it could not
+  # follow. That net is kept as it is (dont_touch) and the repair runs
+  # again, up to five times; the nets so kept are reported. A repair that
+  # stops on any other error, or a sixth time, may leave the database half
+  # edited, so the routed database is then passed on as it is, with the
+  # error in the report.
+  proc eco_repair {} {
+    global setup_failing failing delay_cells
     if {$setup_failing > 0} {
       set_dont_use $delay_cells
-      set sta_crpr_enabled 0
+      set ::sta_crpr_enabled 0
       repair_timing -setup -setup_margin 0 -max_iterations 300
-      set sta_crpr_enabled 1
+      set ::sta_crpr_enabled 1
       unset_dont_use $delay_cells
     }
     if {$failing > 0} {
       repair_timing -hold -hold_margin 5
     }
-  } message]
+  }
+  set kept_nets {}
+  for {set attempt 1} {$attempt <= 6} {incr attempt} {
+    set repair_log ""
+    set stopped [catch {tee -variable repair_log eco_repair} message]
+    set sta_crpr_enabled 1
+    if {!$stopped || $attempt == 6 || ![regexp {RSZ-0074[^\n]* and net '([^']+)'} $repair_log -> stuck_net]} break
+    set_dont_touch [get_nets $stuck_net]
+    lappend kept_nets $stuck_net
+    puts "eco: RSZ-0074 on $stuck_net, kept as it is, repair again"
+  }
+  puts $handle "nets kept out of the repair after RSZ-0074: [llength $kept_nets] $kept_nets"
   if {$stopped} {
     puts $handle "no edits: repair stopped: [string map {\n { }} $message]"
     close $handle

@@ -9,7 +9,7 @@ BACKEND_SETTINGS := build/tech/inputs.sha flow/config.tcl flow/legalize.tcl cons
 CTS_INPUTS := $(BACKEND_SETTINGS) flow/cts.tcl build/place/rob.odb
 ROUTE_INPUTS := $(BACKEND_SETTINGS) flow/route.tcl flow/layer_adjustments.tcl build/cts/rob.odb
 DETAIL_ROUTE_INPUTS := $(BACKEND_SETTINGS) flow/route.tcl build/route/global.odb
-ECO_INPUTS := $(BACKEND_SETTINGS) flow/eco.tcl build/route/rob.odb build/route/rob.spef
+ECO_INPUTS := $(BACKEND_SETTINGS) flow/eco.tcl flow/layer_adjustments.tcl build/route/rob.odb build/route/rob.spef
 FINISH_INPUTS := $(BACKEND_SETTINGS) flow/finish.tcl build/eco/rob.odb
 VIEWS_INPUTS := $(BACKEND_SETTINGS) flow/views.tcl build/final/rob.odb build/final/rob.gds
 

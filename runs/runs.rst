@@ -56,6 +56,8 @@ place-14c   edf2a56-    placement  -183.7  -238,409   -8.6   0 ¶       n/a    7
 place-15    edf2a56     placement  -95.9   -36,374    -8.1   0 ¶       n/a    8,035      50,536  53.8%
 cts-17      edf2a56     cts        -188.8  -161,524   10.0   n/a       n/a    8,781      n/a     n/a
 route-10    edf2a56     global     -195.3  -189,883   -0.8   0         n/a    n/a        n/a     n/a
+cts-18      e7669b3+    cts        -145.5  -159,361   10.0   n/a       n/a    8,397      n/a     n/a
+route-11    e7669b3+    global     -148.2  -148,950   4.0    0         n/a    n/a        n/a     n/a
 ==========  ==========  =========  ======  =========  =====  ========  =====  =========  ======  ======
 
 Cells count placed standard cells without the taps (9,361, and 9,421 from
@@ -112,6 +114,10 @@ loaded and no tree; place-13's is 926 that way. Cells are without taps
 the routing stage's global step on it (runs/cts-17.rst), its timing on
 global-route parasitics.
 
+cts-18 and route-11 are the first version of the planned tree script on
+place-15, from a scratch checkout of e7669b3 with that script (the plus), at
+eight and ten threads (runs/cts-18.rst).
+
 Records
 -------
 
@@ -141,3 +147,4 @@ Records
    cts-16
    place-14
    cts-17
+   cts-18
