@@ -176,9 +176,23 @@ foreach bterm [$block getBTerms] {
   set net [$bterm getNet]
   if {[$bterm getIoType] ne "OUTPUT" || $net eq "NULL" || ![dict exists $driver_of $net]} continue
   if {[string match m_axis_* $name] || [string match cmp_* $name]} {
-    dict set side_of [dict get $driver_of $net] east
+    set side east
   } elseif {[string match s_axis_* $name]} {
-    dict set side_of [dict get $driver_of $net] west
+    set side west
+  } else {
+    continue
+  }
+  # The scan flops have only QN, so an inverter or buffer can stand between
+  # the register and its port. The register joins the region too: on
+  # place-15 and place-16 the m_axis_tdata registers went to the band, 60 to
+  # 110 um from their pins and m_axis_tready.
+  set inst [dict get $driver_of $net]
+  while 1 {
+    dict set side_of $inst $side
+    if {![regexp {^(INV|BUF)} [[$inst getMaster] getName]]} break
+    set input [lindex [lmap iterm [$inst getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}] 0]
+    if {$input eq "" || [$input getNet] eq "NULL" || ![dict exists $driver_of [$input getNet]]} break
+    set inst [dict get $driver_of [$input getNet]]
   }
 }
 set queue [dict keys $side_of]
