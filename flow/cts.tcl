@@ -30,10 +30,11 @@ set flow(clock_gate_cells) {ICGx1_ASAP7_75t_L ICGx2_ASAP7_75t_L ICGx3_ASAP7_75t_
 # delay cells of the balancing and their delays (ps) at ss with a light load
 set flow(clock_delays) {HB4xp67_ASAP7_75t_L 70 BUFx2_ASAP7_75t_L 27}
 set flow(clock_balance_fraction) 0.95
-# A gate whose loads span more than this (um) gets copies by tile, each
-# for at least the given number of loads.
+# Gate copies: a gate with more loads than the maximum, or whose loads
+# span more than this (um), is copied, each copy for at least the minimum.
 set flow(gate_clone_span) 90
-set flow(gate_clone_loads) 8
+set flow(gate_clone_max_loads) 40
+set flow(gate_clone_min_loads) 8
 
 set out $build/cts
 file mkdir $out/reports
@@ -385,12 +386,31 @@ proc tap_trees {nets} {
     if {[llength [$net getITerms]] > $flow(clock_tap_loads) + 1} { lappend trees [$net getName] }
   }
   if {![llength $trees]} return
+  # The builder left a few gate copies' clock pins unconnected (5 of 128 on
+  # place-17, whose 163 registers then had no clock). Every load that it
+  # leaves so goes back on its tap net.
+  set loads {}
+  foreach name $trees {
+    set net [[ord::get_db_block] findNet $name]
+    foreach iterm [$net getITerms] {
+      if {[$iterm isInputSignal]} { lappend loads [list $iterm $net] }
+    }
+  }
   set_cts_config -wire_unit 0
   clock_tree_synthesis -clk_nets [join $trees] -buf_list $flow(clock_buffers) \
     -root_buf $flow(clock_tap_buffer) -sink_clustering_enable \
     -sink_clustering_size $flow(clock_cluster_size) \
     -sink_clustering_max_diameter $flow(clock_cluster_diameter) \
     -no_insertion_delay -dont_use_dummy_load
+  set dropped 0
+  foreach load $loads {
+    lassign $load iterm net
+    if {[$iterm getNet] eq "NULL"} {
+      $iterm connect $net
+      incr dropped
+    }
+  }
+  puts "cts: $dropped loads that the tree builder left unconnected go back on their tap nets"
 }
 
 set port_nets {}
@@ -405,19 +425,38 @@ foreach clock [all_clocks] {
 set frozen_cells [placed_cells]
 repair_clock_inverters
 
-# Clock gates whose registers spread widely
-# A gate sits where placement put it, near its enable logic. In cts-18 the
+# Clock gate copies
+# A gate sits where placement put it, near its enable logic, and drives its
+# registers through a tree of its own when they are many. In cts-18 the
 # read registers' gate (512 cell_out registers across the band) sat at the
-# band's west end, and its own tree reached the far registers 130 ps after
-# the rest of the design. A gate whose loads span more than
-# flow(gate_clone_span) um gets a copy for each tile of flow(gate_tile) um
-# that holds flow(gate_clone_loads) of its loads or more, at the centre of
-# those loads and on the same clock, enable and test enable. Smaller tiles
-# join the nearest copy; the original keeps the tile nearest to it.
+# band's west end, and its tree reached the far registers 130 ps after the
+# rest of the design; in cts-19 the latest registers were those of the
+# largest gates (egress cell slots, ingress cell registers), behind such
+# trees. A gate with more than flow(gate_clone_max_loads) loads, or whose
+# loads span more than flow(gate_clone_span) um, has its loads split in
+# halves along the wider side until neither holds, without going below
+# flow(gate_clone_min_loads) a group. Each group gets a copy of the gate at
+# its centre, on the same clock, enable and test enable, so that the copy
+# drives its registers itself and hangs on the trunk near them; the
+# original keeps the group nearest to it.
+proc load_groups {loads} {
+  global flow dbu
+  set xs [lmap load $loads {lindex $load 0}]
+  set ys [lmap load $loads {lindex $load 1}]
+  set span [expr {max([tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs], \
+    [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]) / double($dbu)}]
+  set count [llength $loads]
+  if {$count < 2 * $flow(gate_clone_min_loads)
+      || ($count <= $flow(gate_clone_max_loads) && $span <= $flow(gate_clone_span))} {
+    return [list $loads]
+  }
+  set groups {}
+  foreach half [split_taps $loads] { lappend groups {*}[load_groups $half] }
+  return $groups
+}
 proc clone_spread_gates {} {
   global flow dbu
   set block [ord::get_db_block]
-  set size [expr {round($flow(gate_tile) * $dbu)}]
   set clones 0
   set cloned 0
   foreach inst [$block getInsts] {
@@ -429,54 +468,27 @@ proc clone_spread_gates {} {
     foreach iterm [$net getITerms] {
       if {![$iterm isInputSignal]} continue
       lassign [$iterm getAvgXY] found x y
-      lappend loads [list $iterm $x $y]
+      lappend loads [list $x $y $iterm]
     }
-    if {[llength $loads] < 2 * $flow(gate_clone_loads)} continue
-    set xs [lmap load $loads {lindex $load 1}]
-    set ys [lmap load $loads {lindex $load 2}]
-    set span [expr {max([tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs], \
-      [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]) / double($dbu)}]
-    if {$span <= $flow(gate_clone_span)} continue
-    set tiles {}
-    foreach load $loads {
-      dict lappend tiles "[expr {[lindex $load 1] / $size}] [expr {[lindex $load 2] / $size}]" $load
-    }
-    # {x y loads} of the tiles large enough for a gate of their own
-    set groups {}
-    set rest {}
-    dict for {key members} $tiles {
-      if {[llength $members] >= $flow(gate_clone_loads)} {
-        set cx [expr {[tcl::mathop::+ {*}[lmap m $members {lindex $m 1}]] / double([llength $members])}]
-        set cy [expr {[tcl::mathop::+ {*}[lmap m $members {lindex $m 2}]] / double([llength $members])}]
-        lappend groups [list $cx $cy $members]
-      } else {
-        lappend rest {*}$members
-      }
-    }
+    if {[llength $loads] < 2} continue
+    set groups [load_groups $loads]
     if {[llength $groups] < 2} continue
-    foreach load $rest {
-      lassign $load iterm x y
-      set best 0
-      set best_distance 1e18
-      for {set i 0} {$i < [llength $groups]} {incr i} {
-        lassign [lindex $groups $i] cx cy
-        set distance [expr {abs($cx - $x) + abs($cy - $y)}]
-        if {$distance < $best_distance} { set best $i; set best_distance $distance }
-      }
-      set group [lindex $groups $best]
-      lset groups $best 2 [concat [lindex $group 2] [list $load]]
-    }
     lassign [$inst getLocation] gate_x gate_y
+    set centres {}
+    foreach group $groups {
+      lappend centres [list [expr {[tcl::mathop::+ {*}[lmap m $group {lindex $m 0}]] / double([llength $group])}] \
+        [expr {[tcl::mathop::+ {*}[lmap m $group {lindex $m 1}]] / double([llength $group])}]]
+    }
     set keep 0
     set best_distance 1e18
     for {set i 0} {$i < [llength $groups]} {incr i} {
-      lassign [lindex $groups $i] cx cy
+      lassign [lindex $centres $i] cx cy
       set distance [expr {abs($cx - $gate_x) + abs($cy - $gate_y)}]
       if {$distance < $best_distance} { set keep $i; set best_distance $distance }
     }
     for {set i 0} {$i < [llength $groups]} {incr i} {
       if {$i == $keep} continue
-      lassign [lindex $groups $i] cx cy members
+      lassign [lindex $centres $i] cx cy
       set clone [odb::dbInst_create $block $master clkgate_clone_$clones]
       lassign [free_point $cx $cy] x y
       $clone setLocation $x $y
@@ -488,8 +500,8 @@ proc clone_spread_gates {} {
       set clone_net [odb::dbNet_create $block clkgate_clone_net_$clones]
       $clone_net setSigType CLOCK
       [$clone findITerm GCLK] connect $clone_net
-      foreach member $members {
-        set iterm [lindex $member 0]
+      foreach member [lindex $groups $i] {
+        set iterm [lindex $member 2]
         $iterm disconnect
         $iterm connect $clone_net
       }
@@ -497,7 +509,7 @@ proc clone_spread_gates {} {
     }
     incr cloned
   }
-  puts "cts: $cloned clock gates with widely spread loads get $clones copies"
+  puts "cts: $cloned clock gates get $clones copies"
 }
 clone_spread_gates
 
@@ -1025,5 +1037,23 @@ puts $handle [format "hold_buffers %d hold_buffer_area_um2 %.1f cell_area_um2 %.
 close $handle
 report_checks -corner ss -path_delay max -group_path_count 5 -fields {slew cap fanout} -digits 1 > $out/reports/paths_ss.txt
 report_checks -corner ff -path_delay min -group_path_count 5 -fields {slew cap fanout} -digits 1 > $out/reports/hold_ff.txt
+
+# Every register, gate and macro clock pin has a clock, or the stage fails:
+# cts-20 left 163 registers unclocked behind gate copies that the tree
+# builder had cut off, and only their absence from the clock report showed
+# it.
+set unclocked {}
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {![$master isSequential] && ![$master isBlock]} continue
+  foreach iterm [$inst getITerms] {
+    if {[[$iterm getMTerm] getName] ni {CLK clk}} continue
+    set pin [get_pins -quiet [iterm_name $iterm]]
+    if {$pin eq "" || ![llength [get_property $pin clocks]]} { lappend unclocked [iterm_name $iterm] }
+  }
+}
+if {[llength $unclocked]} {
+  error "cts: [llength $unclocked] clock pins without a clock, first: [lrange $unclocked 0 4]"
+}
 
 write_db $out/$flow(top).odb

@@ -128,6 +128,22 @@ if {$route_step eq "global"} {
     -congestion_report_file $out/reports/congestion_repair.rpt -verbose"
   estimate_parasitics -global_routing
 
+  # The routes after repair differ from the first ones, and on route-12 a
+  # tracker register drove 34.9 fF through them unbuffered (550 ps of slew,
+  # the worst setup path). Slew and capacitance are repaired again on these
+  # routes, and if that changed the netlist everything is routed once more.
+  set before_cells [llength [$block getInsts]]
+  set delay_cells [get_lib_cells */HB*]
+  set_dont_use $delay_cells
+  tee -variable second_repair "repair_design"
+  unset_dont_use $delay_cells
+  if {[llength [$block getInsts]] != $before_cells || [regexp {(Resized|Inserted) [1-9]} $second_repair]} {
+    legalize_added 0
+    tee -file $out/reports/global_route_repair.txt "global_route -congestion_iterations 3 -allow_congestion \
+      -congestion_report_file $out/reports/congestion_repair.rpt -verbose"
+    estimate_parasitics -global_routing
+  }
+
   # Antennas. The technology LEF of ASAP7 has no antenna rules, so this is a
   # check that stays at zero; a diode-free repair runs if it ever is not.
   if {[check_antennas -report_file $out/reports/antenna_global.txt]} {

@@ -58,6 +58,11 @@ cts-17      edf2a56     cts        -188.8  -161,524   10.0   n/a       n/a    8,
 route-10    edf2a56     global     -195.3  -189,883   -0.8   0         n/a    n/a        n/a     n/a
 cts-18      e7669b3+    cts        -145.5  -159,361   10.0   n/a       n/a    8,397      n/a     n/a
 route-11    e7669b3+    global     -148.2  -148,950   4.0    0         n/a    n/a        n/a     n/a
+place-16    fa7e23f     placement  -55.3   -24,279    5.7    n/a       n/a    7,861      49,533  53.5%
+cts-19      9b91e33     cts        -122.7  -75,695    10.0   n/a       n/a    8,068      n/a     n/a
+route-12    9b91e33     global     -150.9  -33,508    -18.3  1,014     n/a    n/a        n/a     n/a
+place-17    ee843b1     placement  -17.9   -1,427     5.5    n/a       n/a    7,892      49,911  53.5%
+cts-20      ee843b1+    cts        (not valid: 163 registers unclocked, runs/cts-19.rst)
 ==========  ==========  =========  ======  =========  =====  ========  =====  =========  ======  ======
 
 Cells count placed standard cells without the taps (9,361, and 9,421 from
@@ -117,6 +122,10 @@ global-route parasitics.
 cts-18 and route-11 are the first version of the planned tree script on
 place-15, from a scratch checkout of e7669b3 with that script (the plus), at
 eight and ten threads (runs/cts-18.rst).
+place-16 and place-17 are the shorter east and band regions, place-17 with
+the output registers in their edge's region (runs/place-16.rst); cts-19
+and route-12 are the tree and global route on place-16 and cts-20 the tree
+script with wider gate copies (the plus) on place-17 (runs/cts-19.rst).
 
 Records
 -------
@@ -148,3 +157,5 @@ Records
    place-14
    cts-17
    cts-18
+   place-16
+   cts-19

@@ -1,0 +1,90 @@
+cts-19 and route-12: the planned tree with gate copies on place-16
+===================================================================
+
+Commit 9b91e33's tree stage on place-16 at eight threads (30 minutes), then
+the routing stage's global step at ten (29 minutes), both run from the
+working build with the stage scripts called directly.
+
+::
+
+   cts: 23 clock gates with widely spread loads get 29 copies
+   cts: clk_core registers at ss 161.1 to 457.5 ps before balancing,
+        target 386.3, 356.8 to 450.5 ps after
+   cts: 1476 delay cells
+   cts: macro pass 1: up to 139.3 ps ahead of the target, 6 chains added
+   cts: macro pass 2: up to 94.1 ps ahead of the target, 18 chains added
+   cts: macro pass 3: up to 40.0 ps ahead of the target, 16 chains added
+   cts: macro pass 4: up to 22.5 ps ahead of the target, 4 chains added
+   clk_core ss 8893 356.8 385.4 450.6 93.8    (insertion min mean max, skew)
+   clk_core ff 8893 213.2 234.1 273.2 60.0
+   ss setup_wns_ps -122.7 setup_tns_ps -75695.4 hold_worst_ps 34.0
+   ff setup_wns_ps 0.0 setup_tns_ps 0.0 hold_worst_ps 10.0
+   hold_buffers 112 hold_buffer_area_um2 7.1 cell_area_um2 8067.9 hold_share_pct 0.09
+
+==============================  ============  ============  ============
+Figure                          cts-17        cts-18        cts-19
+==============================  ============  ============  ============
+placement                       place-15      place-15      place-16
+setup WNS at SS, tree (ps)      -188.8        -145.5        -122.7
+setup TNS at SS, tree (ps)      -161,524      -159,361      -75,695
+hold buffers (share)            0.60%         0.29%         0.09%
+clk_core insertion mean, SS     564.5         429.1         385.4
+clk_core skew at SS (ps)        71.3          161.0         93.8
+macro clocks early at SS (ps)   n/a           57 to 101     52 to 72
+tree cells                      5,550         3,342         2,720
+global-route overflow           0             0             1,014
+setup WNS at SS, global route   -195.3        -148.2        -150.9
+setup TNS at SS, global route   -189,883      -148,950      -33,508
+hold at FF, global route        -0.8          +4.0          -18.3
+==============================  ============  ============  ============
+
+The gate copies and the further macro passes did what they were for: the
+tail above the balancing target shrank from 100 to 64 ps and the macro
+clocks came within 12 ps of their target. The worst paths after the tree
+are ``m_axis_tready`` into the ``m_axis_tdata`` registers (-122.7 ps),
+which place-16 still left in the band (runs/place-16.rst), and the
+arbiter's ``rd_req`` into the buffer macros' ``ce_in`` (-115.2 ps). On the
+second, ``rd_req``'s clock arrives 37 ps after the mean and the macro's
+137 ps before ``rd_req``'s: the macro is set 60 ps ahead of the mean of
+all its driving registers, and ``rd_req`` is one of the late ones.
+
+The clock gate enable checks fail on 15 gates, the worst the
+``m_axis_tdata`` gate (-100.3 ps) and the egress gates whose enables come
+from ``m_axis_tready``, then four configuration gates (-34 to -41 ps); the
+tracker's gates of the entry halves are down to one at -15.9 ps (cts-18:
+-36.0) with the entries' reset from ``gate_reset_q``.
+
+route-12's global route overflowed by 1,049 in its first pass and 1,014
+after repair, at the two mouths of the band (runs/place-16.rst), so
+detailed routing was not started. Its worst setup path on global-route
+parasitics (-150.9 ps) is a tracker register driving 34.9 fF unbuffered,
+with 550 ps of slew at its output: the repair of slew and capacitance ran
+on the first pass's routes and the routes after repair differed. The
+routing stage now repairs slew and capacitance again on the final routes
+and routes once more when that changed anything (flow/route.tcl after
+ee843b1).
+
+The gate copies are widened for the next run: a gate with more than 40
+loads is split as well, in halves along the wider side of its loads, so
+that no copy needs a tree of its own below it (43 gates and 135 copies on
+place-16); the largest gates' registers were the latest in cts-19.
+
+cts-20: the widened gate copies on place-17, not valid
+-------------------------------------------------------
+
+The tree stage with the widened copies (36 gates, 128 copies) ran on
+place-17 in 23 minutes: setup -133.0 ps, TNS -59,473 ps, hold buffers
+0.24%, registers at SS 374.5 to 455.0 ps after balancing (target 403.7),
+macro clocks 14.4 ps at most ahead of their target after four passes. Its
+worst paths were ``rd_req`` into the buffer macros' ``ce_in``, and the gate
+enable checks failed on 11 gates, the worst -32.0 ps.
+
+The run is not valid: its clock report counted 8,730 registers against
+8,893. The tree builder had left the clock pins of 5 gate copies
+unconnected when it built the trees of their taps, and the 163 registers
+behind them had no clock. Its global route (route-13, first pass overflow
+385, all at the band's west mouth, x 80 to 100 um) was stopped. Two changes
+follow in flow/cts.tcl: every load that the builder leaves unconnected goes
+back on its tap net, and the stage fails when any register, gate or macro
+clock pin has no clock. That check, run on cts-20's database, fails with
+168 pins (the 163 registers and the 5 gates) and passes on cts-19's.
