@@ -139,6 +139,12 @@ if {$route_step eq "global"} {
   unset_dont_use $delay_cells
   if {[llength [$block getInsts]] != $before_cells || [regexp {(Resized|Inserted) [1-9]} $second_repair]} {
     legalize_added 0
+    global_route -congestion_iterations 3 -allow_congestion
+    estimate_parasitics -global_routing
+    # On route-14 the new routes left hold at FF at -49.3 ps on tracker
+    # paths, so hold is repaired again before the last route.
+    repair_timing -hold -hold_margin $hold_margin -max_iterations $flow(route_repair_iterations)
+    legalize_added 0
     tee -file $out/reports/global_route_repair.txt "global_route -congestion_iterations 3 -allow_congestion \
       -congestion_report_file $out/reports/congestion_repair.rpt -verbose"
     estimate_parasitics -global_routing
