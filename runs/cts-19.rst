@@ -88,3 +88,52 @@ follow in flow/cts.tcl: every load that the builder leaves unconnected goes
 back on its tap net, and the stage fails when any register, gate or macro
 clock pin has no clock. That check, run on cts-20's database, fails with
 168 pins (the 163 registers and the 5 gates) and passes on cts-19's.
+
+cts-21 and route-14: the tree of 378dae8 on place-17
+-----------------------------------------------------
+
+The tree stage of commit 378dae8 on place-17 (22 minutes), then the routing
+stage's global step of the same commit (39 minutes), both at the flow's
+thread counts beside a placement run.
+
+::
+
+   cts: 36 clock gates get 128 copies
+   cts: 5 loads that the tree builder left unconnected go back on their tap nets
+   cts: clk_core registers at ss 171.4 to 465.0 ps before balancing,
+        target 403.1, 374.4 to 455.2 ps after
+   cts: macro pass 4: up to 14.4 ps ahead of the target
+   clk_core ss 8893 374.7 401.7 455.2 80.5
+   clk_core ff 8893 227.9 244.0 285.3 57.4
+   ss setup_wns_ps -126.6 setup_tns_ps -77902.0 hold_worst_ps 19.3
+   ff setup_wns_ps 0.0 setup_tns_ps 0.0 hold_worst_ps 10.0
+   hold_buffers 415 hold_buffer_area_um2 25.9 cell_area_um2 8007.3 hold_share_pct 0.32
+   route-14, first pass:   overflow 310
+   route-14, after repair: overflow 340, wirelength 1,296,551 um
+   ss setup_wns_ps -111.9 setup_tns_ps -36354.5 hold_worst_ps 13.1
+   ff setup_wns_ps 0.0 setup_tns_ps 0.0 hold_worst_ps -49.3
+
+With no gate above 40 loads, the builder's own cells fell from 487 (cts-19)
+to 34; the tree holds 729 trunk buffers, 1,613 delay cells and 19 macro
+buffers beside 722 gates. The macro clocks are 38 to 71 ps early against
+the 60 planned.
+
+The worst paths after the tree and on global-route parasitics are the
+arbiter's ``rd_req`` into the buffer macros' ``ce_in`` (-126.6 and
+-111.9 ps), then ``grant_onehot`` into tracker entries and tracker entries
+into ``rd_slot`` (-100 to -105 ps at global route). Setup repair at global
+route started from -236.1 ps on the first pass's parasitics and ended at
+-132.3 ps, both with CRPR off; the report after the last route reads
+-111.9 ps with CRPR. So the tree stage's -126.6 ps (with CRPR) does not
+predict the global route before its repair; only the repaired global
+route is near it.
+
+The stage's new second slew repair on the final routes found 53 nets over
+the limit. After its reroute, hold at FF was -49.3 ps on tracker entry to
+entry paths, against +10.0 ps after the hold repair before it; the stage
+now repairs hold again after that reroute (commit d8f60a0).
+
+The overflow lies at the band's west mouth (x 80 to 100 um, y 80 to
+120 um, 140 of 340), where every net between the west units and the band
+crosses within the 27 um between the macro rows. Detailed routing was not
+started.

@@ -55,10 +55,28 @@ the rows, every net between the band and the east or west region crosses
 within that height; place-15's full-height band region let cells sit in
 the halo columns beside the rows and routed without overflow.
 
-place-18 (running at landing time, not in this record) keeps the output
-register walk and returns the band and east regions to full height, with
-the channel blockages still off during global placement: a placement
-without timing weights put 127 cells (13.7 um2) in the channels that way,
-against 42 on place-15 with the blockages.
+place-18 keeps the output register walk and returns the band and east
+regions to full height (as place-15), with the channel blockages still off
+during global placement, from a scratch checkout of d8f60a0 with that
+change to flow/floorplan.tcl. With the blockages on, the full-height east
+region would again have had less room than the placer's fixed area. A
+placement without timing weights first put 127 cells (13.7 um2) in the
+channels that way, against 42 on place-15 with the blockages; the timing
+-driven one put 171 (24.7 um2) there.
+
+==============================  ===========  ===========
+Figure                          place-17     place-18
+==============================  ===========  ===========
+global placement (minutes)      70 ¹         57 ¹
+placed cells (no taps)          49,911       50,374
+cell area (um2)                 7,892        7,948
+setup WNS, ideal clocks (ps)    -17.9        -20.7
+setup TNS (ps)                  -1,427       -2,199
+hold at FF (ps)                 +5.5         -7.3
+tracker endpoints failing       205          355
+==============================  ===========  ===========
+
+place-18's tree and global route were running at landing and are not in
+this record.
 
 The picture of place-17's density is runs/place-17.png.

@@ -63,6 +63,9 @@ cts-19      9b91e33     cts        -122.7  -75,695    10.0   n/a       n/a    8,
 route-12    9b91e33     global     -150.9  -33,508    -18.3  1,014     n/a    n/a        n/a     n/a
 place-17    ee843b1     placement  -17.9   -1,427     5.5    n/a       n/a    7,892      49,911  53.5%
 cts-20      ee843b1+    cts        (not valid: 163 registers unclocked, runs/cts-19.rst)
+cts-21      378dae8     cts        -126.6  -77,902    10.0   n/a       n/a    8,007      n/a     n/a
+route-14    378dae8     global     -111.9  -36,355    -49.3  340       n/a    n/a        n/a     n/a
+place-18    d8f60a0-    placement  -20.7   -2,199     -7.3   n/a       n/a    7,948      50,374  53.6%
 ==========  ==========  =========  ======  =========  =====  ========  =====  =========  ======  ======
 
 Cells count placed standard cells without the taps (9,361, and 9,421 from
@@ -126,6 +129,9 @@ place-16 and place-17 are the shorter east and band regions, place-17 with
 the output registers in their edge's region (runs/place-16.rst); cts-19
 and route-12 are the tree and global route on place-16 and cts-20 the tree
 script with wider gate copies (the plus) on place-17 (runs/cts-19.rst).
+cts-21 and route-14 are commit 378dae8's tree and global route on place-17.
+place-18 is place-17 with full-height band and east regions (the minus,
+runs/place-16.rst).
 
 Records
 -------

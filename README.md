@@ -9,108 +9,100 @@ fabric's slot schedule, and emits a completion record when a flow's last cell
 leaves. It is one flat block on ASAP7 (RVT and LVT cells, no SLVT) at 850 MHz with
 19 fakeram macros.
 
-![Placement of run place-15](runs/place-15.png)
+![Placement of run place-17](runs/place-17.png)
 
-The picture is the placement density of run place-15 on the 3:2 outline:
+The picture is the placement density of run place-17 on the 3:2 outline:
 16 cell-buffer macros in two rows on the south and north edges with a pin
 channel between each facing pair, the tracker and the other control units in
-the west region, the egress and flow table in the east region between the two
-flow-table SRAMs, and the schedule SRAM in the north-west corner.
+the west region, the egress, the flow table and the output registers in the
+east region between the two flow-table SRAMs, and the schedule SRAM in the
+north-west corner.
 
 ## State
 
-The design is **not signed off**. RTL was frozen at commit 25d4b00 and
-changed once since, at commit 17b7658, for the idle power; the invariant
-assertions came back at 25cac9f (they do not reach the netlist, which is
-byte-identical).
+The design is **not signed off**, and no layout of the 3:2 floorplan has
+been routed in detail yet. The figures of the last full sign-off are still
+route-9's, on the square core of commit 78d488b; every pending row in
+`signoff/pending` is route-9's.
 
-The floorplan is now the 3:2 rectangle that the requirements ask for: die
-304.56 x 204.12 um (62,166 um2, within the specification's 61,000 to
-63,500), core 300.24 x 199.80 um, 52.0% at floorplan. The buffer rows sit
-east of the middle, and three placement regions (west, band, east) keep the
-units that move no cell data beside the rows during global placement.
-Three candidates were judged at placement and global route
-(runs/place-14.rst): with the regions and the wider west region the placed
-design routes globally without overflow (place-13's square core: 926), on
-20% less wire, with 50,536 placed cells against 55,919. The plan was
-reviewed again from the requirements alone (doc/design_review.rst, rows F1
-to F7).
+RTL: frozen at commit 25d4b00, changed at 17b7658 for the idle power and at
+b8fd96a, where the tracker entries reset from the registered
+`gate_reset_q` so that no clock gate's enable waits for the reset tree
+(bench 16 of 16, coverage 98.1% lines and 98.4% branches, mutants 28 of 30
+and 19 of 20 with the same three survivors, `signoff --only
+lock,design,bench,coverage,mutants` on that RTL). The invariant assertions
+came back at 25cac9f.
 
-This floorplan has been through placement (place-15, commit edf2a56: setup
--95.9 ps at SS with ideal clocks), the tree stage (cts-17: setup
--188.8 ps, hold +10.0 ps at FF) and the routing stage's global step
-(route-10: no overflow with the tree and after repair, against route-9's
-3,245; setup -195.3 ps on global-route parasitics), not yet through
-detailed routing, which was not started with setup that far off, so the sign-off
-figures below are still those of route-9, the last full run, on the
-square core of commit 78d488b. The setup repair that stalled in the tree
-stage on the gated RTL now runs with CRPR off and takes minutes
-(runs/cts-17.rst). The tree script is still route-9's; its tree on the
-gated RTL holds 5,550 cells, and the flow does not yet build the tree that
-the specification's clocking section plans.
+Floorplan: the 3:2 rectangle of the requirements, die 304.56 x 204.12 um
+(62,166 um2), core 300.24 x 199.80 um, 52.0% at floorplan. The buffer rows
+sit east of the middle; three placement regions keep the units that move no
+cell data beside the rows during global placement. Since fa7e23f the east
+region spans only the height between the flow-table macros and the band
+region only the band between the rows, and since ee843b1 the output
+registers join their edge's region (they had stayed in the band behind the
+inverter after the scan flop's QN). place-17 (ee843b1) places with setup
+-17.9 ps at SS on ideal clocks (place-15: -95.9 ps). The M8 and M9 straps
+now run every 36 um, so the outermost M9 pair lies over the east flow-table
+SRAMs (route-9's worst IR drop was at the north-east one); no drop has
+been measured on it yet.
 
-Run route-9 was one `make signoff SIGNOFF_ARGS=--record` at commit
-78d488b in a clean clone with an empty build folder: every stage to GDS,
-the hand-off views, the whole `signoff run` in both modes at every corner
-(runs/signoff.csv) and the project's own checks with their self-tests
-(runs/route-9.rst). Sign-off passed 18 checks (size, structure, design,
-bench, crossings, equiv, coverage, grid, placement, parasitics, corners,
-macros, mutants, rtl, exceptions, constrained, sdc, goals); gatesim and
-power passed once their stale rows were removed; routing, slack, clocks,
-electrical, DRC, LVS and IR drop are in `signoff/pending` with route-9's
-figures. Its own checks found no SLVT cell, hold buffers at 1.02%, all 16
-scan chains flushed and no control output unknown after reset; the idle
-power ratio failed (20.1%).
+Clock tree: the flow builds the specification's planned tree since 9b91e33
+(trunk from the pin in 40 um tiles, gates sized by their load, gate copies
+by location and load count, no dummy loads, balancing delay cells as high
+in the tree as they go, macro clocks 60 ps early in passes). On place-17
+(cts-21, commit 378dae8) it has 2,395 buffers and delay cells beside 722
+gates (route-9's script: 5,550 on place-15), 80.5 ps of skew at SS,
+insertion 402 ps at SS on average, hold buffers 0.32%; setup after the tree
+is -126.6 ps (runs/cts-19.rst).
+
+Not started: detailed routing, since no global route of the new floorplan
+has been both free of overflow and near setup. The binding paths are the
+arbiter's `rd_req` into the buffer macros' `ce_in` through the W stage's
+write enable (design review F1), and `rd_req` into the tracker entries.
 
 CI (`bash .ci/run` in a fresh clone, with an empty HOME) places without
-timing-driven net weights, which take 40 of the 42 minutes of global
-placement; the full flow keeps them. CI passed at commit b17412f in 7.5
-minutes (447 s) beside the routing stage and a tree probe; later commits
-change documents and run records only.
-
-Open: routing, timing, clock slew and skew, slew, DRC, LVS, IR drop and the
-idle power ratio (`signoff/pending`), all from route-9 and to be measured
-again on the 3:2 layout.
+timing-driven net weights; the full flow keeps them.
 
 ## Targets and results
 
 Figures marked route-9 come from that run's whole sign-off on the square
 core (commit 78d488b, `signoff run signoff/rob.toml --record`,
 runs/signoff.csv) and the project's own checks on its final layout, with
-extracted parasitics; place-15 and cts-17 are the 3:2 floorplan (commit
-edf2a56) before routing, on estimated parasitics. Setup is at SS 0.63 V
-100 C and hold at FF, with the SRAMs on typical-only views derated by 10%,
-so every slack that touches them is an estimate.
+extracted parasitics. place-17, cts-21 and route-14 are the 3:2 floorplan
+(placement at ee843b1, tree at 378dae8) before detailed routing, on
+estimated and global-route parasitics. Setup is at SS 0.63 V 100 C and hold
+at FF, with the SRAMs on typical-only views derated by 10%, so every slack
+that touches them is an estimate.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| outline | about 3:2, wider than tall; die 61,000 to 63,500 um2 | 304.56 x 204.12 um (core aspect 1.503), 62,166 um2 | place-15 (edf2a56) |
-| clk_core setup at SS | 1.176 ns, WNS >= 0 | -195.3 ps on global-route parasitics (-188.8 ps after the tree, 3,321 endpoints); route-9 routed: -345.6 ps | route-10, cts-17, route-9 (78d488b) |
-| hold at FF | >= 0 | +10.0 ps after the tree; route-9 routed: -65.1 ps, 322 endpoints | cts-17, route-9 |
-| global-route overflow | none before detailed routing | 0 with the tree, after repair (route-9: 3,245) | route-10 (edf2a56) |
+| outline | about 3:2, wider than tall; die 61,000 to 63,500 um2 | 304.56 x 204.12 um (core aspect 1.503), 62,166 um2 | place-17 (ee843b1) |
+| clk_core setup at SS | 1.176 ns, WNS >= 0 | -111.9 ps on global-route parasitics (TNS -36,355 ps); -126.6 ps after the tree; route-9 routed: -345.6 ps | route-14, cts-21 (378dae8), route-9 (78d488b) |
+| hold at FF | >= 0 | +10.0 ps after the tree, -49.3 ps on global-route parasitics (before the stage's new second hold repair); route-9 routed: -65.1 ps | cts-21, route-14, route-9 |
+| global-route overflow | none before detailed routing | 340 after repair, at the band's west mouth (place-15's floorplan: 0) | route-14 |
 | detailed routing | no violation | 901 violations, 45 shorts in the layout check, 21 judged DRC markers | route-9 |
 | clock slew | <= 60 ps at TT | 288.5 ps, 917 clock pins over | route-9 |
-| port skew | <= 58.8 ps | 92.6 ps at SS, 13 of 1,359 port registers over | route-9 |
+| clk_core skew | port registers within 58.8 ps of the mean | 80.5 ps between all registers at SS after the tree (estimate); route-9 routed: port skew 92.6 ps, 13 of 1,359 port registers over | cts-21, route-9 |
 | sustained rate in / out | <= 2.0 cycles per cell | 2.000 / 2.000 | bench run workload |
 | head latency, uncontended | <= 12 cycles | 6 cycles | bench run latency |
-| flops behind clock gates | >= 90% | 99.5% (8,887 of 8,930) at synthesis of the gated RTL; route-9: 92.8% | synthesis of 17b7658, route-9 (power_ratio) |
-| placed cells | about 50,000 | 50,536 without taps | place-15 |
-| starting utilization | 52% | 52.0% at floorplan, 53.8% placed | place-15 |
+| flops behind clock gates | >= 90% | 99.5% (8,887 of 8,930) at synthesis; route-9: 92.8% | synthesis of b8fd96a, route-9 (power_ratio) |
+| placed cells | about 50,000 | 49,911 without taps | place-17 |
+| starting utilization | 52% | 52.0% at floorplan, 53.5% placed | place-17 |
 | SLVT cells | none | none in the netlist (154 cell types) or the GDS (177 cells) | route-9 (no_slvt) |
 | idle / full-load power | <= 15% | 20.1% (idle 3.802 mW, full load 18.963 mW, standard cells) | route-9 (power_ratio) |
-| hold buffers | < 10% of cell area | 0.60% after the tree; route-9: 1.02% | cts-17, route-9 (hold_buffer_share) |
+| hold buffers | < 10% of cell area | 0.32% after the tree; route-9: 1.02% | cts-21, route-9 (hold_buffer_share) |
 | static IR drop | <= 2.5% per rail | 2.92% on VDD, 2.93% on VSS | route-9 |
-| mutants caught | 26 of 30, 14 of 20 | 28 of 30, 19 of 20 | signoff --only mutants, branch of 25cac9f |
-| coverage | 90% lines and branches | 98.1% lines, 98.4% branches | signoff --only coverage, branch of 25cac9f |
+| mutants caught | 26 of 30, 14 of 20 | 28 of 30, 19 of 20 | signoff --only mutants on the RTL of b8fd96a |
+| coverage | 90% lines and branches | 98.1% lines, 98.4% branches | signoff --only coverage on the RTL of b8fd96a |
 
-`NUM_SOURCES` is 64, the planned figure. place-15 has 50,536 placed cells
-without taps, 1% over the planned 50,000; place-13 had 55,919, of which
+`NUM_SOURCES` is 64, the planned figure. place-17 has 49,911 placed cells
+without taps, within 1% of the planned 50,000 (place-15: 50,536); place-13 had 55,919, of which
 12,223 were buffers that timing-driven placement kept from its trial
 repairs (runs/place-14.rst). route-9's final netlist had 62,382 cells.
 
 Known weaknesses:
 
-- Mutants left alive. Three survive on the RTL of 25cac9f: the clk_ts
+- Mutants left alive. Three survive on the RTL of 25cac9f and of b8fd96a: the clk_ts
   capture's reset delay, which changes only when the alive flag rises after
   a clk_ts reset, a time the specification leaves free; the tracker's
   fresh flag in the marker update of a release at the W edge, which cannot
@@ -139,31 +131,49 @@ Known weaknesses:
   region, global placement diverged once the first region had converged
   (GPL-0305), so every cell has a region and a strip of four sites between
   the regions stays outside all three (runs/place-14.rst). Routability-driven
-  placement cannot act on the regions and is off.
-- The tree (route-9's script) is heavy on the gated RTL: 5,550 cells, with a
-  BUFx16f on each of the nested gates' nets and 1,954 balancing buffers in
-  front of gates, up to 23 deep (runs/cts-17.rst). route-9's tree nets
-  detoured in congestion, and its launch clocks came up to 188 ps late.
-- ``m_axis_tready`` selects the next beat of all 256 ``m_axis_tdata``
-  registers, and on the 3:2 floorplan that path misses setup by up to 195 ps
-  (649 ps inside the block against a 559 ps budget after the tree), with the
-  registers spread over the east region's height (runs/cts-17.rst).
+  placement cannot act on the regions and is off. The placer also counts
+  every partial blockage into every region's fixed area, so the channel
+  blockages are taken off for global placement (runs/place-16.rst).
+- The shorter band region of fa7e23f gathers every net between the band
+  and the west units into the 27 um between the macro rows: route-14's
+  global route overflowed by 340 there (place-15's full-height band region
+  routed without overflow). A full-height band region with the output
+  register walk was placed as place-18 and had not been routed at landing.
+- The tree builds only the trees of 40 um tiles with more than 24 loads;
+  the rest of the tree is the script's own. The tree builder left 5 gate
+  copies' clock pins unconnected once (cts-20, 163 registers unclocked);
+  the stage now puts such loads back and fails on any unclocked clock pin.
+  The tree is routed without a non-default rule (flow/route.tcl says why),
+  so the planned double spacing on M5 to M7 is not in the layout.
+- The balancing leaves the registers above its target (the 95% point) as
+  they are: 80.5 ps of skew at SS after cts-21. Launch registers in that
+  tail cost setup, as ``rd_req`` does below.
 - The W stage's write enable ends at the macros' enable pins, not at a
-  flop, with the least margin of the macro inputs (-22.9 ps at ``we_in`` at
-  place-15; design review F1).
+  flop (design review F1). The arbiter's ``rd_req`` reaches ``ce_in``
+  through the release and write-enable logic and is the worst path of
+  cts-21 (-126.6 ps) and route-14 (-111.9 ps): about 1,000 ps of logic and
+  wire, with the macro clock 60 ps before the mean of its drivers and
+  ``rd_req``'s clock after it. Registering the enables at the banks, as the
+  review names, is the remaining fix.
+- ``m_axis_tready`` selects the next beat of all 256 ``m_axis_tdata``
+  registers; with those registers in the east region (ee843b1) the path has
+  39.9 ps to spare at placement, against -95.9 ps on place-15.
 - Detailed routing cannot be resumed: a second `detailed_route` on a routed
   database ran pin access, track assignment and its first iteration again
   from the start. The routing stage is split into global and detailed
   steps with a database each, and stops before detailed routing when the
   global route overflows.
 - The ECO stage's repair stopped on RSZ-0074 in route-7 and route-9 and
-  passed the database on unchanged; the cause is not known.
+  passed the database on unchanged; the cause is not known. The stage now
+  routes globally in its own session before repair and, on RSZ-0074, keeps
+  the named net as it is and repairs again; neither has run on a routed
+  database yet.
 - The first detailed-placement step of place-15 stopped in its size report
   with a Tcl error that the rerun did not repeat; the cause was not found.
 - IR drop was worst at the north-east flow-table SRAM in the die's corner on
-  route-9; the M8 and M9 straps keep their 43.2 um pitch from the square
-  core, so the last VDD strap on M9 (x 268.5 um) lies 17 um west of the new
-  north-east SRAM.
+  route-9. The M8 and M9 straps now run every 36 um with the outermost M9
+  pair over the east SRAMs (fa7e23f); the drop of that grid has not been
+  measured.
 - The SDC sets no clock-path transition limit, so the own clock_slew check
   has nothing to judge; sign-off's clock check holds clock pins to 60 ps at
   the typical corner.
