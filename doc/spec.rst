@@ -365,9 +365,9 @@ control with the buffer.
      - write data registers and their fan-out, bank read mux and read
        registers of each slice at the mouths of its channels, pin escape
    * - east
-     - x 269.62 to 302.40, y 46.44 to 157.68 (between the flow macros and
-       their halos)
-     - egress by the east pins, flow table and record FIFO; the two flow
+     - x 269.62 to 302.40, full height
+     - egress, output registers and their beat muxes by the east pins, flow
+       table and record FIFO; the two flow
        macros flush with the east edge in the north-east and south-east
        corners, pins facing west
 
@@ -377,30 +377,35 @@ control with the buffer.
   band. The four banks of slice m sit in one x column (banks 0 and 1 south, 2
   and 3 north). A row is 4 x (2 x 16.74 + 10.8) = 177.1 um.
 * The rows sit east of the middle. At synthesis the west units hold
-  4,625 um2 of cells and the east units 974 um2, so the east region is kept to
-  32.8 um and the west region gets the rest. The band between the macro rows
+  4,625 um2 of cells and the east units 974 um2 (1,329 with the output
+  registers), so the east region is kept to 32.8 um and the west region gets
+  the rest. The band between the macro rows
   is 199.80 - 2 x 84 = 31.8 um (27.5 um of rows inside the halos).
-* The east region spans only the 111.2 um between the flow macros' halos,
-  which is the span of the east pins. At full height (place-15) the egress's
-  256 ``m_axis_tdata`` registers spread from y 10 to 194 um, and
-  ``m_axis_tready``, which selects every register's next beat, took 649 ps
-  to reach them against its 559 ps (cts-17). The flow-table logic reaches
-  its macros' west pins from there within one macro height (42 um). The
-  corners west of the flow macros (13.9 um wide) belong to no region and
-  take repair and tree cells only.
+* The registers that drive the east and west pins join that edge's region,
+  through the inverter that follows each scan flop's ``QN``. Left in the
+  band (place-15, place-16), the 256 ``m_axis_tdata`` registers sat 60 to
+  110 um from their pins, and ``m_axis_tready``, which selects every
+  register's next beat, took 649 ps to reach them against its 559 ps
+  (cts-17). A shorter east region (between the flow macros) and band region
+  (between the rows) were tried in place-16 and place-17: every net between
+  the band and a side region then crossed within the band's 27 um, and the
+  global route overflowed at the band's mouths (route-14: 340; at full
+  height, route-15: 112, none there).
 
 =======  ===================  ================  ==========  ================
 Region   Rows (um2)           Cells at          Full at     Full at +30%
                               synthesis (um2)   synthesis
 =======  ===================  ================  ==========  ================
 west     16,291               4,625             28%         37%
-band     4,867 (the band)     1,370             28%         37%
-east     3,646                974               27%         35%
+band     4,867 (the band)     1,031             21%         28%
+east     4,882                1,329             27%         35%
 =======  ===================  ================  ==========  ================
 
 The region rows leave out the macros and their halos (the schedule macro's
-10.52 x 44.16 um in the west region); the east region lies between the flow
-macros. The band region's cells also use the partially blocked pin channels.
+10.52 x 44.16 um and each flow macro's 18.88 x 44.16 um). Cells at synthesis
+count the output registers in their edge's region. The band region's cells
+also use the pin channels, whose partial blockages are put on only after
+global placement (the placer counts them into every region's fixed area).
 
 * Corner macros: the south-east flow macro is ``R0`` and the north-east one
   ``MX``, so both face west, and the schedule macro in the north-west corner is

@@ -229,33 +229,23 @@ foreach inst [$block getInsts] {
 # all three, because the placer refuses regions that cover the whole core
 # (GPL-0301).
 #
-# The east region spans only the height between the flow-table macros and
-# their halos, which is where the east edge's pins lie (m_axis and cmp). At
-# full height (place-15) the east units filled a fifth of the region, and
-# the 256 m_axis_tdata registers spread from y 10 to 194 um while their
-# pins lie from 46 to 158 um: the ready input, which selects each
-# register's next beat, took 649 ps to reach them against the 559 ps that
-# its port budget leaves (cts-17). The flow-table logic reaches its macros'
-# west pins from there within their height (42 um). The corners west of
-# those macros stay outside every region.
+# The regions reach the core's full height. Cut to the height between the
+# flow-table macros (east) and to the band between the macro rows (band),
+# they overflowed the global route at the band's mouths, where every net
+# between the band and a side region then crossed within 27 um (route-12:
+# 1,014, route-14: 340); at full height the band's cells also use the halo
+# columns beside the rows (route-15: 112, none at the mouths). The
+# channels' partial blockages are taken off for global placement
+# (flow/place.tcl), since the placer counts them into every region's fixed
+# area (4,183 um2), which with the output registers in the east region
+# left it less room than its cells (GPL-0305).
 set strip 1.08
 set band_x0 [expr {$row_x0 - $flow(macro_halo)}]
 set band_x1 [expr {$row_x0 + $row_width + $flow(macro_halo)}]
-set east_rows [expr {int(ceil(($flow_height + $flow(macro_halo)) / 0.27))}]
-set east_box_y0 [expr {$core_y0 + 0.27 * $east_rows}]
-set east_box_y1 [expr {$core_y1 - 0.27 * $east_rows}]
-# The band region is the band between the macro rows' halos. The placer
-# counts the channels' partial blockages into every region's fixed area
-# (4,183 um2), which left the short east region no room (GPL-0305), so
-# global placement runs without them (flow/place.tcl) and the band region
-# keeps its cells out of the channels instead.
-set band_rows [expr {int(ceil(($buffer_height + $flow(macro_halo)) / 0.27))}]
-set band_y0 [expr {$core_y0 + 0.27 * $band_rows}]
-set band_y1 [expr {$core_y1 - 0.27 * $band_rows}]
 set region_boxes [dict create \
   west [list $core_x0 $core_y0 [expr {$band_x0 - $strip}] $core_y1] \
-  band [list $band_x0 $band_y0 $band_x1 $band_y1] \
-  east [list [expr {$band_x1 + $strip}] $east_box_y0 $core_x1 $east_box_y1]]
+  band [list $band_x0 $core_y0 $band_x1 $core_y1] \
+  east [list [expr {$band_x1 + $strip}] $core_y0 $core_x1 $core_y1]]
 set groups [dict create]
 set region_area [dict create]
 dict for {side box} $region_boxes {

@@ -52,10 +52,10 @@ if {$place_step eq "global"} {
     lappend placement_options -timing_driven -keep_resize_below_overflow 0
   }
   # The placer counts every partial blockage into the fixed area of every
-  # region, which left the east region between the flow macros less room
-  # than its fixed area (GPL-0305). The band region keeps cells out of the
-  # channels during global placement, so their blockages are taken off for
-  # it and put back as they were.
+  # region, which left the east region less room than its cells (GPL-0305),
+  # so the channels' blockages are taken off for global placement and put
+  # back as they were. Without them the timing-driven placement put 171
+  # cells (24.7 um2) in the channels (place-18; place-15 with them: 42).
   set channel_blockages {}
   foreach blockage [[ord::get_db_block] getBlockages] {
     if {[$blockage getMaxDensity] < 100} {

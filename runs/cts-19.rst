@@ -137,3 +137,50 @@ The overflow lies at the band's west mouth (x 80 to 100 um, y 80 to
 120 um, 140 of 340), where every net between the west units and the band
 crosses within the 27 um between the macro rows. Detailed routing was not
 started.
+
+cts-22 and route-15: the same tree on place-18
+-----------------------------------------------
+
+The tree stage and the routing stage's global step of commit d8f60a0 (the
+second hold repair included) on place-18, the full-height regions
+(runs/place-16.rst), at the flow's thread counts (25 and 38 minutes).
+
+::
+
+   cts: 50 clock gates get 142 copies
+   cts: 8 loads that the tree builder left unconnected go back on their tap nets
+   cts: clk_core registers at ss 150.6 to 475.9 ps before balancing,
+        target 427.6, 392.9 to 458.9 ps after
+   clk_core ss 8893 402.6 432.3 470.7 68.0
+   clk_core ff 8893 235.5 261.7 298.1 62.5
+   ss setup_wns_ps -133.9 setup_tns_ps -24606.8 hold_worst_ps 15.6
+   ff setup_wns_ps 0.0 setup_tns_ps 0.0 hold_worst_ps 10.0
+   hold_buffers 390 hold_buffer_area_um2 23.4 cell_area_um2 8098.0 hold_share_pct 0.29
+   route-15, first pass:   overflow 191
+   route-15, after repair: overflow 112, wirelength 1,171,985 um
+   ss setup_wns_ps -91.2 setup_tns_ps -23470.8 hold_worst_ps 11.7
+   ff setup_wns_ps 0.0 setup_tns_ps 0.0 hold_worst_ps 3.5
+
+==============================  ============  ============
+Figure                          route-14      route-15
+==============================  ============  ============
+placement                       place-17      place-18
+clk_core skew at SS, tree       80.5          68.0
+setup TNS at SS, tree (ps)      -77,902       -24,607
+overflow after repair           340           112
+where                           band's west   west region,
+                                mouth         x 20 to 60 um
+wirelength (m)                  1.297         1.172
+setup WNS at SS, global route   -111.9        -91.2
+setup TNS at SS, global route   -36,355       -23,471
+hold at FF, global route        -49.3         +3.5
+==============================  ============  ============
+
+The full-height regions route with a third of the overflow, none of it at
+the band's mouths, on 10% less wire, and with less negative slack; the
+second hold repair brings hold at FF back to +3.5 ps. The worst paths are
+still ``rd_req`` into the buffer macros' ``ce_in`` (-91.2 ps), then
+``record_credit`` into ``rd_slot`` (-83.5 ps) and a configuration register
+into a gate copy's enable (-75.2 ps). The tree put 2,426 buffers and delay
+cells beside 736 gates, with the macro clocks 45 to 73 ps early. Detailed
+routing was not started: overflow 112 and -91.2 ps.

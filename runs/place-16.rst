@@ -76,7 +76,11 @@ hold at FF (ps)                 +5.5         -7.3
 tracker endpoints failing       205          355
 ==============================  ===========  ===========
 
-place-18's tree and global route were running at landing and are not in
-this record.
+place-18's tree and global route are cts-22 and route-15
+(runs/cts-19.rst): overflow 112 after repair, none at the band's mouths
+(route-14 on place-17: 340, at the west mouth), setup -91.2 ps on
+global-route parasitics. The next commit takes place-18's region boxes
+into flow/floorplan.tcl; it drops the two unused height calculations of
+the shorter regions and rewrites the comments, with the same boxes.
 
 The picture of place-17's density is runs/place-17.png.

@@ -66,6 +66,8 @@ cts-20      ee843b1+    cts        (not valid: 163 registers unclocked, runs/cts
 cts-21      378dae8     cts        -126.6  -77,902    10.0   n/a       n/a    8,007      n/a     n/a
 route-14    378dae8     global     -111.9  -36,355    -49.3  340       n/a    n/a        n/a     n/a
 place-18    d8f60a0-    placement  -20.7   -2,199     -7.3   n/a       n/a    7,948      50,374  53.6%
+cts-22      d8f60a0-    cts        -133.9  -24,607    10.0   n/a       n/a    8,098      n/a     n/a
+route-15    d8f60a0-    global     -91.2   -23,471    3.5    112       n/a    n/a        n/a     n/a
 ==========  ==========  =========  ======  =========  =====  ========  =====  =========  ======  ======
 
 Cells count placed standard cells without the taps (9,361, and 9,421 from
@@ -131,7 +133,8 @@ and route-12 are the tree and global route on place-16 and cts-20 the tree
 script with wider gate copies (the plus) on place-17 (runs/cts-19.rst).
 cts-21 and route-14 are commit 378dae8's tree and global route on place-17.
 place-18 is place-17 with full-height band and east regions (the minus,
-runs/place-16.rst).
+runs/place-16.rst; the floorplan of the commit after d8f60a0), and cts-22
+and route-15 its tree and global route.
 
 Records
 -------
