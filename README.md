@@ -9,13 +9,13 @@ fabric's slot schedule, and emits a completion record when a flow's last cell
 leaves. It is one flat block on ASAP7 (RVT and LVT cells, no SLVT) at 850 MHz with
 19 fakeram macros.
 
-![Placement of run place-17](runs/place-17.png)
+![Placement of run place-18](runs/place-18.png)
 
-The picture is the placement density of run place-17 on the 3:2 outline:
+The picture is the placement density of run place-18 on the 3:2 outline:
 16 cell-buffer macros in two rows on the south and north edges with a pin
 channel between each facing pair, the tracker and the other control units in
 the west region, the egress, the flow table and the output registers in the
-east region between the two flow-table SRAMs, and the schedule SRAM in the
+east region beside the two flow-table SRAMs, and the schedule SRAM in the
 north-west corner.
 
 ## State
@@ -36,12 +36,13 @@ came back at 25cac9f.
 Floorplan: the 3:2 rectangle of the requirements, die 304.56 x 204.12 um
 (62,166 um2), core 300.24 x 199.80 um, 52.0% at floorplan. The buffer rows
 sit east of the middle; three placement regions keep the units that move no
-cell data beside the rows during global placement. Since fa7e23f the east
-region spans only the height between the flow-table macros and the band
-region only the band between the rows, and since ee843b1 the output
-registers join their edge's region (they had stayed in the band behind the
-inverter after the scan flop's QN). place-17 (ee843b1) places with setup
--17.9 ps at SS on ideal clocks (place-15: -95.9 ps). The M8 and M9 straps
+cell data beside the rows during global placement, and since ee843b1 the
+output registers join their edge's region (they had stayed in the band
+behind the inverter after the scan flop's QN). Regions cut to the band and
+to the height between the flow macros (fa7e23f, place-16 and place-17)
+overflowed the global route at the band's mouths and were given up again
+at 59d589d. place-18 (that floorplan) places with setup -20.7 ps at SS on
+ideal clocks (place-15: -95.9 ps). The M8 and M9 straps
 now run every 36 um, so the outermost M9 pair lies over the east flow-table
 SRAMs (route-9's worst IR drop was at the north-east one); no drop has
 been measured on it yet.
@@ -49,16 +50,19 @@ been measured on it yet.
 Clock tree: the flow builds the specification's planned tree since 9b91e33
 (trunk from the pin in 40 um tiles, gates sized by their load, gate copies
 by location and load count, no dummy loads, balancing delay cells as high
-in the tree as they go, macro clocks 60 ps early in passes). On place-17
-(cts-21, commit 378dae8) it has 2,395 buffers and delay cells beside 722
-gates (route-9's script: 5,550 on place-15), 80.5 ps of skew at SS,
-insertion 402 ps at SS on average, hold buffers 0.32%; setup after the tree
-is -126.6 ps (runs/cts-19.rst).
+in the tree as they go, macro clocks 60 ps early in passes). On place-18
+(cts-22) it has 2,426 buffers and delay cells beside 736 gates (route-9's
+script: 5,550 on place-15), 68.0 ps of skew at SS, insertion 432 ps at SS
+on average, hold buffers 0.29%. The routing stage's global step on it
+(route-15) leaves 112 overflow and setup -91.2 ps on global-route
+parasitics (runs/cts-19.rst). cts-22 and route-15 ran from a scratch
+checkout whose region boxes are those of 59d589d, with the tree and
+routing scripts of d8f60a0, which 59d589d keeps.
 
 Not started: detailed routing, since no global route of the new floorplan
-has been both free of overflow and near setup. The binding paths are the
+has been both free of overflow and near setup. The binding path is the
 arbiter's `rd_req` into the buffer macros' `ce_in` through the W stage's
-write enable (design review F1), and `rd_req` into the tracker entries.
+write enable (design review F1).
 
 CI (`bash .ci/run` in a fresh clone, with an empty HOME) places without
 timing-driven net weights; the full flow keeps them.
@@ -68,34 +72,34 @@ timing-driven net weights; the full flow keeps them.
 Figures marked route-9 come from that run's whole sign-off on the square
 core (commit 78d488b, `signoff run signoff/rob.toml --record`,
 runs/signoff.csv) and the project's own checks on its final layout, with
-extracted parasitics. place-17, cts-21 and route-14 are the 3:2 floorplan
-(placement at ee843b1, tree at 378dae8) before detailed routing, on
-estimated and global-route parasitics. Setup is at SS 0.63 V 100 C and hold
+extracted parasitics. place-18, cts-22 and route-15 are the 3:2 floorplan
+(the floorplan of 59d589d, the tree and routing scripts of d8f60a0) before
+detailed routing, on estimated and global-route parasitics. Setup is at SS 0.63 V 100 C and hold
 at FF, with the SRAMs on typical-only views derated by 10%, so every slack
 that touches them is an estimate.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| outline | about 3:2, wider than tall; die 61,000 to 63,500 um2 | 304.56 x 204.12 um (core aspect 1.503), 62,166 um2 | place-17 (ee843b1) |
-| clk_core setup at SS | 1.176 ns, WNS >= 0 | -111.9 ps on global-route parasitics (TNS -36,355 ps); -126.6 ps after the tree; route-9 routed: -345.6 ps | route-14, cts-21 (378dae8), route-9 (78d488b) |
-| hold at FF | >= 0 | +10.0 ps after the tree, -49.3 ps on global-route parasitics (before the stage's new second hold repair); route-9 routed: -65.1 ps | cts-21, route-14, route-9 |
-| global-route overflow | none before detailed routing | 340 after repair, at the band's west mouth (place-15's floorplan: 0) | route-14 |
+| outline | about 3:2, wider than tall; die 61,000 to 63,500 um2 | 304.56 x 204.12 um (core aspect 1.503), 62,166 um2 | place-18 |
+| clk_core setup at SS | 1.176 ns, WNS >= 0 | -91.2 ps on global-route parasitics (TNS -23,471 ps); -133.9 ps after the tree; route-9 routed: -345.6 ps | route-15, cts-22, route-9 (78d488b) |
+| hold at FF | >= 0 | +10.0 ps after the tree, +3.5 ps on global-route parasitics; route-9 routed: -65.1 ps | cts-22, route-15, route-9 |
+| global-route overflow | none before detailed routing | 112 after repair, in the west region (route-14 with the shorter regions: 340) | route-15 |
 | detailed routing | no violation | 901 violations, 45 shorts in the layout check, 21 judged DRC markers | route-9 |
 | clock slew | <= 60 ps at TT | 288.5 ps, 917 clock pins over | route-9 |
-| clk_core skew | port registers within 58.8 ps of the mean | 80.5 ps between all registers at SS after the tree (estimate); route-9 routed: port skew 92.6 ps, 13 of 1,359 port registers over | cts-21, route-9 |
+| clk_core skew | port registers within 58.8 ps of the mean | 68.0 ps between all registers at SS after the tree (estimate); route-9 routed: port skew 92.6 ps, 13 of 1,359 port registers over | cts-22, route-9 |
 | sustained rate in / out | <= 2.0 cycles per cell | 2.000 / 2.000 | bench run workload |
 | head latency, uncontended | <= 12 cycles | 6 cycles | bench run latency |
 | flops behind clock gates | >= 90% | 99.5% (8,887 of 8,930) at synthesis; route-9: 92.8% | synthesis of b8fd96a, route-9 (power_ratio) |
-| placed cells | about 50,000 | 49,911 without taps | place-17 |
-| starting utilization | 52% | 52.0% at floorplan, 53.5% placed | place-17 |
+| placed cells | about 50,000 | 50,374 without taps | place-18 |
+| starting utilization | 52% | 52.0% at floorplan, 53.6% placed | place-18 |
 | SLVT cells | none | none in the netlist (154 cell types) or the GDS (177 cells) | route-9 (no_slvt) |
 | idle / full-load power | <= 15% | 20.1% (idle 3.802 mW, full load 18.963 mW, standard cells) | route-9 (power_ratio) |
-| hold buffers | < 10% of cell area | 0.32% after the tree; route-9: 1.02% | cts-21, route-9 (hold_buffer_share) |
+| hold buffers | < 10% of cell area | 0.29% after the tree; route-9: 1.02% | cts-22, route-9 (hold_buffer_share) |
 | static IR drop | <= 2.5% per rail | 2.92% on VDD, 2.93% on VSS | route-9 |
 | mutants caught | 26 of 30, 14 of 20 | 28 of 30, 19 of 20 | signoff --only mutants on the RTL of b8fd96a |
 | coverage | 90% lines and branches | 98.1% lines, 98.4% branches | signoff --only coverage on the RTL of b8fd96a |
 
-`NUM_SOURCES` is 64, the planned figure. place-17 has 49,911 placed cells
+`NUM_SOURCES` is 64, the planned figure. place-18 has 50,374 placed cells
 without taps, within 1% of the planned 50,000 (place-15: 50,536); place-13 had 55,919, of which
 12,223 were buffers that timing-driven placement kept from its trial
 repairs (runs/place-14.rst). route-9's final netlist had 62,382 cells.
@@ -134,11 +138,10 @@ Known weaknesses:
   placement cannot act on the regions and is off. The placer also counts
   every partial blockage into every region's fixed area, so the channel
   blockages are taken off for global placement (runs/place-16.rst).
-- The shorter band region of fa7e23f gathers every net between the band
-  and the west units into the 27 um between the macro rows: route-14's
-  global route overflowed by 340 there (place-15's full-height band region
-  routed without overflow). A full-height band region with the output
-  register walk was placed as place-18 and had not been routed at landing.
+- Global routing still overflows by 112 after repair (route-15), in the
+  west region at x 20 to 60 um, so detailed routing has not started on the
+  3:2 floorplan. Without the channel blockages during global placement,
+  171 cells (24.7 um2) went into the pin channels (place-18).
 - The tree builds only the trees of 40 um tiles with more than 24 loads;
   the rest of the tree is the script's own. The tree builder left 5 gate
   copies' clock pins unconnected once (cts-20, 163 registers unclocked);
@@ -146,15 +149,15 @@ Known weaknesses:
   The tree is routed without a non-default rule (flow/route.tcl says why),
   so the planned double spacing on M5 to M7 is not in the layout.
 - The balancing leaves the registers above its target (the 95% point) as
-  they are: 80.5 ps of skew at SS after cts-21. Launch registers in that
+  they are: 68.0 ps of skew at SS after cts-22. Launch registers in that
   tail cost setup, as ``rd_req`` does below.
 - The W stage's write enable ends at the macros' enable pins, not at a
   flop (design review F1). The arbiter's ``rd_req`` reaches ``ce_in``
   through the release and write-enable logic and is the worst path of
   cts-21 (-126.6 ps) and route-14 (-111.9 ps): about 1,000 ps of logic and
   wire, with the macro clock 60 ps before the mean of its drivers and
-  ``rd_req``'s clock after it. Registering the enables at the banks, as the
-  review names, is the remaining fix.
+  ``rd_req``'s clock after it; -91.2 ps on route-15. Registering the
+  enables at the banks, as the review names, is the remaining fix.
 - ``m_axis_tready`` selects the next beat of all 256 ``m_axis_tdata``
   registers; with those registers in the east region (ee843b1) the path has
   39.9 ps to spare at placement, against -95.9 ps on place-15.
