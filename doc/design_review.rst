@@ -231,7 +231,10 @@ F1 to F7 are its findings.
        timing-driven placement. Where it still fails, registering the enables
        at the banks is the fix.
      - place-15: worst setup at the buffer macros' ``ce_in`` +8.0 ps and
-       ``we_in`` -22.9 ps before the tree (runs/place-14.rst), still open
+       ``we_in`` -22.9 ps before the tree (runs/place-14.rst); route-15:
+       the worst path of the design, ``rd_req`` into ``ce_in`` through the
+       release and write-enable logic, -91.2 ps on global-route parasitics
+       (runs/cts-19.rst); still open
    * - F2
      - Two ``HB1xp67`` on a write-data trunk cannot drive the four-bank
        fan-out: 38.5 fF against a maximum of 23 fF, 666 ps of slew at SS.
