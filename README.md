@@ -65,7 +65,8 @@ arbiter's `rd_req` into the buffer macros' `ce_in` through the W stage's
 write enable (design review F1).
 
 CI (`bash .ci/run` in a fresh clone, with an empty HOME) places without
-timing-driven net weights; the full flow keeps them.
+timing-driven net weights; the full flow keeps them. CI passed at commit
+59d589d in 7 minutes (412 s); the commits after it change documents only.
 
 ## Targets and results
 
