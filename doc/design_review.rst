@@ -225,11 +225,17 @@ F1 to F7 are its findings.
        not include the 180 um from the west region to slice 3 (about 175 ps
        buffered), the path fails by about 160 ps.
      - medium
-     - No RTL change: a register at the banks would add a cycle to the write
-       and to the data path. The budget is stated for this endpoint, and the
-       W stage's logic is kept near the west region's east edge by
-       timing-driven placement. Where it still fails, registering the enables
-       at the banks is the fix.
+     - RTL change after freeze (tracker): the write enable is formed without
+       the release at the W edge. That release changes the accept only for a
+       cell at offset 0 (the released head, never accepted) or offset 16 (the
+       head's slot and bank, whose read slips behind the arrival), so the two
+       cases accept alike and ``wr_en`` no longer waits for ``rd_fire``. The
+       argument stands in the tracker's source, and the assertion
+       ``ap_accept_early`` compares the early enable with the full accept in
+       every simulated cycle. A register at the banks, which would add a
+       cycle to the write, was tried first and changed the edge at which a
+       release meets the next W, so that race outcomes at the ports moved
+       (bench failures in single_source and holes); it was not kept.
      - place-15: worst setup at the buffer macros' ``ce_in`` +8.0 ps and
        ``we_in`` -22.9 ps before the tree (runs/place-14.rst); route-15:
        the worst path of the design, ``rd_req`` into ``ce_in`` through the

@@ -486,7 +486,20 @@ module rob_tracker #(
   assign head_filled = case_head[case_select];
   assign fresh_cleared = case_fresh_clear[case_select];
   assign w_value = case_value[case_select];
-  assign wr_en = accept;
+
+  // The buffer write enable leaves out the release at the W edge. A release
+  // of this source at the W edge (case 1) moves the window by one, which
+  // changes the accept only for a cell at offset 0 or 16 of the entry after
+  // the edge-0 correction. Offset 0 is the head being released, so it is
+  // present and not accepted in case 0 either. Offset 16 has the slot, and
+  // so the bank, of that head: its read is a new grant (a held read never
+  // falls in a W cycle, since W cycles are two apart), and the buffer slips
+  // a new grant that meets an arrival in W on its bank, so there is no
+  // release at this edge. Cases 0 and 1 therefore accept alike, and the
+  // write enable need not wait for rd_fire, which comes late from the
+  // arbiter through the cell buffer. ap_accept_early checks this in every
+  // cycle of simulation.
+  assign wr_en = do_skip ? case_accept[2] : case_accept[0];
 
   assign trk_cfg_rdata = {case_corrected[case_select].bitmap, case_corrected[case_select].expected};
   assign w_restart = cfg_write_w | skip_absorb | head_filled | fresh_cleared;
@@ -614,6 +627,7 @@ module rob_tracker #(
   ap_commit_exclusive: assert property (@(posedge clk) disable iff (!rst_n || !reset_done_q) !(release_commit && skip_valid_q));
   ap_skip_not_held: assert property (@(posedge clk) disable iff (!rst_n || !reset_done_q) !(skip_grant && held_q));
   ap_one_w: assert property (@(posedge clk) disable iff (!rst_n || !reset_done_q) !(arr_valid && trk_cfg_valid));
+  ap_accept_early: assert property (@(posedge clk) disable iff (!rst_n || !reset_done_q) wr_en == accept);
   ap_no_release_skip_mix: assert property (@(posedge clk) disable iff (!rst_n || !reset_done_q) !(w_active && do_skip && (release_before_q || release_late)));
 `endif
 
