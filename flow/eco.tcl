@@ -85,7 +85,7 @@ if {$needed} {
   # route-7 and route-9, on different nets, with every net routed globally
   # after repair in route-9).
   source flow/layer_adjustments.tcl
-  global_route -congestion_iterations 3 -allow_congestion
+  global_route -congestion_iterations 30 -allow_congestion
   global_route -start_incremental
   # Delay cells are kept for hold, as in the earlier stages.
   set delay_cells [get_lib_cells */HB*]

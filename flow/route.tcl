@@ -52,12 +52,19 @@ foreach net [$block getNets] {
   if {[$net getNonDefaultRule] ne "NULL"} { $net setNonDefaultRule NULL }
 }
 
+# Kept here rather than in flow/config.tcl, so that a change to it does not
+# redo placement.
+set flow(route_congestion_iterations) 30
+
 if {$route_step eq "global"} {
   # global route
-  # Extra iterations and router passes are capped for time: on the first full
-  # run ten extra iterations took 40 minutes.
+  # The router's extra iterations were capped at 3 when the overflow ran to
+  # thousands (ten took 40 minutes on the first full run). route-15 then kept
+  # 112 overflow in the west region, at the M5 straps' via stacks (x 36 um),
+  # and the same database routed with 50 allowed took 7 of them and 3.5
+  # minutes to reach 0. The cap is now flow(route_congestion_iterations).
   pin_access
-  tee -file $out/reports/global_route.txt "global_route -congestion_iterations 3 -allow_congestion \
+  tee -file $out/reports/global_route.txt "global_route -congestion_iterations $flow(route_congestion_iterations) -allow_congestion \
     -congestion_report_file $out/reports/congestion.rpt -verbose"
   estimate_parasitics -global_routing
 
@@ -124,7 +131,7 @@ if {$route_step eq "global"} {
   # them (not traced). Started before repair_design, the incremental route
   # held repair for over 40 minutes without a step (route-8).
   legalize_added 0
-  tee -file $out/reports/global_route_repair.txt "global_route -congestion_iterations 3 -allow_congestion \
+  tee -file $out/reports/global_route_repair.txt "global_route -congestion_iterations $flow(route_congestion_iterations) -allow_congestion \
     -congestion_report_file $out/reports/congestion_repair.rpt -verbose"
   estimate_parasitics -global_routing
 
@@ -139,13 +146,13 @@ if {$route_step eq "global"} {
   unset_dont_use $delay_cells
   if {[llength [$block getInsts]] != $before_cells || [regexp {(Resized|Inserted) [1-9]} $second_repair]} {
     legalize_added 0
-    global_route -congestion_iterations 3 -allow_congestion
+    global_route -congestion_iterations $flow(route_congestion_iterations) -allow_congestion
     estimate_parasitics -global_routing
     # On route-14 the new routes left hold at FF at -49.3 ps on tracker
     # paths, so hold is repaired again before the last route.
     repair_timing -hold -hold_margin $hold_margin -max_iterations $flow(route_repair_iterations)
     legalize_added 0
-    tee -file $out/reports/global_route_repair.txt "global_route -congestion_iterations 3 -allow_congestion \
+    tee -file $out/reports/global_route_repair.txt "global_route -congestion_iterations $flow(route_congestion_iterations) -allow_congestion \
       -congestion_report_file $out/reports/congestion_repair.rpt -verbose"
     estimate_parasitics -global_routing
   }
