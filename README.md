@@ -30,10 +30,13 @@ b8fd96a, where the tracker entries reset from the registered
 `gate_reset_q` so that no clock gate's enable waits for the reset tree
 (bench 16 of 16, coverage 98.1% lines and 98.4% branches, mutants 28 of 30
 and 19 of 20 with the same three survivors, `signoff --only
-lock,design,bench,coverage,mutants` on that RTL), and in the commit after
-98ec9f7, where the buffer write enable no longer waits for the release at
+lock,design,bench,coverage,mutants` on that RTL), and at 4694cc7, where the buffer write enable no longer waits for the release at
 the W edge (design review F1; bench 16 of 16, coverage 98.1% and 98.4%,
-mutants 28 of 30 and 19 of 20, one of the survivors new, see below). The invariant assertions
+mutants 28 of 30 and 19 of 20, the same three survivors; on 4694cc7 the
+tracker's is listed under case 0's name, since synthesis merges the fresh
+terms of cases 0 and 1 into one net and the stuck-at lands on case 1's
+gate; the same stuck-at made by hand in case 0 fails the bench in
+reset_core). The invariant assertions
 came back at 25cac9f.
 
 Floorplan: the 3:2 rectangle of the requirements, die 304.56 x 204.12 um
@@ -110,12 +113,7 @@ repairs (runs/place-14.rst). route-9's final netlist had 62,382 cells.
 
 Known weaknesses:
 
-- Mutants left alive. On the RTL of the F1 change the draw moved and a new
-  survivor came up: the tracker's fresh flag stuck at 0 in the marker
-  update without a release at the W edge (the marker of a fresh source must
-  follow the sender). No test covers it yet. The list below is that of
-  25cac9f and b8fd96a.
-- Mutants left alive. Three survive on the RTL of 25cac9f and of b8fd96a: the clk_ts
+- Mutants left alive. Three survive on the RTL of 25cac9f, b8fd96a and 4694cc7: the clk_ts
   capture's reset delay, which changes only when the alive flag rises after
   a clk_ts reset, a time the specification leaves free; the tracker's
   fresh flag in the marker update of a release at the W edge, which cannot
