@@ -27,6 +27,11 @@ set flow(clock_buffer_sizes) {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_
 set flow(clock_cluster_size) 12
 set flow(clock_cluster_diameter) 30
 set flow(clock_gate_cells) {ICGx1_ASAP7_75t_L ICGx2_ASAP7_75t_L ICGx3_ASAP7_75t_L ICGx4_ASAP7_75t_L ICGx5_ASAP7_75t_L ICGx8DC_ASAP7_75t_L}
+# ICGx8DC wants 80 to 95 ps of enable setup at ss, the smaller gates 45 to
+# 55. A gate whose enable has less slack than the margin (ps) keeps to the
+# smaller cells, with a buffer below it where they cannot drive its loads.
+set flow(gate_enable_margin) 40
+set flow(clock_gate_cells_fast) {ICGx1_ASAP7_75t_L ICGx2_ASAP7_75t_L ICGx3_ASAP7_75t_L ICGx4_ASAP7_75t_L ICGx5_ASAP7_75t_L}
 # delay cells of the balancing and their delays (ps) at ss with a light load
 set flow(clock_delays) {HB4xp67_ASAP7_75t_L 70 BUFx2_ASAP7_75t_L 27}
 set flow(clock_balance_fraction) 0.95
@@ -546,10 +551,19 @@ legalize_added
 set gate_trees 0
 set gate_master [[ord::get_db] findMaster $flow(gate_trunk_buffer)]
 set planned {}
+set tight_gates {}
+foreach inst [clock_gates $port_nets] {
+  set slack [get_property [get_pins [string map {\\ ""} [$inst getName]]/ENA] slack_max]
+  if {[string is double -strict $slack] && $slack < $flow(gate_enable_margin)} {
+    dict set tight_gates [$inst getName] 1
+  }
+}
+puts "cts: [dict size $tight_gates] gates with less than $flow(gate_enable_margin) ps of enable slack keep to the smaller cells"
 while 1 {
   set gate_nets {}
   foreach inst [clock_gates $port_nets] {
-    if {![size_for_slew $inst GCLK $flow(clock_gate_cells) $flow(clock_leaf_slew)]} {
+    set cells [expr {[dict exists $tight_gates [$inst getName]] ? $flow(clock_gate_cells_fast) : $flow(clock_gate_cells)}]
+    if {![size_for_slew $inst GCLK $cells $flow(clock_leaf_slew)]} {
       lappend gate_nets [[$inst findITerm GCLK] getNet]
     }
   }
