@@ -33,17 +33,33 @@ Port                   Dir    Width  Clock     Use
 ``cmp_ready``          in     1      clk_core  completion record ready
 ``scan_en``            in     1      clk_core  scan shift enable, 0 in functional mode
 ``scan_mode``          in     1                scan test mode, 0 in functional mode
-``scan_in``            in     16               scan chain inputs
-``scan_out``           out    16               scan chain outputs
+``scan_in``            in     16     clk_core  scan chain inputs, chain 15 on clk_ts
+``scan_out``           out    16     clk_core  scan chain outputs, chain 15 on clk_ts
 =====================  =====  =====  ========  ===========================================
 
-Both streams follow AXI4-Stream. A beat moves on a rising edge of ``clk_core``
-at which valid and ready are both high. Once ``m_axis_tvalid`` or ``cmp_valid``
-is high, it stays high and the data stays unchanged until the beat moves.
-``s_axis_tready`` may be low while a cell waits, and the deframer must then hold
-its beat. ``scan_en`` and ``scan_mode`` must be 0 in functional operation.
-``scan_out`` carries the last flop of each scan chain and has no meaning while
-``scan_en`` is 0.
+Both streams follow AXI4-Stream, and the completion port follows the same
+valid and ready rule. A beat moves on a rising edge of ``clk_core`` at which
+valid and ready are both high. Every output is driven from registers, so no
+output depends on an input in the same cycle. Once ``m_axis_tvalid`` or
+``cmp_valid`` is high, it stays high and its data (and ``m_axis_tlast``) stay
+unchanged until the beat moves. ``m_axis_tready`` and ``cmp_ready`` may change
+in any cycle. ``m_axis_tdata`` and ``cmp_data`` are not reset and have no
+meaning while their valid is low.
+
+The deframer must hold its beat while ``s_axis_tready`` is low. After a core
+reset ``s_axis_tready`` stays low until ``STATUS[0]`` is set. From then on it
+falls only while four configuration requests wait for their responses. It goes
+low one cycle after the last beat of the fourth one is taken, so one more beat
+can still be taken, and it rises two cycles after the oldest of them starts on
+``m_axis``. Data cells never hold back the input stream.
+
+``scan_en`` and ``scan_mode`` must be 0 in functional operation. With
+``scan_mode`` high, ``rst_core_n`` and ``rst_ts_n`` reach the flops directly
+instead of through their synchronizers. With ``scan_en`` high, every clock gate
+is open and every SRAM is held disabled. Chains 0 to 14 hold the ``clk_core``
+flops and chain 15 the ``clk_ts`` flops. ``scan_out`` carries the last flop of
+each chain and has no meaning while ``scan_en`` is 0. The RTL, before scan
+insertion, leaves ``scan_in`` unconnected and ties ``scan_out`` to 0.
 
 Cells
 -----
@@ -56,8 +72,8 @@ cell leaves the block exactly as it came in.
 Bits       Field       Meaning
 =========  ==========  ===========================================================
 [3:0]      type        1 data, 2 configuration write, 3 configuration read,
-                       4 configuration response (output only). Any other value
-                       is invalid
+                       4 configuration response (output only). Every other
+                       value, and 4 at the input, is invalid
 [4]        path        0 direct circuit, 1 two-hop relay
 [5]        first       first cell of its flow
 [6]        last        last cell of its flow
@@ -82,9 +98,9 @@ core reset. Two cases are malformed, and both are dropped and counted in
 * a second beat without ``tlast``, which drops the cell and every later beat up
   to and including the next beat with ``tlast``.
 
-A well-formed cell of invalid type, or a data cell whose source is ``N`` or
-more, is dropped and counted in ``DROP_INVALID``. Reserved header bits are
-ignored.
+A well-formed cell of invalid type (a response cell at the input included), or
+a data cell whose source is ``N`` or more, is dropped and counted in
+``DROP_INVALID``. Reserved header bits are ignored.
 
 Sequence window
 ~~~~~~~~~~~~~~~
@@ -155,12 +171,16 @@ first present cell and the skipped sequence numbers are counted in
 ``CELLS_LOST``. With an empty bitmap and a valid drop marker, ``E`` becomes
 ``D + 1``, the marker is cleared and the ``D + 1 - E`` numbers (taken modulo
 2^16) are counted as lost. A cell filled in before the deadline cancels the hole.
-A skip takes effect only if the hole is still lost when it commits. A head cell
-that arrives between the grant of the skip and its commit voids the skip, and
-the head is released as usual.
+A head cell that arrives just as its hole is declared lost either voids the skip
+or is dropped as a late duplicate, as given under Where requests meet.
 Whenever ``E`` moves or the hole closes, a hole that is still or newly open
 starts its watch again from the next slot. A source that is never both a direct
 and a relay source in the schedule never times out.
+
+While no hole is open anywhere in the block, the slot counter crossing is
+stopped. The first hole to open restarts it, and slots that start while the
+timer takes its new baseline are not watched. Such a hole can therefore be
+declared lost later than the rule above gives, but never earlier.
 
 Slot counter
 ~~~~~~~~~~~~
@@ -204,8 +224,11 @@ waiting. A data cell and a response are never interleaved.
 Registers
 ---------
 
-Addresses are word addresses. Counters are 32 bits, wrap, and are cleared by a
-write of any value (the write response returns the data as written).
+Addresses are word addresses. In the access column RO is read-only, RW is read
+and write, and WC is a register that reads normally and is cleared by a write of
+any value (the write response still returns the data as written). Bits that a
+register does not hold read as 0 and are ignored by a write. Counters are 32
+bits and wrap.
 
 ============  ====================  ====  =====  ========================================================================
 Address       Name                  Acc.  Reset  Contents
@@ -213,28 +236,30 @@ Address       Name                  Acc.  Reset  Contents
 0x0000        ``ID``                RO           [31:8] 0x524F42, [7:0] ``N``
 0x0001        ``MARGIN``            RW    8      [7:0] hole margin in slots
 0x0002        ``STATUS``            RO           [0] initialization done, [1] slot counter alive, [2] some hole open
-0x0010        ``CELLS_IN``          RC    0      data cells accepted into the window
-0x0011        ``CELLS_OUT``         RC    0      data cells released (last beat sent)
-0x0012        ``DROP_DUPLICATE``    RC    0      duplicates dropped
-0x0013        ``DROP_WINDOW``       RC    0      cells dropped beyond the window
-0x0014        ``DROP_MALFORMED``    RC    0      malformed cells and packets
-0x0015        ``DROP_INVALID``      RC    0      cells of invalid type or source
-0x0016        ``CELLS_LOST``        RC    0      sequence numbers skipped as lost
-0x0017        ``RECORDS``           RC    0      completion records sent
-0x0018        ``CONFIG_CELLS``      RC    0      configuration requests answered
-0x0019        ``RELAY_CELLS``       RC    0      accepted data cells that came by relay
+0x0010        ``CELLS_IN``          WC    0      data cells accepted into the window
+0x0011        ``CELLS_OUT``         WC    0      data cells released (last beat sent)
+0x0012        ``DROP_DUPLICATE``    WC    0      duplicates dropped
+0x0013        ``DROP_WINDOW``       WC    0      cells dropped beyond the window
+0x0014        ``DROP_MALFORMED``    WC    0      malformed cells and packets
+0x0015        ``DROP_INVALID``      WC    0      cells of invalid type or source
+0x0016        ``CELLS_LOST``        WC    0      sequence numbers skipped as lost
+0x0017        ``RECORDS``           WC    0      completion records sent
+0x0018        ``CONFIG_CELLS``      WC    0      configuration requests, errors included
+0x0019        ``RELAY_CELLS``       WC    0      accepted data cells that came by relay
 0x0100-01FF   ``SCHEDULE[t]``       RW    0      [5:0] direct source, [13:8] relay source of slot t, all 32 bits read back
-0x0400-07FF   ``FLOW[f][h]``        RW    0      flow f at 0x400 + 2f + h, h = 0 low word and h = 1 high word of the entry
+0x0400-07FF   ``FLOW[f][h]``        WC    0      flow f at 0x400 + 2f + h, h = 0 low word and h = 1 high word of the entry
 0x1000-103F   ``TRACKER[s]``        RW    0      [15:0] ``E``, [31:16] ``B`` of source s
 ============  ====================  ====  =====  ========================================================================
 
 Writes to other addresses and to ``ID`` or ``STATUS`` return the error bit. A
 ``TRACKER`` address of source ``N`` or above is unmapped.
 
-A write to either word of ``FLOW[f]`` clears the whole 64-bit entry of flow f.
-A write to ``TRACKER[s]`` sets ``E`` to data[15:0] and clears ``B``, the drop
-marker, the fresh flag and the hole watch of source s. Cells of s still in the
-buffer are abandoned.
+After a core reset every ``SCHEDULE`` entry is 0, which names source 0 as both
+the direct and the relay source of every slot. A write to either word of
+``FLOW[f]`` clears the whole 64-bit entry of flow f. A write to ``TRACKER[s]``
+sets ``E`` to data[15:0], ignores data[31:16] and clears ``B``, the drop marker,
+the fresh flag and the hole watch of source s. Cells of s still in the buffer
+are abandoned.
 
 Flow entries and completion records
 -----------------------------------
@@ -266,42 +291,91 @@ Bits       Completion record (``cmp_data``)
 =========  ==============================================================
 
 A record leaves only after the last output beat of its flow's last cell has
-moved. The block holds eight records. While ``cmp_ready`` is low and the records
-are full, data cells wait in the buffer, and no record is ever lost. A flow whose
-last cell is lost emits no record. Its entry stays open until the next first
-cell of that flow ID restarts the count.
+moved. The block holds eight records. Each data cell takes one of eight record
+places when it is granted and gives it back when its last beat leaves and it is
+not a last cell, or else when its record leaves on ``cmp``. While all eight
+places are taken, which can happen with fewer than eight records stored, data
+cells wait in the buffer, and no record is ever lost. A flow whose last cell is
+lost emits no record. Its entry stays open until the next first cell of that
+flow ID restarts the count.
 
 Where requests meet
 -------------------
 
-====================================  =============================================
-Requests                              Outcome
-====================================  =============================================
-arrival and release of one source     the arrival is checked against the head after
-in one cycle                          the release
-arrival and loss skip of one source   the arrival is checked against the head after
-                                      the skip
-head cell arriving after a skip is    the skip is void, the head is released and
-granted and before it commits         ``CELLS_LOST`` is unchanged
-two cells of one source back to back  the second sees the first as present
-``TRACKER[s]`` write and traffic of   the write takes effect between the cells
-source s                              around it in the input stream. A head cell
-                                      granted before the write's W cycle is still
-                                      sent, and does not advance the written entry
-``TRACKER[s]`` read                   returns ``E`` and ``B`` after every cell
-                                      ahead of it in the input stream
-write and read of one buffer bank     the write goes first and the read follows
-in one cycle                          one cycle later
-two cells of one flow                 the second cell's update sees the first one
-``FLOW[f]`` write and a data update   applied in the order in which the cell's last
-of flow f                             beat and the request's response were sent
-``SCHEDULE[t]`` access and the timer  the timer's read goes first. The request is
-reading entry t in one cycle          served in the next free cycle, so a timer
-                                      read of entry t at the same edge sees the
-                                      old value
-counter clear and a count in one      the count is lost; the counter reads 0
-cycle
-====================================  =============================================
+Below, the W cycle of a cell or configuration request is the cycle after its
+last beat is taken, and the tracker entry that it touches is written at the end
+of that cycle. Releases, loss skips, the hole timer and the output ports run
+apart from the input stream, so their order against it is free except as given
+here.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 66
+
+   * - Requests
+     - Outcome
+   * - arrival and release of one source in one cycle
+     - The arrival is checked against the head after the release.
+   * - arrival and loss skip of one source
+     - The arrival is checked against the head after the skip.
+   * - head cell and the loss skip of its hole
+     - The skip's grant decides. A head cell written at or before the grant
+       edge voids the skip, and the head is released with ``CELLS_LOST``
+       unchanged. A head cell written later is checked after the skip, so it is
+       dropped as a duplicate and the skip is counted in ``CELLS_LOST``.
+   * - two cells of one source back to back
+     - The second sees the first as present.
+   * - ``TRACKER[s]`` write and traffic of source s
+     - The write takes effect between the cells around it in the input stream.
+       A release or skip of s granted before the write is applied first and
+       then overwritten. Its head cell is still sent, a skip is still counted
+       in ``CELLS_LOST``, and neither advances the written entry. None is
+       granted at the edge where the write takes effect.
+   * - ``TRACKER[s]`` read and traffic of source s
+     - The read returns ``E`` and ``B`` after every cell ahead of it in the
+       input stream and every release and skip of s that commits by the end of
+       its W cycle. A release commits when the head cell is read from the
+       buffer, so the response can leave on ``m_axis`` ahead of released cells
+       of s that still wait in the block.
+   * - write and read of one buffer bank in one cycle
+     - The write goes first and the read follows one cycle later.
+   * - two cells of one flow
+     - The second cell's update sees the first one.
+   * - ``FLOW[f]`` read or write and the updates of flow f
+     - Applied in the order in which the cells' last beats and the request's
+       response leave on ``m_axis``. Once the request is the oldest waiting
+       for a response, the cell being sent finishes, no data cell starts, and
+       the response is the next cell on ``m_axis``.
+   * - ``SCHEDULE[t]`` access and the timer reading entry t in one cycle
+     - The timer's read goes first. The request is served in the next free
+       cycle, so a timer read of entry t at the same edge sees the old value.
+   * - ``MARGIN`` write and a hole being timed
+     - A hole's countdown takes ``MARGIN`` in the cycle after it is armed and
+       keeps it, so a write changes only the countdowns armed after it.
+   * - hole opening and a slot start
+     - Free. A slot is watched only if the hole is open when the slot's
+       schedule entry is read, and a late start of the watch only delays the
+       loss.
+   * - counter read and a count
+     - The read returns the value before any count of its own W cycle. It
+       includes every count caused by cells ahead of it in the input stream,
+       and every last beat on ``m_axis`` (``CELLS_OUT``) and record on ``cmp``
+       (``RECORDS``) that moved before its own last beat was taken. A read of
+       ``CONFIG_CELLS`` does not count itself.
+   * - counter clear and a count in one cycle
+     - The count is lost and the counter reads 0. Only ``CELLS_OUT``,
+       ``RECORDS``, ``CELLS_LOST`` and ``CONFIG_CELLS`` can meet a clear. A
+       last beat on ``m_axis`` or a record on ``cmp`` that moves at the edge
+       where the write's last beat is taken is not counted, and a write to
+       ``CONFIG_CELLS`` leaves it at 0.
+   * - ``m_axis_tready`` low with a response waiting
+     - The response waits behind the cell being sent and then goes ahead of
+       waiting data cells. Requests behind it are taken until four wait for
+       responses. Then ``s_axis_tready`` falls and data cells behind them wait
+       too.
+   * - ``cmp_ready`` low with records waiting
+     - Records wait in the block. While all eight record places are taken no
+       data cell is released, and loss skips and the input stream go on.
 
 Resets
 ------
@@ -313,12 +387,13 @@ after the pin falls and ends two to three cycles after it rises.
 ==============  ==================  ============================================
 Reset           Minimum low time    Effect
 ==============  ==================  ============================================
-``rst_core_n``  16 clk_core cycles  clears every register of the core domain,
-                                    then clears the flow table and the schedule
-                                    (256 cycles). ``s_axis_tready``,
-                                    ``m_axis_tvalid`` and ``cmp_valid`` are low
-                                    from the edge at which the reset takes
-                                    effect until ``STATUS[0]`` is set. Every
+``rst_core_n``  16 clk_core cycles  clears every control register of the core
+                                    domain, then clears the flow table and the
+                                    schedule (256 cycles). ``s_axis_tready``,
+                                    ``m_axis_tvalid``, ``m_axis_tlast`` and
+                                    ``cmp_valid`` are low from the edge at which
+                                    the reset takes effect until ``STATUS[0]``
+                                    is set. Every
                                     source becomes fresh with ``E = 0``, and
                                     ``MARGIN`` returns to 8. The slot counter
                                     capture in the clk_ts domain is not touched
