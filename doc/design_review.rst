@@ -240,7 +240,9 @@ F1 to F7 are its findings.
        ``we_in`` -22.9 ps before the tree (runs/place-14.rst); route-15:
        the worst path of the design, ``rd_req`` into ``ce_in`` through the
        release and write-enable logic, -91.2 ps on global-route parasitics
-       (runs/cts-19.rst); still open
+       (runs/cts-19.rst); with 4694cc7, place-19: the cell buffer's worst
+       endpoint ``ce_in`` from ``trk_cfg_valid`` at +12.4 ps, and no buffer
+       macro pin among the worst paths of route-16 (runs/route-16.rst)
    * - F2
      - Two ``HB1xp67`` on a write-data trunk cannot drive the four-bank
        fan-out: 38.5 fF against a maximum of 23 fF, 666 ps of slew at SS.

@@ -68,6 +68,11 @@ route-14    378dae8     global     -111.9  -36,355    -49.3  340       n/a    n/
 place-18    d8f60a0-    placement  -20.7   -2,199     -7.3   n/a       n/a    7,948      50,374  53.6%
 cts-22      d8f60a0-    cts        -133.9  -24,607    10.0   n/a       n/a    8,098      n/a     n/a
 route-15    d8f60a0-    global     -91.2   -23,471    3.5    112       n/a    n/a        n/a     n/a
+cts-23      c1d5959-    cts        -122.4  -19,937    10.0   n/a       n/a    8,127      n/a     n/a
+place-19    c1d5959     placement  -1.3    -1.6       -9.1   n/a       n/a    7,944      50,307  53.6%
+cts-24      c1d5959     cts        -101.3  -1,573     10.0   n/a       n/a    8,070      n/a     n/a
+cts-25      c1d5959+    cts        -112.4  -6,045     10.0   n/a       n/a    8,088      n/a     n/a
+route-16    c1d5959     global     -56.7   -1,191     -7.7   0         n/a    n/a        n/a     n/a
 ==========  ==========  =========  ======  =========  =====  ========  =====  =========  ======  ======
 
 Cells count placed standard cells without the taps (9,361, and 9,421 from
@@ -135,6 +140,12 @@ cts-21 and route-14 are commit 378dae8's tree and global route on place-17.
 place-18 is place-17 with full-height band and east regions (the minus,
 runs/place-16.rst; the floorplan of the commit after d8f60a0), and cts-22
 and route-15 its tree and global route.
+cts-23 is commit c1d5959's tree on place-18 (the minus: place-18's RTL),
+run at four threads from a scratch build. place-19 is the RTL of 4694cc7
+(buffer write enable without the release at the W edge), cts-24 and
+route-16 its tree and global route with the scripts of c1d5959, and cts-25
+a trial of copying the gates with a tight enable into groups of twelve (the
+plus), not kept (runs/route-16.rst).
 
 Records
 -------
@@ -168,3 +179,4 @@ Records
    cts-18
    place-16
    cts-19
+   route-16

@@ -1,0 +1,93 @@
+place-19 to route-16: the F1 change, lighter gates on tight enables, a global route without overflow
+====================================================================================================
+
+place-19, cts-24 and route-16 are commit c1d5959 from synthesis to the
+routing stage's global step, from an empty build at eight threads (ten for
+routing). cts-23 is c1d5959's tree on place-18 and cts-25 a trial tree on
+place-19, both at four threads from scratch builds.
+
+Write enable without the late release
+-------------------------------------
+
+On route-15 the worst path ran from the arbiter's ``rd_req`` through the
+cell buffer's slip test, the tracker's release at the W edge and its accept
+back to the buffer macros' ``ce_in`` (-91.2 ps on global-route parasitics).
+Commit 4694cc7 forms ``wr_en`` from case 0's accept (or the skip case's),
+which equals the full accept in every reachable state (the argument is in
+the tracker's source and in the design review, F1; the assertion
+``ap_accept_early`` checks it in every bench cycle and fires on a bad
+enable). The first attempt, a write register at the banks, moved the edge
+at which a release meets the next W and failed the bench in single_source
+and holes, so it was dropped.
+
+::
+
+   place-18  u_cell_buffer   -18.3  11  rd_req$_SDFFE_PN0P_/QN ...g_bank[1].g_slice[3].u_ram.u_macro/ce_in
+   place-19  u_cell_buffer    12.4   0  trk_cfg_valid$_SDFFE_PN0P_/QN ...g_bank[0].g_slice[3].u_ram.u_macro/ce_in
+   place-19  top               9.3   0  m_axis_tready m_axis_tdata[63]$_DFFE_PP_/D
+   place-19  u_config (by start)  -1.3  2  u_config.head_q[1]$_SDFFE_PN0P_/QN _78007_/ENA
+
+Gate cells for tight enables
+----------------------------
+
+route-15's third worst path ended at an ``ICGx8DC`` (a gate copy of the
+``m_axis_tdata`` registers), whose enable setup at SS is 80 to 95 ps against
+45 to 55 ps for ``ICGx1`` to ``ICGx5``. From c1d5959 a gate with less than
+40 ps of enable slack after the trunks keep to the smaller cells and gets a
+buffer below it where they cannot drive its loads. On place-18 (cts-23
+against cts-22) 268 gates took that rule, the worst gate enable went from
+-59.8 to -20.3 ps and ``ICGx8DC`` from 131 to 96 of 737 gates.
+
+cts-25 tried one step more: gates with less than 150 ps of enable slack on
+ideal clocks (29 of them) copied down to groups of twelve loads, so that
+each copy drives its registers itself. The copies' clocks came 60 ps later
+(345 against 285 ps at SS), but the enable nets grew by as much (arrival
+1,586 against 1,529 ps), and the worst path got worse (-112.4 against
+-101.3 ps). It was not kept. That path is a round trip across the die: the
+configuration queue's head pointer (west region) makes ``resp_valid``, the
+egress (east edge) turns it into ``resp_take``, and the take comes back to
+the queue's entry gates, through twelve wire buffers. Taking the pop from a
+register in the egress would cut it to one crossing; that is an RTL change
+not made yet.
+
+Global route
+------------
+
+With 30 extra global-route iterations allowed in place of 3 (commit
+0fa8667), the first global route, the route after repair and the last one
+all ended without overflow. Repair on global-route parasitics took setup
+from -173.1 to -38.2 ps on its own estimate (1,172 buffers, 79 cells
+resized), and the stage ended at:
+
+::
+
+   ss setup_wns_ps -56.7 setup_tns_ps -1191.1 hold_worst_ps 23.8
+   ff setup_wns_ps 0.0 setup_tns_ps 0.0 hold_worst_ps -7.7
+   global_route_overflow 0
+   Total wirelength: 1184339 um
+
+==================================  ============  ============
+Figure                              route-15      route-16
+==================================  ============  ============
+placement, setup WNS ideal (ps)     -20.7         -1.3
+placement, setup TNS ideal (ps)     -2,199        -1.6
+cells placed (without taps)         50,374        50,307
+tree, setup WNS at SS (ps)          -133.9        -101.3
+tree, setup TNS at SS (ps)          -24,607       -1,573
+clk_core skew at SS, tree (ps)      68.0          53.0
+clk_core insertion mean, SS (ps)    432.3         410.4
+hold buffers at the tree (share)    390 (0.29%)   432 (0.35%)
+global-route overflow               112           0
+wirelength (m)                      1.172         1.184
+setup WNS at SS, global route       -91.2         -56.7
+setup TNS at SS, global route       -23,471       -1,191
+hold at FF, global route            +3.5          -7.7
+==================================  ============  ============
+
+The worst setup paths on global-route parasitics are now the arbiter's
+64-way select, from a tracker entry to ``rd_slot[2]`` (-56.7 ps) and
+``rd_source[2]`` (-47.5 ps), and tracker entry-to-entry paths (-45.5 ps),
+then ``grant_onehot`` into the entries (-37.8 ps). The two hold misses at
+FF (-7.7 and -7.5 ps) are tracker entry-to-entry paths, left to the ECO
+stage. Detailed routing was started from this global route, since it has
+no overflow and its setup TNS is small.
