@@ -139,8 +139,26 @@ if {$needed} {
   }
   global_route -end_incremental -allow_congestion
   # On a route with markers left, each iteration reworks all of them as
-  # well, so the round is capped at three.
-  detailed_route -output_drc $out/reports/drc.rpt -droute_end_iter 3 -verbose 1
+  # well, so the round is capped at three. Detailed routing of a routed
+  # block can stop on a pin without an access point (DRT-1231) on a net that
+  # was not touched: that net's wires go too and the route runs again, up to
+  # three times.
+  for {set attempt 1} {$attempt <= 4} {incr attempt} {
+    set route_log ""
+    set route_stopped [catch {tee -variable route_log \
+      "detailed_route -output_drc $out/reports/drc.rpt -droute_end_iter 3 -verbose 1"} route_message]
+    if {!$route_stopped} break
+    if {$attempt == 4 || ![regexp {DRT-1231\] Pin (\S+)/(\S+) does not have access point} "$route_log\n$route_message" -> pin_inst pin_name]} {
+      error "eco: detailed route stopped: $route_message"
+    }
+    set inst [$block findInst $pin_inst]
+    if {$inst eq "NULL"} { set inst [$block findInst [string map {\[ \\[ \] \\]} $pin_inst]] }
+    if {$inst eq "NULL"} { error "eco: detailed route stopped on DRT-1231 at $pin_inst, an instance not found" }
+    set net [[$inst findITerm $pin_name] getNet]
+    if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
+    puts $handle "detailed route stopped on DRT-1231 at $pin_inst/$pin_name, net [$net getName] rerouted"
+    incr changed
+  }
   puts $handle "repair round: $changed nets rerouted"
   define_process_corner -ext_model_index 0 X
   extract_parasitics -ext_model_file $tech(platform)/rcx_patterns.rules
