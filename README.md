@@ -20,10 +20,12 @@ north-west corner.
 
 ## State
 
-The design is **not signed off**, and no layout of the 3:2 floorplan has
-been routed in detail yet. The figures of the last full sign-off are still
-route-9's, on the square core of commit 78d488b; every pending row in
-`signoff/pending` is route-9's.
+The design is **not signed off**. The first detailed route of the 3:2
+floorplan (route-16, commit c1d5959's flow) was started this round from a
+global route without overflow; its result is recorded in runs/route-16.rst
+when it ends. The figures of the last full sign-off are still route-9's, on
+the square core of commit 78d488b; every pending row in `signoff/pending`
+is route-9's.
 
 RTL: frozen at commit 25d4b00, changed at 17b7658 for the idle power and at
 b8fd96a, where the tracker entries reset from the registered
@@ -65,49 +67,56 @@ parasitics (runs/cts-19.rst). cts-22 and route-15 ran from a scratch
 checkout whose region boxes are those of 59d589d, with the tree and
 routing scripts of d8f60a0, which 59d589d keeps.
 
-Not started: detailed routing, since no global route of the new floorplan
-has been both free of overflow and near setup. The binding path is the
-arbiter's `rd_req` into the buffer macros' `ce_in` through the W stage's
-write enable (design review F1).
+Since 4694cc7 the buffer write enable no longer waits for the release at
+the W edge (design review F1), and place-19 places with setup -1.3 ps on
+ideal clocks. From c1d5959 gates with a tight enable keep to ICGx1 to
+ICGx5, whose enable setup is 40 ps shorter than ICGx8DC's. cts-24 on
+place-19 has 53.0 ps of skew at SS and setup -101.3 ps (TNS -1,573 ps,
+a configuration-queue path that crosses the die twice). With 30 extra
+global-route iterations in place of 3 (0fa8667), route-16's global route
+has no overflow, setup -56.7 ps on global-route parasitics (TNS -1,191
+ps, the arbiter's 64-way select into `rd_slot`) and hold -7.7 ps at FF
+(runs/route-16.rst).
 
 CI (`bash .ci/run` in a fresh clone, with an empty HOME) places without
 timing-driven net weights; the full flow keeps them. CI passed at commit
-59d589d in 7 minutes (412 s); the commits after it change documents only.
+e7d9a18 in 10 minutes (624 s, run beside a detailed route); the commits
+after it change the ECO stage, which CI does not run, and documents.
 
 ## Targets and results
 
 Figures marked route-9 come from that run's whole sign-off on the square
 core (commit 78d488b, `signoff run signoff/rob.toml --record`,
 runs/signoff.csv) and the project's own checks on its final layout, with
-extracted parasitics. place-18, cts-22 and route-15 are the 3:2 floorplan
-(the floorplan of 59d589d, the tree and routing scripts of d8f60a0) before
-detailed routing, on estimated and global-route parasitics. Setup is at SS 0.63 V 100 C and hold
+extracted parasitics. place-19, cts-24 and route-16 are the 3:2 floorplan
+at commit c1d5959 (RTL of 4694cc7) before detailed routing, on estimated
+and global-route parasitics. Setup is at SS 0.63 V 100 C and hold
 at FF, with the SRAMs on typical-only views derated by 10%, so every slack
 that touches them is an estimate.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| outline | about 3:2, wider than tall; die 61,000 to 63,500 um2 | 304.56 x 204.12 um (core aspect 1.503), 62,166 um2 | place-18 |
-| clk_core setup at SS | 1.176 ns, WNS >= 0 | -91.2 ps on global-route parasitics (TNS -23,471 ps); -133.9 ps after the tree; route-9 routed: -345.6 ps | route-15, cts-22, route-9 (78d488b) |
-| hold at FF | >= 0 | +10.0 ps after the tree, +3.5 ps on global-route parasitics; route-9 routed: -65.1 ps | cts-22, route-15, route-9 |
-| global-route overflow | none before detailed routing | 112 after repair, in the west region (route-14 with the shorter regions: 340) | route-15 |
+| outline | about 3:2, wider than tall; die 61,000 to 63,500 um2 | 304.56 x 204.12 um (core aspect 1.503), 62,166 um2 | place-19 |
+| clk_core setup at SS | 1.176 ns, WNS >= 0 | -56.7 ps on global-route parasitics (TNS -1,191 ps); -101.3 ps after the tree; route-9 routed: -345.6 ps | route-16, cts-24, route-9 (78d488b) |
+| hold at FF | >= 0 | +10.0 ps after the tree, -7.7 ps on global-route parasitics; route-9 routed: -65.1 ps | cts-24, route-16, route-9 |
+| global-route overflow | none before detailed routing | 0 in the first route, after repair and in the last route (route-15: 112) | route-16 |
 | detailed routing | no violation | 901 violations, 45 shorts in the layout check, 21 judged DRC markers | route-9 |
 | clock slew | <= 60 ps at TT | 288.5 ps, 917 clock pins over | route-9 |
-| clk_core skew | port registers within 58.8 ps of the mean | 68.0 ps between all registers at SS after the tree (estimate); route-9 routed: port skew 92.6 ps, 13 of 1,359 port registers over | cts-22, route-9 |
+| clk_core skew | port registers within 58.8 ps of the mean | 53.0 ps between all registers at SS after the tree (estimate); route-9 routed: port skew 92.6 ps, 13 of 1,359 port registers over | cts-24, route-9 |
 | sustained rate in / out | <= 2.0 cycles per cell | 2.000 / 2.000 | bench run workload |
 | head latency, uncontended | <= 12 cycles | 6 cycles | bench run latency |
-| flops behind clock gates | >= 90% | 99.5% (8,887 of 8,930) at synthesis; route-9: 92.8% | synthesis of b8fd96a, route-9 (power_ratio) |
-| placed cells | about 50,000 | 50,374 without taps | place-18 |
-| starting utilization | 52% | 52.0% at floorplan, 53.6% placed | place-18 |
+| flops behind clock gates | >= 90% | 99.5% (8,887 of 8,930) at synthesis; route-9: 92.8% | synthesis of 4694cc7, route-9 (power_ratio) |
+| placed cells | about 50,000 | 50,307 without taps | place-19 |
+| starting utilization | 52% | 52.0% at floorplan, 53.6% placed | place-19 |
 | SLVT cells | none | none in the netlist (154 cell types) or the GDS (177 cells) | route-9 (no_slvt) |
 | idle / full-load power | <= 15% | 20.1% (idle 3.802 mW, full load 18.963 mW, standard cells) | route-9 (power_ratio) |
-| hold buffers | < 10% of cell area | 0.29% after the tree; route-9: 1.02% | cts-22, route-9 (hold_buffer_share) |
+| hold buffers | < 10% of cell area | 0.35% after the tree; route-9: 1.02% | cts-24, route-9 (hold_buffer_share) |
 | static IR drop | <= 2.5% per rail | 2.92% on VDD, 2.93% on VSS | route-9 |
-| mutants caught | 26 of 30, 14 of 20 | 28 of 30, 19 of 20 | signoff --only mutants on the RTL of b8fd96a |
-| coverage | 90% lines and branches | 98.1% lines, 98.4% branches | signoff --only coverage on the RTL of b8fd96a |
+| mutants caught | 26 of 30, 14 of 20 | 28 of 30, 19 of 20 | signoff --only mutants on the RTL of 4694cc7 |
+| coverage | 90% lines and branches | 98.1% lines, 98.4% branches | signoff --only coverage on the RTL of 4694cc7 |
 
-`NUM_SOURCES` is 64, the planned figure. place-18 has 50,374 placed cells
-without taps, within 1% of the planned 50,000 (place-15: 50,536); place-13 had 55,919, of which
+`NUM_SOURCES` is 64, the planned figure. place-19 has 50,307 placed cells
+without taps, within 1% of the planned 50,000 (place-18: 50,374); place-13 had 55,919, of which
 12,223 were buffers that timing-driven placement kept from its trial
 repairs (runs/place-14.rst). route-9's final netlist had 62,382 cells.
 
