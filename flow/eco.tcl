@@ -97,6 +97,12 @@ if {$needed} {
   # error in the report.
   proc eco_repair {} {
     global setup_failing failing delay_cells
+    # route-16's detailed routes left 1,165 pins over the slew limit at SS,
+    # most behind weak flops whose nets came out longer than their global
+    # routes; slew and capacitance are repaired ahead of setup.
+    set_dont_use $delay_cells
+    repair_design
+    unset_dont_use $delay_cells
     if {$setup_failing > 0} {
       set_dont_use $delay_cells
       set ::sta_crpr_enabled 0
