@@ -91,3 +91,49 @@ then ``grant_onehot`` into the entries (-37.8 ps). The two hold misses at
 FF (-7.7 and -7.5 ps) are tracker entry-to-entry paths, left to the ECO
 stage. Detailed routing was started from this global route, since it has
 no overflow and its setup TNS is small.
+
+Detailed route
+--------------
+
+Eight iterations at ten threads took 1 hour 50 minutes from the global
+route. The violations fell from 23,453 after the first iteration to 7,264,
+7,524, 1,961, 1,286, 1,023, 825, 702 and 667 after the last. The router
+was still removing about 15% an iteration when the cap stopped it.
+
+::
+
+   ss setup_wns_ps -163.2 setup_tns_ps -61743.5 hold_worst_ps 15.4
+   ff setup_wns_ps 0.0 setup_tns_ps 0.0 hold_worst_ps -14.4
+   drc_markers 667
+
+542 of the 667 markers lie in one box of 5.5 x 10 um (x 80.2 to 85.7,
+y 70.0 to 80.0 um), and all but 42 of the others around it (x 70 to 90,
+y 60 to 90 um): the east edge of the west region, beside the south macro
+row's west end and below the band's west mouth. They are end-of-line
+keep-outs, shorts and spacing on M2 to M4 between many nets, which points
+at cells packed against the region's edge there. The global route showed
+no overflow at that place.
+
+Setup on the extracted parasitics is 106 ps worse than on the global
+route's, and 1,165 pins break the slew limit at SS (worst 538 ps against
+320), most of them behind ``SDFHx1`` tracker entries whose nets came out
+longer than their global routes (``u_tracker.entry_q[2492]`` drives 32.9
+fF at 508 ps of slew on the worst path). The global route's repair had
+sized these drivers for shorter nets.
+
+ECO round
+---------
+
+The ECO stage as committed at 54ea2c0 repairs setup and hold only, so
+commit 387b284 adds ``repair_design`` ahead of them. Its round on route-16
+then found 267 slew and 1 capacitance violations (264 buffers, 113 cells
+resized), took setup from -151.1 to -71.5 ps on its own estimate (1,697
+failing endpoints down to 225) and inserted 25 hold buffers, without
+RSZ-0074. Its detailed route, though, reworked far more than the touched
+nets: the first iteration stood at 21,940 violations at 60% after 18
+minutes, which three iterations could not bring back, so the round was
+stopped by hand. The finishing stage then ran on the routed database
+unchanged, as the ECO stage's own no-edit path does. A likely cause is
+the ECO session's full global route, which gives every net new guides
+before the incremental one (added against RSZ-0074 in route-7 and route-9);
+this was not traced.
