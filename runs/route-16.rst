@@ -95,8 +95,8 @@ no overflow and its setup TNS is small.
 Detailed route
 --------------
 
-Eight iterations at ten threads took 1 hour 50 minutes from the global
-route. The violations fell from 23,453 after the first iteration to 7,264,
+Eight iterations at ten threads took 1 hour 57 minutes with extraction (peak
+33.9 GB). The violations fell from 23,453 after the first iteration to 7,264,
 7,524, 1,961, 1,286, 1,023, 825, 702 and 667 after the last. The router
 was still removing about 15% an iteration when the cap stopped it.
 

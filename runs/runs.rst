@@ -73,6 +73,7 @@ place-19    c1d5959     placement  -1.3    -1.6       -9.1   n/a       n/a    7,
 cts-24      c1d5959     cts        -101.3  -1,573     10.0   n/a       n/a    8,070      n/a     n/a
 cts-25      c1d5959+    cts        -112.4  -6,045     10.0   n/a       n/a    8,088      n/a     n/a
 route-16    c1d5959     global     -56.7   -1,191     -7.7   0         n/a    n/a        n/a     n/a
+route-16    c1d5959     detail     -163.2  -61,744    -14.4  0         667    n/a        n/a     n/a
 ==========  ==========  =========  ======  =========  =====  ========  =====  =========  ======  ======
 
 Cells count placed standard cells without the taps (9,361, and 9,421 from
