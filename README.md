@@ -21,11 +21,17 @@ north-west corner.
 ## State
 
 The design is **not signed off**. The first detailed route of the 3:2
-floorplan (route-16, commit c1d5959's flow) was started this round from a
-global route without overflow; its result is recorded in runs/route-16.rst
-when it ends. The figures of the last full sign-off are still route-9's, on
-the square core of commit 78d488b; every pending row in `signoff/pending`
-is route-9's.
+floorplan (route-16, commit c1d5959's flow, from a global route without
+overflow) left 667 markers after its eight iterations, 542 of them in one
+5.5 x 10 um box at the west region's east edge, and setup at SS -163.2 ps
+on extracted parasitics (TNS -61,744 ps; global route: -56.7 ps), with
+1,165 pins over the slew limit behind weak tracker flops whose nets came
+out longer than their global routes. The ECO round (with slew repair from
+387b284) was stopped in its detailed route, which reworked far more than
+the nets it touched (runs/route-16.rst). No sign-off has run on route-16;
+the figures of the last full sign-off are still route-9's, on the square
+core of commit 78d488b, and every pending row in `signoff/pending` is
+route-9's.
 
 RTL: frozen at commit 25d4b00, changed at 17b7658 for the idle power and at
 b8fd96a, where the tracker entries reset from the registered
@@ -97,10 +103,10 @@ that touches them is an estimate.
 | target | specification | measured | run |
 |---|---|---|---|
 | outline | about 3:2, wider than tall; die 61,000 to 63,500 um2 | 304.56 x 204.12 um (core aspect 1.503), 62,166 um2 | place-19 |
-| clk_core setup at SS | 1.176 ns, WNS >= 0 | -56.7 ps on global-route parasitics (TNS -1,191 ps); -101.3 ps after the tree; route-9 routed: -345.6 ps | route-16, cts-24, route-9 (78d488b) |
-| hold at FF | >= 0 | +10.0 ps after the tree, -7.7 ps on global-route parasitics; route-9 routed: -65.1 ps | cts-24, route-16, route-9 |
+| clk_core setup at SS | 1.176 ns, WNS >= 0 | routed: -163.2 ps extracted (TNS -61,744 ps); -56.7 ps on global-route parasitics; -101.3 ps after the tree | route-16, cts-24 |
+| hold at FF | >= 0 | routed: -14.4 ps extracted; -7.7 ps on global-route parasitics; +10.0 ps after the tree | route-16, cts-24 |
 | global-route overflow | none before detailed routing | 0 in the first route, after repair and in the last route (route-15: 112) | route-16 |
-| detailed routing | no violation | 901 violations, 45 shorts in the layout check, 21 judged DRC markers | route-9 |
+| detailed routing | no violation | 667 markers after eight iterations (route-9: 901); layout check and DRC not run on it | route-16 |
 | clock slew | <= 60 ps at TT | 288.5 ps, 917 clock pins over | route-9 |
 | clk_core skew | port registers within 58.8 ps of the mean | 53.0 ps between all registers at SS after the tree (estimate); route-9 routed: port skew 92.6 ps, 13 of 1,359 port registers over | cts-24, route-9 |
 | sustained rate in / out | <= 2.0 cycles per cell | 2.000 / 2.000 | bench run workload |
