@@ -137,3 +137,13 @@ unchanged, as the ECO stage's own no-edit path does. A likely cause is
 the ECO session's full global route, which gives every net new guides
 before the incremental one (added against RSZ-0074 in route-7 and route-9);
 this was not traced.
+
+Layout
+------
+
+.. image:: route-16.png
+
+The finishing stage's picture of route-16 (the routed database with fill),
+reduced with ``magick rob.png -resize 640x -colors 48 -strip
+PNG8:route-16.png``. It was made from the database that the ECO stage
+passed on unchanged, so it shows the 667 markers' layout.

@@ -9,14 +9,15 @@ fabric's slot schedule, and emits a completion record when a flow's last cell
 leaves. It is one flat block on ASAP7 (RVT and LVT cells, no SLVT) at 850 MHz with
 19 fakeram macros.
 
-![Placement of run place-18](runs/place-18.png)
+![Routed layout of run route-16](runs/route-16.png)
 
-The picture is the placement density of run place-18 on the 3:2 outline:
-16 cell-buffer macros in two rows on the south and north edges with a pin
-channel between each facing pair, the tracker and the other control units in
-the west region, the egress, the flow table and the output registers in the
-east region beside the two flow-table SRAMs, and the schedule SRAM in the
-north-west corner.
+The picture is the routed layout of run route-16 on the 3:2 outline (304.56
+x 204.12 um): 16 cell-buffer macros in two rows on the south and north
+edges under the M8 and M9 straps, the tracker and the other control units
+in the west region, the egress, the flow table and the output registers in
+the east region beside the two flow-table SRAMs, and the schedule SRAM in
+the north-west corner. It is not a clean layout: 667 routing markers are
+left (runs/route-16.rst).
 
 ## State
 
