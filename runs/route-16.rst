@@ -110,9 +110,22 @@ was still removing about 15% an iteration when the cap stopped it.
 y 70.0 to 80.0 um), and all but 42 of the others around it (x 70 to 90,
 y 60 to 90 um): the east edge of the west region, beside the south macro
 row's west end and below the band's west mouth. They are end-of-line
-keep-outs, shorts and spacing on M2 to M4 between many nets, which points
-at cells packed against the region's edge there. The global route showed
-no overflow at that place.
+keep-outs, shorts and spacing on M2 to M4 between many nets. The routed
+database's standard-cell area per 5 um bin (fill and taps left out) shows
+why: the bins against the region's east edge are packed.
+
+::
+
+   y \ x   60    65    70    75    80    85    90
+   75      54%   57%   46%   60%   99%   33%    0%
+   70      52%   47%   63%   58%   95%   33%    0%
+   65      55%   39%   47%   53%   89%   37%    0%
+   60      50%   40%   43%   42%   78%   36%    0%
+
+The global route showed no overflow there, since it counts tracks between
+gcells and not the pin access inside one. A cap on the density of the west
+region's last few microns (a partial blockage that stays during global
+placement) is the fix to try next.
 
 Setup on the extracted parasitics is 106 ps worse than on the global
 route's, and 1,165 pins break the slew limit at SS (worst 538 ps against
