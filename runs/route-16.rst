@@ -160,3 +160,45 @@ The finishing stage's picture of route-16 (the routed database with fill),
 reduced with ``magick rob.png -resize 640x -colors 48 -strip
 PNG8:route-16.png``. It was made from the database that the ECO stage
 passed on unchanged, so it shows the 667 markers' layout.
+
+Sign-off on route-16
+--------------------
+
+``make signoff`` ran on the scratch build of route-16 at commit 54ea2c0
+with 387b284's ECO script, after the finishing stage, from the routed
+database that the stopped ECO stage had passed on. It is not a clean run
+from a checkout, so its figures were not recorded (``record`` fails
+against route-9's). SIGNOFF FAIL with 20 items passed, ``record`` failed,
+and these open:
+
+=============  ==================================================  ==================
+Item           route-16                                            route-9
+=============  ==================================================  ==================
+slack          setup SS -163.3 ps (1,498 endpoints), hold FF       -345.6 ps, hold
+               -14.4 ps (5 endpoints), both modes                  -65.1 ps
+electrical     1,165 slew pins at SS (worst 538 ps), 32 at TT,     1,257 at SS
+               23 at FF, one 23.12 fF output (limit 23.04)
+clocks         clock slew at TT 253.8 ps, 402 of 8,930 pins over   288.5 ps, 917 pins;
+               60 ps; port skew passes                             port skew 92.6 ps
+ir             VDD 2.65%, VSS 2.80% (limit 2.5%), worst at the     2.92%, 2.93%
+               flow-table SRAMs on the east edge (x 294 um)
+drc            41 judged markers (M4.S.2 34, V4.S 4, M5.S.2 2,     21 markers
+               V5.S 1), all at x 79 to 85 um, y 67 to 78 um
+lvs            58 shorts between nets, in that cluster             45 shorts
+routing        the 667 router markers, in that cluster             901 markers
+=============  ==================================================  ==================
+
+Port skew, crossings, equivalence, gate-level simulation, placement, the
+grid, power, corners, parasitics, macros and the constraint checks pass.
+The 402 clock pins over the limit lie in the west region (x 0 to 60 um,
+y 60 to 120 um, 325 of them), on the tracker's tap nets of 19 to 25 loads
+and gates of 33 to 40 loads, whose routed wires, like the signal nets
+there, came out longer than the tree stage's estimate.
+
+The project's own checks on the same layout: no_slvt passes (152 cell
+types, 176 GDS cells), hold buffers 0.63% of the cell area (745), the RTL
+four-state run passes, and the scan-shift flush passes on all 16 chains
+(after d6c9d18; before it the simulation cells had no model of ICGx8DC and
+the scan, four-state and power checks stopped on an unknown module). The
+self-tests of no_slvt, hold buffers, clock slew, four-state and scan shift
+failed as expected.
