@@ -200,5 +200,6 @@ types, 176 GDS cells), hold buffers 0.63% of the cell area (745), the RTL
 four-state run passes, and the scan-shift flush passes on all 16 chains
 (after d6c9d18; before it the simulation cells had no model of ICGx8DC and
 the scan, four-state and power checks stopped on an unknown module). The
-self-tests of no_slvt, hold buffers, clock slew, four-state and scan shift
-failed as expected.
+self-tests of no_slvt, hold buffers, clock slew and four-state failed as
+expected; those of scan shift and power ratio stopped on the same missing
+model, which is not the failure they look for.
