@@ -191,7 +191,7 @@ routing        the 667 router markers, in that cluster             901 markers
 Port skew, crossings, equivalence, gate-level simulation, placement, the
 grid, power, corners, parasitics, macros and the constraint checks pass.
 The 402 clock pins over the limit lie in the west region (x 0 to 60 um,
-y 60 to 120 um, 325 of them), on the tracker's tap nets of 19 to 25 loads
+y 60 to 120 um, at least 334 of them), on the tracker's tap nets of 19 to 25 loads
 and gates of 33 to 40 loads, whose routed wires, like the signal nets
 there, came out longer than the tree stage's estimate.
 

@@ -29,10 +29,13 @@ on extracted parasitics (TNS -61,744 ps; global route: -56.7 ps), with
 1,165 pins over the slew limit behind weak tracker flops whose nets came
 out longer than their global routes. The ECO round (with slew repair from
 387b284) was stopped in its detailed route, which reworked far more than
-the nets it touched (runs/route-16.rst). No sign-off has run on route-16;
-the figures of the last full sign-off are still route-9's, on the square
-core of commit 78d488b, and every pending row in `signoff/pending` is
-route-9's.
+the nets it touched (runs/route-16.rst). `make signoff` ran on
+route-16's scratch build (not a clean checkout, so not recorded): SIGNOFF
+FAIL, with setup -163.3 ps, hold -14.4 ps, clock slew at TT 253.8 ps, IR
+drop 2.65% and 2.80%, 41 DRC markers and 58 shorts open; the rows in
+`signoff/pending` now give route-16's figures (power ratio still route-9's).
+runs/signoff.csv is still route-9's full sign-off on the square core
+(commit 78d488b).
 
 RTL: frozen at commit 25d4b00, changed at 17b7658 for the idle power and at
 b8fd96a, where the tracker entries reset from the registered
