@@ -110,18 +110,18 @@ that touches them is an estimate.
 | clk_core setup at SS | 1.176 ns, WNS >= 0 | routed: -163.2 ps extracted (TNS -61,744 ps); -56.7 ps on global-route parasitics; -101.3 ps after the tree | route-16, cts-24 |
 | hold at FF | >= 0 | routed: -14.4 ps extracted; -7.7 ps on global-route parasitics; +10.0 ps after the tree | route-16, cts-24 |
 | global-route overflow | none before detailed routing | 0 in the first route, after repair and in the last route (route-15: 112) | route-16 |
-| detailed routing | no violation | 667 markers after eight iterations (route-9: 901); layout check and DRC not run on it | route-16 |
-| clock slew | <= 60 ps at TT | 288.5 ps, 917 clock pins over | route-9 |
-| clk_core skew | port registers within 58.8 ps of the mean | 53.0 ps between all registers at SS after the tree (estimate); route-9 routed: port skew 92.6 ps, 13 of 1,359 port registers over | cts-24, route-9 |
+| detailed routing | no violation | 667 markers after eight iterations (route-9: 901), 41 judged DRC markers and 58 shorts in the layout check, all in one cluster at the west region's east edge | route-16 (sign-off on the scratch build) |
+| clock slew | <= 60 ps at TT | 253.8 ps, 402 of 8,930 clock pins over (route-9: 288.5 ps, 917) | route-16 (sign-off on the scratch build) |
+| clk_core skew | port registers within 58.8 ps of the mean | passes (route-9: 92.6 ps); 53.0 ps between all registers at SS after the tree | route-16 (sign-off on the scratch build), cts-24 |
 | sustained rate in / out | <= 2.0 cycles per cell | 2.000 / 2.000 | bench run workload |
 | head latency, uncontended | <= 12 cycles | 6 cycles | bench run latency |
 | flops behind clock gates | >= 90% | 99.5% (8,887 of 8,930) at synthesis; route-9: 92.8% | synthesis of 4694cc7, route-9 (power_ratio) |
 | placed cells | about 50,000 | 50,307 without taps | place-19 |
 | starting utilization | 52% | 52.0% at floorplan, 53.6% placed | place-19 |
-| SLVT cells | none | none in the netlist (154 cell types) or the GDS (177 cells) | route-9 (no_slvt) |
+| SLVT cells | none | none in the netlist (152 cell types) or the GDS (176 cells) | route-16 (no_slvt) |
 | idle / full-load power | <= 15% | 20.1% (idle 3.802 mW, full load 18.963 mW, standard cells) | route-9 (power_ratio) |
-| hold buffers | < 10% of cell area | 0.35% after the tree; route-9: 1.02% | cts-24, route-9 (hold_buffer_share) |
-| static IR drop | <= 2.5% per rail | 2.92% on VDD, 2.93% on VSS | route-9 |
+| hold buffers | < 10% of cell area | 0.63% (745 buffers) routed | route-16 (hold_buffer_share) |
+| static IR drop | <= 2.5% per rail | 2.65% on VDD, 2.80% on VSS, worst at the flow-table SRAMs on the east edge (route-9: 2.92%, 2.93%) | route-16 (sign-off on the scratch build) |
 | mutants caught | 26 of 30, 14 of 20 | 28 of 30, 19 of 20 | signoff --only mutants on the RTL of 4694cc7 |
 | coverage | 90% lines and branches | 98.1% lines, 98.4% branches | signoff --only coverage on the RTL of 4694cc7 |
 
