@@ -199,7 +199,10 @@ The project's own checks on the same layout: no_slvt passes (152 cell
 types, 176 GDS cells), hold buffers 0.63% of the cell area (745), the RTL
 four-state run passes, and the scan-shift flush passes on all 16 chains
 (after d6c9d18; before it the simulation cells had no model of ICGx8DC and
-the scan, four-state and power checks stopped on an unknown module). The
+the scan, four-state and power checks stopped on an unknown module), the
+netlist four-state run passes, and the power ratio misses by a tenth of a
+point: idle 2.110 mW against full load 14.004 mW, 15.1% (limit 15%), with
+8,887 of 8,930 flops behind gates (route-9, before the gated RTL: 20.1%). The
 self-tests of no_slvt, hold buffers, clock slew and four-state failed as
 expected; those of scan shift and power ratio stopped on the same missing
 model, which is not the failure they look for.

@@ -33,7 +33,8 @@ the nets it touched (runs/route-16.rst). `make signoff` ran on
 route-16's scratch build (not a clean checkout, so not recorded): SIGNOFF
 FAIL, with setup -163.3 ps, hold -14.4 ps, clock slew at TT 253.8 ps, IR
 drop 2.65% and 2.80%, 41 DRC markers and 58 shorts open; the rows in
-`signoff/pending` now give route-16's figures (power ratio still route-9's).
+`signoff/pending` now give route-16's figures, the power ratio (15.1%
+against 15%) among them.
 runs/signoff.csv is still route-9's full sign-off on the square core
 (commit 78d488b).
 
@@ -115,11 +116,11 @@ that touches them is an estimate.
 | clk_core skew | port registers within 58.8 ps of the mean | passes (route-9: 92.6 ps); 53.0 ps between all registers at SS after the tree | route-16 (sign-off on the scratch build), cts-24 |
 | sustained rate in / out | <= 2.0 cycles per cell | 2.000 / 2.000 | bench run workload |
 | head latency, uncontended | <= 12 cycles | 6 cycles | bench run latency |
-| flops behind clock gates | >= 90% | 99.5% (8,887 of 8,930) at synthesis; route-9: 92.8% | synthesis of 4694cc7, route-9 (power_ratio) |
+| flops behind clock gates | >= 90% | 99.5% (8,887 of 8,930) in the routed netlist | route-16 (power_ratio) |
 | placed cells | about 50,000 | 50,307 without taps | place-19 |
 | starting utilization | 52% | 52.0% at floorplan, 53.6% placed | place-19 |
 | SLVT cells | none | none in the netlist (152 cell types) or the GDS (176 cells) | route-16 (no_slvt) |
-| idle / full-load power | <= 15% | 20.1% (idle 3.802 mW, full load 18.963 mW, standard cells) | route-9 (power_ratio) |
+| idle / full-load power | <= 15% | 15.1% (idle 2.110 mW, full load 14.004 mW, standard cells; route-9: 20.1%) | route-16 (power_ratio) |
 | hold buffers | < 10% of cell area | 0.63% (745 buffers) routed | route-16 (hold_buffer_share) |
 | static IR drop | <= 2.5% per rail | 2.65% on VDD, 2.80% on VSS, worst at the flow-table SRAMs on the east edge (route-9: 2.92%, 2.93%) | route-16 (sign-off on the scratch build) |
 | mutants caught | 26 of 30, 14 of 20 | 28 of 30, 19 of 20 | signoff --only mutants on the RTL of 4694cc7 |
