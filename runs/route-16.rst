@@ -147,7 +147,7 @@ nets: the first iteration stood at 21,940 violations at 60% after 18
 minutes, which three iterations could not bring back, so the round was
 stopped by hand. The finishing stage then ran on the routed database
 unchanged, as the ECO stage's own no-edit path does. A likely cause is
-the ECO session's full global route, which gives every net new guides
+the ECO stage's full global route, which gives every net new guides
 before the incremental one (added against RSZ-0074 in route-7 and route-9);
 this was not traced.
 
