@@ -83,9 +83,20 @@ if {$place_step eq "global"} {
   exit
 }
 
-# The regions held the units during global placement only. Buffers that
-# repair and the tree add join no group, and the legalizer would push them
-# out of the regions, away from the nets they serve.
+# The regions held the units during global placement only. The band's
+# region reaches over the macro rows, which have no rows of sites, and
+# global placement left band cells against its west edge there, over the
+# halo beside the first slice (place-19). Legalized after the regions were
+# gone, they went into the west region's last rows: 78 to 99% of cell area
+# in 5 um bins at x 80 to 86 um, y 55 to 80 um, against about 40% around,
+# and route-16's detailed route left 542 of its 667 markers there. The
+# first legalization therefore keeps the regions, so that band cells go to
+# the band's own rows (on place-19's global placement: 1,799 cells moved
+# more than 5 um, at most 25 um, wire length +4%, and no 5 um bin of the
+# west region's edge over 53%).
+detailed_placement
+# Buffers that repair and the tree add join no group, and the legalizer
+# would push them out of the regions, away from the nets they serve.
 foreach group [[ord::get_db_block] getGroups] {
   odb::dbGroup_destroy $group
 }
