@@ -79,13 +79,14 @@ puts $handle "setup: $setup_failing failing endpoints at ss and ff"
 if {$needed} {
   set start [net_pins]
   set frozen_cells [placed_cells]
-  # The session's global routes come from a global route of its own. Loaded
-  # from the routed database's guides, they reached one pin of a repair
-  # buffer's net of ten or eleven, and the repair stopped on it (RSZ-0074 in
-  # route-7 and route-9, on different nets, with every net routed globally
-  # after repair in route-9).
+  # The session's global routes are the routed database's guides. A full
+  # global route of its own here gave every net new guides, and the round's
+  # detailed route then reworked the whole design (route-16: 21,940
+  # violations at 60% of its first iteration, stopped). Loaded from the
+  # guides, the routes reached one pin of a repair buffer's net of ten or
+  # eleven, and the repair stopped on it (RSZ-0074 in route-7 and route-9);
+  # the repair below keeps such a net as it is and runs again.
   source flow/layer_adjustments.tcl
-  global_route -congestion_iterations 30 -allow_congestion
   global_route -start_incremental
   # Delay cells are kept for hold, as in the earlier stages.
   set delay_cells [get_lib_cells */HB*]
