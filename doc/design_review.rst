@@ -166,7 +166,9 @@ to the cases of the specification's model results.
        head.
      - medium
      - A skip commits only if the lost flag is still set at its commit edge.
-       Otherwise it is void and the head leaves as usual.
+       Otherwise it is void and the head leaves as usual. A head written at
+       the commit edge itself is checked after the skip and dropped as a
+       duplicate.
      - holes, case 1; ``rob_messages``
    * - M2
      - The head moves to within 16 of the drop marker. A later drop moves the

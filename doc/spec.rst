@@ -681,7 +681,10 @@ decisions.
    a hole lost and the arbiter grant the skip just before the head cell is
    written. The skip commits only if the lost flag is still set at its commit
    edge (a skip commits at the end of its grant cycle), and the head is then
-   released as usual.
+   released as usual. A head cell written at the commit edge itself comes too
+   late to void it: it is checked against the head after the skip and dropped
+   as a duplicate, and the skip is counted in ``CELLS_LOST`` (the interface
+   description, Where requests meet).
 2. The drop marker is cleared when the head comes within the window of it
    (``(D - E) mod 2^16 < 16``) as well as when the head passes it. A marker
    inside the window no longer bounds the cells that the watch covers, so
