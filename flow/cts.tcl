@@ -34,6 +34,15 @@ set flow(gate_enable_margin) 40
 set flow(clock_gate_cells_fast) {ICGx1_ASAP7_75t_L ICGx2_ASAP7_75t_L ICGx3_ASAP7_75t_L ICGx4_ASAP7_75t_L ICGx5_ASAP7_75t_L}
 # delay cells of the balancing and their delays (ps) at ss with a light load
 set flow(clock_delays) {HB4xp67_ASAP7_75t_L 70 BUFx2_ASAP7_75t_L 27}
+# The chains toggle at every edge, and most of them stand in front of clock
+# gates, where the gates cannot stop them: on route-16 the 1,616 delay cells
+# drew 0.95 of the 2.11 mW of idle cell power, 0.78 mW of it in the 829 in
+# front of gates, and a BUFx2 takes about twice the energy of an HB4xp67 at
+# each edge for a third of its delay. The fast steps are therefore HB1xp67
+# (about 0.45 of a BUFx2's energy, Liberty at tt) wherever the pin at the
+# chain's end has at most this capacitance (fF): HB1xp67 then keeps 50 ps of
+# slew at ss on a clock gate's or a tap buffer's clock input (2.1 to 2.3 fF).
+set flow(clock_delay_light) {HB1xp67_ASAP7_75t_L 2.5}
 set flow(clock_balance_fraction) 0.95
 # Gate copies: a gate with more loads than the maximum, or whose loads
 # span more than this (um), is copied, each copy for at least the minimum.
@@ -661,6 +670,9 @@ proc delay_chain {iterm delay} {
   set slow [expr {max(0, int(floor(($delay - $fast_ps) / $slow_ps)))}]
   set fast [expr {max(1, int(round(($delay - $slow * $slow_ps) / $fast_ps)))}]
   set loads [list [iterm_name $iterm]]
+  lassign $flow(clock_delay_light) light_cell light_cap
+  set lib_pin [lindex [get_lib_pins -quiet */[[[$iterm getInst] getMaster] getName]/[[$iterm getMTerm] getName]] 0]
+  if {$lib_pin ne "" && [$lib_pin capacitance NULL max] <= $light_cap * 1e-15} { set fast_cell $light_cell }
   set dbu [[ord::get_db_block] getDbUnitsPerMicron]
   lassign [$iterm getAvgXY] found x y
   set location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]]
