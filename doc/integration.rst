@@ -18,9 +18,9 @@ outline                  304.56 x 204.12 um (62,166 um2), 3:2, wider than
                          layout of it yet)
 signal layers            M1 to M7
 power                    M8 and M9 grid, supply pins are the M9 straps
-                         (``VDD``, ``VSS``): nine pairs of 1.6 um straps
-                         every 36 um, VSS at x 6.16 + 36 k um and VDD
-                         1.92 um east of it (k = 0 to 8), over the full
+                         (``VDD``, ``VSS``): 17 pairs of 1.6 um straps
+                         every 18 um, VSS at x 6.16 + 18 k um and VDD
+                         1.92 um east of it (k = 0 to 16), over the full
                          height (floorplan of the flow)
 west edge                ``s_axis_*`` (259 pins, M4)
 east edge                ``m_axis_*`` and ``cmp_*`` (325 pins, M4), between

@@ -548,12 +548,16 @@ that of the idle run.
 
 The grid: M1 and M2 rails on every row; M5 straps of 0.12 um and M6 straps
 of 0.288 um every 10.8 um; M7 straps of 0.544 um every 21.6 um; M8 and M9
-straps of 1.6 um every 36 um from 4 um inside the core, each a VDD and VSS
-pair 1.92 um apart. The M9 straps are the block's supply pins, nine pairs at
-x 5.4 to 296.9 um, so no cell or macro lies more than 18 um across from one.
-The outermost pair runs over the east flow-table macros in the die's corners,
-where route-9's grid (pitch 43.2 um, the last pair 17 um west of the
-north-east macro) had its worst drop (2.92% on VDD). Each macro has M5
+straps of 1.6 um every 18 um from 4 um inside the core, each a VDD and VSS
+pair 1.92 um apart. M8 and M9 carry no signal, so their pitch costs no
+routing. The M9 straps are the block's supply pins, 17 pairs at x 6.2 to
+296.1 um, so no cell or macro lies more than 9 um across from one, and an M8
+pair crosses every macro at most 9 um from its middle. The outermost pair
+runs over the east flow-table macros in the die's corners. At 36 um (route-16)
+the drop was 2.65% on VDD and 2.80% on VSS, worst at those macros, whose
+current came down one M7 strap over each macro from M8 straps up to 17 um
+from its middle; with only the grid rebuilt at 18 um, the same layout dropped
+1.82% (run irtest). Each macro has M5
 straps every 2.16 um over its M4 supply pins, joined to the core grid on M6.
 
 The macros draw 16 x 3.0 + 2 x 1.5 + 1.0 = 52 mW for the drop analysis. With

@@ -25,14 +25,16 @@ add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpi
 add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 10.8 -offset 1.5
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 10.8 -offset 1.5
 add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.128 -pitch 21.6 -offset 3.0
-# M8 and M9 straps every 36 um from 4 um inside the core: the outermost M9
-# pair then lies over the east flow-table macros (x 285.7 to 302.4 um) and
-# the outermost M8 pair 14 um from the north edge. At a pitch of 43.2 um
-# the last M9 pair stops 18 um west of those macros; on route-9's square
-# core the same gap left the static drop's peak at the north-east macro
-# (2.92% on VDD).
-add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 0.32 -pitch 36.0 -offset 4.0
-add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 0.32 -pitch 36.0 -offset 4.0
+# M8 and M9 straps every 18 um from 4 um inside the core. They carry no
+# signal, so the pitch costs no routing. At 36 um, route-16 dropped 2.65% on
+# VDD and 2.80% on VSS against 2.5%, worst at the flow-table macros on the
+# east edge: the path from M9 to their M4 pins ran through one M7 strap over
+# each macro and M8 straps up to 17 um from its middle. Its final database
+# with the grid rebuilt at 18 um dropped 1.82% in sign-off's ir check (run
+# irtest, the rest of the layout unchanged). The outermost M9 pair lies over
+# the east flow-table macros (x 285.7 to 302.4 um).
+add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 0.32 -pitch 18.0 -offset 4.0
+add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 0.32 -pitch 18.0 -offset 4.0
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}
