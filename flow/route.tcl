@@ -55,6 +55,18 @@ foreach net [$block getNets] {
 # Kept here rather than in flow/config.tcl, so that a change to it does not
 # redo placement.
 set flow(route_congestion_iterations) 30
+# Slew and capacitance margins (%) of the repairs on global-route
+# parasitics. route-16 repaired with none: its detailed routes came out
+# longer than the global routes in the west region, and 1,165 pins went over
+# the slew limit at ss (worst 538 ps against 320, behind SDFHx1 tracker
+# flops driving 33 fF), which also made its worst setup paths (-163.2 ps).
+# The detailed route cannot be mended afterwards without routing the whole
+# design again: the ECO stage's detailed route after a repair of 1,600 cells
+# reworked every net (21,940 violations at 70% of its first iteration, more
+# than the full route's 11,393, route-16's ECO with and without a global
+# route of its own), so the margin goes in here.
+set flow(route_slew_margin) 30
+set flow(route_cap_margin) 20
 
 if {$route_step eq "global"} {
   # global route
@@ -75,7 +87,7 @@ if {$route_step eq "global"} {
   set frozen_cells [placed_cells]
   set delay_cells [get_lib_cells */HB*]
   set_dont_use $delay_cells
-  repair_design
+  repair_design -slew_margin $flow(route_slew_margin) -cap_margin $flow(route_cap_margin)
   unset_dont_use $delay_cells
 
   # Routed wires leave 1,700 scan inputs short of hold again. They get their
@@ -142,7 +154,7 @@ if {$route_step eq "global"} {
   set before_cells [llength [$block getInsts]]
   set delay_cells [get_lib_cells */HB*]
   set_dont_use $delay_cells
-  tee -variable second_repair "repair_design"
+  tee -variable second_repair "repair_design -slew_margin $flow(route_slew_margin) -cap_margin $flow(route_cap_margin)"
   unset_dont_use $delay_cells
   if {[llength [$block getInsts]] != $before_cells || [regexp {(Resized|Inserted) [1-9]} $second_repair]} {
     legalize_added 0
