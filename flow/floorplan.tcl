@@ -202,18 +202,79 @@ foreach inst [$block getInsts] {
   dict set side_of $inst [unit_side $inst]
   if {[dict get $side_of $inst] ne "band"} { lappend queue $inst }
 }
+# Each gate is walked back from every side whose registers it feeds. A gate
+# that feeds only one side joins it. A gate that feeds more than one goes
+# with the registers and ports that feed it, by count, since its output
+# then crosses once: taken by the first side to reach it (up to place-20),
+# the configuration queue's head decode, which feeds both the queue's own
+# clock gate enables and the egress, went east while its queue stayed west,
+# and an enable path crossed the die six times (cts-26: -162.2 ps, 1,120 ps
+# of it in the data path).
+set reached [dict create]
 for {set index 0} {$index < [llength $queue]} {incr index} {
   set inst [lindex $queue $index]
-  set side [dict get $side_of $inst]
+  set sides [expr {[dict exists $side_of $inst] ? [list [dict get $side_of $inst]] : [dict get $reached $inst]}]
   foreach iterm [$inst getITerms] {
     set net [$iterm getNet]
     if {![$iterm isInputSignal] || $net eq "NULL" || ![dict exists $driver_of $net]} continue
     set source [dict get $driver_of $net]
     if {[dict exists $side_of $source] || [[$source getMaster] isBlock]} continue
-    dict set side_of $source $side
-    lappend queue $source
+    set known [expr {[dict exists $reached $source] ? [dict get $reached $source] : {}}]
+    set grown [lsort -unique [concat $known $sides]]
+    if {$grown ne $known} {
+      dict set reached $source $grown
+      lappend queue $source
+    }
   }
 }
+# the side of an input port, or "" for a port on no side
+proc port_side {bterm} {
+  set name [string map {\\ ""} [$bterm getName]]
+  if {[string match s_axis_* $name]} { return west }
+  if {[string match m_axis_* $name] || [string match cmp_* $name]} { return east }
+  return ""
+}
+set shared 0
+dict for {inst sides} $reached {
+  if {[llength $sides] == 1} {
+    dict set side_of $inst [lindex $sides 0]
+    continue
+  }
+  incr shared
+  # registers and input ports feeding the gate, walked back through gates
+  set votes [dict create]
+  set seen [dict create $inst 1]
+  set walk [list $inst]
+  for {set step 0} {$step < [llength $walk] && $step < 400} {incr step} {
+    foreach iterm [[lindex $walk $step] getITerms] {
+      set net [$iterm getNet]
+      if {![$iterm isInputSignal] || $net eq "NULL"} continue
+      foreach bterm [$net getBTerms] {
+        set side [port_side $bterm]
+        if {$side ne ""} { dict incr votes $side }
+      }
+      if {![dict exists $driver_of $net]} continue
+      set source [dict get $driver_of $net]
+      if {[dict exists $seen $source] || [[$source getMaster] isBlock]} continue
+      dict set seen $source 1
+      if {[regexp {^(DFF|SDF)} [[$source getMaster] getName]]} {
+        if {[dict exists $side_of $source]} { dict incr votes [dict get $side_of $source] }
+      } else {
+        lappend walk $source
+      }
+    }
+  }
+  set best band
+  set most 0
+  foreach side $sides {
+    if {[dict exists $votes $side] && [dict get $votes $side] > $most} {
+      set best $side
+      set most [dict get $votes $side]
+    }
+  }
+  dict set side_of $inst $best
+}
+puts "floorplan: [dict size $reached] gates walked back from registers, $shared of them feed more than one side"
 foreach inst [$block getInsts] {
   set type [[$inst getMaster] getType]
   if {[string match CORE* $type] && $type ne "CORE_WELLTAP" && ![dict exists $side_of $inst]} {
