@@ -99,6 +99,11 @@ if {$route_step eq "global"} {
       lappend scan_inputs [string map {\\ ""} "[$inst getName]/SI"]
     }
   }
+  # The scan inputs keep more margin than repair_timing's: route-16 ended
+  # its global route at -7.7 ps of hold at FF and its detailed route at
+  # -14.4 ps, on five scan inputs, whose paths hold no gate that the ECO
+  # stage's threshold swaps could slow.
+  set scan_hold_margin 30
   set hold_cell [lindex [get_lib_cells */HB1xp67_ASAP7_75t_R] 0]
   set hold_step_ps 12.0
   set scan_fixes 0
@@ -106,12 +111,12 @@ if {$route_step eq "global"} {
     set short {}
     foreach name $scan_inputs {
       set slack [get_property [get_pins $name] slack_min]
-      if {$slack < $hold_margin} { lappend short [list $name $slack] }
+      if {$slack < $scan_hold_margin} { lappend short [list $name $slack] }
     }
     if {![llength $short]} break
     foreach entry $short {
       lassign $entry name slack
-      set count [expr {max(1, int(ceil(($hold_margin - $slack) / $hold_step_ps / $pass)))}]
+      set count [expr {max(1, int(ceil(($scan_hold_margin - $slack) / $hold_step_ps / $pass)))}]
       for {set step 0} {$step < $count} {incr step} {
         insert_buffer -buffer_cell $hold_cell -load_pins [get_pins $name] \
           -buffer_name hold_route_$scan_fixes -net_name hold_route_net_$scan_fixes
