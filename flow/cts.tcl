@@ -34,12 +34,12 @@ set flow(gate_enable_margin) 40
 set flow(clock_gate_cells_fast) {ICGx1_ASAP7_75t_L ICGx2_ASAP7_75t_L ICGx3_ASAP7_75t_L ICGx4_ASAP7_75t_L ICGx5_ASAP7_75t_L}
 # delay cells of the balancing and their delays (ps) at ss with a light load
 set flow(clock_delays) {HB4xp67_ASAP7_75t_L 70 BUFx2_ASAP7_75t_L 27}
-# The chains toggle at every edge, and most of them stand in front of clock
+# The chains toggle at every edge, and half of them stand in front of clock
 # gates, where the gates cannot stop them: on route-16 the 1,616 delay cells
 # drew 0.95 of the 2.11 mW of idle cell power, 0.78 mW of it in the 829 in
-# front of gates, and a BUFx2 takes about twice the energy of an HB4xp67 at
-# each edge for a third of its delay. The fast steps are therefore HB1xp67
-# (about 0.45 of a BUFx2's energy, Liberty at tt) wherever the pin at the
+# front of gates, and a BUFx2 takes 1.7 times an HB4xp67's internal energy
+# per cycle for under half its delay (Liberty at tt, light load). The fast
+# steps are therefore HB1xp67 (0.43 of a BUFx2's energy) wherever the pin at the
 # chain's end has at most this capacitance (fF): HB1xp67 then keeps 50 ps of
 # slew at ss on a clock gate's or a tap buffer's clock input (2.1 to 2.3 fF).
 set flow(clock_delay_light) {HB1xp67_ASAP7_75t_L 2.5}
