@@ -18,9 +18,9 @@ SCAN_REPORT := build/place/reports/scan_chains.txt
 PYTHON_KLAYOUT ?= $(if $(PYTHON_EXE),$(PYTHON_EXE),python3)
 
 .PHONY: cts route route-global eco finish views checks checks-selftest signoff \
-  check-no-slvt check-hold-buffers check-clock-slew check-power-ratio check-scan-shift check-four-state \
+  check-no-slvt check-hold-buffers check-clock-slew check-power-ratio check-scan-shift check-four-state check-views \
   selftest-no-slvt selftest-hold-buffers selftest-clock-slew selftest-power-ratio selftest-scan-shift \
-  selftest-four-state
+  selftest-four-state selftest-views
 
 # clock tree
 cts: build/cts/rob.odb
@@ -75,7 +75,18 @@ build/views/rob_ff.lib: build/views/rob_tt.lib
 	$(call run_logged,build/views/liberty_ff.log,env VIEW_STEP=liberty VIEW_CORNER=ff $(OPENROAD) flow/views.tcl)
 
 # project checks on the final layout
-checks: check-no-slvt check-hold-buffers check-clock-slew check-power-ratio check-scan-shift check-four-state
+checks: check-no-slvt check-hold-buffers check-clock-slew check-power-ratio check-scan-shift check-four-state \
+  check-views
+
+# the hand-off views opened as the top owner would: LEF pins against the GDS,
+# then the LEF and the SS timing model in a wrapper against flat timing
+check-views: build/views/rob_ff.lib
+	$(PYTHON_KLAYOUT) scripts/views/lef_gds_pins.py build/views/rob.lef build/views/rob.gds
+	@mkdir -p build/views/open
+	@env VIEW_STEP=block $(OPENROAD) scripts/views/open_views.tcl > build/views/open/block.log 2>&1; \
+	  status=$$?; grep '^open_views' build/views/open/block.log; exit $$status
+	@env VIEW_STEP=wrapper $(OPENROAD) scripts/views/open_views.tcl > build/views/open/wrapper.log 2>&1; \
+	  status=$$?; grep '^open_views' build/views/open/wrapper.log; cat build/views/open/wrapper.txt; exit $$status
 
 $(CHECKS_DIR)/cells.v: build/tech/tech.tcl scripts/checks/sim_cells.tcl $(wildcard rtl/macro_models/*.v)
 	tclsh scripts/checks/sim_cells.tcl build/tech $@
@@ -108,7 +119,7 @@ check-four-state: build/final/rob.v $(CHECKS_DIR)/cells.v
 
 # Each check must fail on a bad input: these targets pass only when it does.
 checks-selftest: selftest-no-slvt selftest-hold-buffers selftest-clock-slew selftest-power-ratio \
-  selftest-scan-shift selftest-four-state
+  selftest-scan-shift selftest-four-state selftest-views
 
 # $(call expect_failure,NAME,REASON,COMMAND): pass when COMMAND fails and
 # its output names the expected reason
@@ -153,6 +164,21 @@ selftest-scan-shift: build/final/rob.v $(CHECKS_DIR)/cells.v
 	perl -0pe 's/\.SI\([^()]*\)/.SI(1'"'"'b0)/' build/final/rob.v > $(CHECKS_DIR)/selftest/broken_chain.v
 	$(call expect_failure,scan_shift,SCAN_SHIFT FAIL:,tclsh scripts/checks/scan_shift.tcl $(CHECKS_DIR)/selftest/scan \
 	  $(CHECKS_DIR)/selftest/broken_chain.v $(CHECKS_DIR)/cells.v $(SCAN_REPORT))
+
+# the LEF with its first M4 pin moved 5 um up, then with clk_ts renamed to
+# a pin that the timing model does not have
+selftest-views: build/views/rob_ff.lib
+	@mkdir -p $(CHECKS_DIR)/selftest/views
+	perl -0pe 's/(LAYER M4 ;\s*RECT\s+[-0-9.]+ )([-0-9.]+)( [-0-9.]+ )([-0-9.]+)/$$1.($$2+5).$$3.($$4+5)/e' \
+	  build/views/rob.lef > $(CHECKS_DIR)/selftest/views/moved_pin.lef
+	$(call expect_failure,views_pins,no GDS label on its LEF shapes,$(PYTHON_KLAYOUT) scripts/views/lef_gds_pins.py \
+	  $(CHECKS_DIR)/selftest/views/moved_pin.lef build/views/rob.gds)
+	cp build/views/rob_ss.lib build/views/rob_func.sdc $(CHECKS_DIR)/selftest/views/
+	mkdir -p $(CHECKS_DIR)/selftest/views/open && cp build/views/open/block.txt $(CHECKS_DIR)/selftest/views/open/
+	perl -0pe 's/PIN clk_ts\n(.*?)END clk_ts\n/PIN spare_in\n$$1END spare_in\n/s' build/views/rob.lef \
+	  > $(CHECKS_DIR)/selftest/views/rob.lef
+	$(call expect_failure,views_model,LEF pins without a Liberty pin,env VIEW_STEP=wrapper \
+	  VIEWS_DIR=$(CHECKS_DIR)/selftest/views $(OPENROAD) scripts/views/open_views.tcl)
 
 # a stand-in with an output register that no reset reaches
 selftest-four-state:

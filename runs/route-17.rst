@@ -1,0 +1,137 @@
+Route-16's causes: the west-edge pile-up, the ECO's reroute, the grid, and a die-crossing enable
+===============================================================================================
+
+This record follows the faults that route-16 (runs/route-16.rst) left and
+the runs that took them apart. All figures are at SS 0.63 V 100 C for setup
+and FF for hold, in ps, with the SRAMs on typical-only views derated by 10%.
+Runs came from scratch builds at eight threads (ten for routing and ECO):
+place-20, cts-26 and route-17 in one build, place-21 on in another, and the
+probes of route-16's databases in a third.
+
+The pile-up at the west region's east edge
+------------------------------------------
+
+542 of route-16's 667 routing markers lay in one 5.5 x 10 um box at
+x 80 to 86 um, y 70 to 80 um. Cell area in 5 um bins there (query of the
+databases, x 80 to 85 um):
+
+==============  ===========  ==========  ===========
+y (um)          global       placed      after tree
+==============  ===========  ==========  ===========
+75 to 80        42%          99%         99%
+70 to 75        40%          95%         95%
+65 to 70        36%          88%         89%
+60 to 65        32%          77%         78%
+==============  ===========  ==========  ===========
+
+Global placement had left it at about 40%; the pile came with the first
+legalization. The cells there after placement were band cells
+(``cell_data`` and ``grant_onehot`` registers, repair buffers) that global
+placement had put at x 87.10 um, the band region's west edge, or over the
+first slice macro (x 96 um). The band's region reaches over the macro rows,
+which have no rows of sites, and legalization ran after the regions had
+been removed, so those cells went to the nearest rows: the west region's
+last ones (x 85.6 um).
+
+From 506b571 the first legalization runs with the regions in place. On
+place-19's global placement it moved 1,799 cells more than 5 um (at most
+25 um, wire length +4%), and no 5 um bin of the west region's east edge
+came out above 53%; the band cells went to the band's rows between the
+macro rows (51 to 70% in the bins at x 85 to 90 um, y 90 to 115 um, which
+hold 3 um of band rows each).
+
+place-20 is place-19's global placement legalized so: setup -31.0 ps on
+ideal clocks (place-19: -1.3 ps), with 155 tracker endpoints failing and
+the worst path into ``rd_slot``, whose register now sits in the band rather
+than at the west region's edge.
+
+The enable path that crossed the die six times
+----------------------------------------------
+
+cts-26 (place-20's tree) ended at -162.2 ps (TNS -3,674 ps; cts-24 on
+place-19: -101.3 ps), and its 16 worst endpoints were clock gate enables:
+four gates of the configuration queue's data (``u_config.entry_data_q``,
+-162.2 to -150.6 ps) and seven copies of the ``m_axis_tdata`` gate (-106.0
+to -91.0 ps). Their paths start at ``u_config.head_q`` and spend 1,120 ps in
+the data path. Placed (query of cts-26's database), their gates alternate
+between x 81 to 85 um (west region) and x 270 um (east region) three times:
+the head decode feeds both the queue's own enables and the egress, and the
+floorplan script had given each gate to the first region whose registers
+it reached, which for these was the east one.
+
+From 7712d05 a gate reached from more than one region goes with the
+registers and input ports that feed it, by count. 82 gates feed more than
+one region; the ten gates of that path all go west now (floorplan query of
+the new assignment). place-21 and its tree are the first placement with it.
+
+Detailed routing cannot mend what global routing left
+------------------------------------------------------
+
+route-16's ECO round (repair_design, setup and hold repair, legalization of
+the new cells, their nets' wires removed, incremental global route,
+detailed route) was run again without the global route of its own that
+54ea2c0 had added. Its detailed route still began with track assignment
+over all 712,048 guides and reached 21,940 violations at 70% of its first
+iteration, against 11,393 at the same point of route-16's own route. It
+was stopped. A round that adds or resizes cells on this design is a new
+detailed route.
+
+Two changes follow. The repairs on global-route parasitics keep margins
+(a50bef5: 30% on slew, 20% on capacitance), and the scan inputs' delay
+cells 30 ps of hold margin (e30ba0c), where route-16 missed by 14.4 ps on
+five scan inputs once routed. The ECO stage swaps threshold voltages only
+(7712d05, 5742304): the kit's RVT and LVT cells have the same size and the
+same pin and obstruction shapes on every routing layer (their LEFs differ
+only in the threshold layers, compared for all 212 cells), so the routed
+wires stay valid. On route-16's routed database:
+
+::
+
+   before: ss setup_wns_ps -163.2 setup_tns_ps -61743.5; ff hold_worst_ps -14.4
+   setup round 1: 404 cells to LVT, 821 endpoints still failing
+   setup round 6: 13 cells to LVT, 574 endpoints still failing
+   hold round 1: 3 cells to RVT, 5 endpoints still failing
+   after:  ss setup_wns_ps -109.5 setup_tns_ps -14987.5; ff hold_worst_ps -14.4
+
+The first attempts of this stage stopped the session: walking paths found
+before a swap (freed by it) aborted, and a fast library's cell given to
+``replace_cell`` left the slow corner at -1,485.8 ps. A round now gathers
+its cells before swapping and takes the slow corner's library cell.
+
+The grid
+--------
+
+route-16 dropped 2.65% on VDD and 2.80% on VSS (limit 2.5%), worst at the
+two flow-table SRAMs on the east edge. With the M8 and M9 straps every
+36 um, the only M7 strap over each of those macros runs at its west edge
+and the nearest M8 straps pass up to 17 um from its middle. Run irtest
+rebuilt the grid on route-16's final database (pdngen with the grid of
+flow/pdn.tcl, everything else unchanged) and ran sign-off's ir check alone
+on it:
+
+==============================  ==========  ==========
+M8 and M9 pitch                 worst drop  where
+==============================  ==========  ==========
+36 um (the grid rebuilt as it   2.80%       flow-table SRAM, 294.0, 181.2 um
+was: route-16's figure again)
+18 um                           1.82%       
+==============================  ==========  ==========
+
+From 07197c1 the straps run every 18 um. M8 and M9 carry no signal, so
+the pitch costs no routing.
+
+Idle power in the balancing chains
+----------------------------------
+
+route-16's idle run drew 2.110 mW of standard-cell power against 14.004 mW
+at full load (15.1%, limit 15%). By instance (report_power on the idle
+activity, route-16's final database and typical SPEF), 0.95 mW went into
+the 1,616 balancing delay cells, 0.78 mW of it into the 829 that stand in
+front of clock gates (464 gates, 360 of them driving registers directly),
+where the gates cannot stop them. A chain ends in a BUFx2, which at TT
+takes 1.7 times an HB4xp67's internal energy per cycle (Liberty at TT,
+light load) for under half its delay.
+From ff53ac1 the fast steps are HB1xp67 where the pin at the chain's end
+has at most 2.5 fF (a gate's or tap buffer's clock input: about 50 ps of
+slew at SS). cts-26 is the first tree built so; its idle power is measured
+on the routed layout (below).
