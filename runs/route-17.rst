@@ -135,3 +135,45 @@ From ff53ac1 the fast steps are HB1xp67 where the pin at the chain's end
 has at most 2.5 fF (a gate's or tap buffer's clock input: about 50 ps of
 slew at SS). cts-26 is the first tree built so; its idle power is measured
 on the routed layout (below).
+
+The views, opened as the top owner would
+----------------------------------------
+
+On route-16's views (scratch build; its final database is the routed one,
+not ECO'd), two new scripts (6f6cc86) read them as a top owner:
+
+* ``scripts/views/lef_gds_pins.py``: every one of the LEF's 656 pins has
+  its label, its pin shape (datatype 251, equal to the LEF rectangle) and a
+  wire of its layer in the GDS, and the GDS has no other label. PASS in
+  12 s. With the first M4 pin moved 5 um in a copy of the LEF it fails
+  (``no GDS label on its LEF shapes``).
+* ``scripts/views/open_views.tcl``: the kit's technology LEF, rob.lef and
+  rob_ss.lib read into a new session, a wrapper netlist with one ``rob``
+  on the top's ports, clocks propagated (the model carries the block's
+  insertion as min and max clock tree paths: 316 and 501 ps at SS), and the
+  integration notes' budgets counted from the reference register's clock
+  arrival that flat timing gives (592 ps late, 501 ps early at SS). The
+  LEF, the model and the wrapper agree on 654 signal pins. With ``clk_ts``
+  renamed in a copy of the LEF it fails (``LEF pins without a Liberty
+  pin``).
+
+Slack of each port group at SS (ps), through the model and flat (the
+final database with its SPEF and the functional SDC):
+
+::
+
+   group       ports  setup_model setup_flat hold_model hold_flat
+   s_axis_in    258     -122.1       -0.2      200.6      42.3
+   ready_in       2     -111.3       -0.8      209.0      52.2
+   s_axis_out     1      563.6      362.0      152.5     227.7
+   m_axis_out   258      528.1      324.8       62.2     141.6
+   cmp_out       65      243.8       32.2      170.1     177.8
+
+The model is pessimistic where the flat check is tight for input setup and
+output hold, but up to 211 ps optimistic for output setup and 158 ps for
+input hold, so a top timed with it against these budgets could pass what
+the block misses. The wrapper check fails on that (10 ps allowed). Not
+resolved: either the model's single insertion per clock stands for
+registers whose arrivals spread over 300 ps, or the budgets need another
+reference than the one flat timing uses; the integration notes say nothing
+yet about how a top owner should apply the budgets to the model.
