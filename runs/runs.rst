@@ -74,6 +74,11 @@ cts-24      c1d5959     cts        -101.3  -1,573     10.0   n/a       n/a    8,
 cts-25      c1d5959+    cts        -112.4  -6,045     10.0   n/a       n/a    8,088      n/a     n/a
 route-16    c1d5959     global     -56.7   -1,191     -7.7   0         n/a    n/a        n/a     n/a
 route-16    c1d5959     detail     -163.2  -61,744    -14.4  0         667    n/a        n/a     n/a
+place-20    ff53ac1-    placement  -31.0   -1,255     -9.4   n/a       n/a    7,927      50,259  53.6%
+cts-26      ff53ac1-    cts        -162.2  -3,674     10.0   n/a       n/a    8,032      n/a     n/a
+route-17    a50bef5-    global     -231.7  -14,440    -41.1  0         n/a    n/a        n/a     n/a
+place-21    e30ba0c     placement  -19.8   -19.8      -9.0   n/a       n/a    7,985      50,487  53.7%
+cts-27      e30ba0c     cts        -75.6   -236       10.0   n/a       n/a    8,094      n/a     n/a
 ==========  ==========  =========  ======  =========  =====  ========  =====  =========  ======  ======
 
 Cells count placed standard cells without the taps (9,361, and 9,421 from
@@ -147,6 +152,13 @@ run at four threads from a scratch build. place-19 is the RTL of 4694cc7
 route-16 its tree and global route with the scripts of c1d5959, and cts-25
 a trial of copying the gates with a tight enable into groups of twelve (the
 plus), not kept (runs/route-16.rst).
+place-20 is place-19's global placement with the first legalization inside
+the regions (506b571), cts-26 its tree with the HB1xp67 fast steps
+(ff53ac1) and route-17 its global route with the repair margins of a50bef5;
+the minus: place-19's floorplan and grid (runs/route-17.rst). place-21 and
+cts-27 are the flow of e30ba0c from the floorplan on (the new assignment of
+shared gates and the 18 um grid), with synthesis from the same inputs as
+place-19. All from scratch builds.
 
 Records
 -------
@@ -181,3 +193,4 @@ Records
    place-16
    cts-19
    route-16
+   route-17

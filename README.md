@@ -21,78 +21,75 @@ left (runs/route-16.rst).
 
 ## State
 
-The design is **not signed off**. The first detailed route of the 3:2
-floorplan (route-16, commit c1d5959's flow, from a global route without
-overflow) left 667 markers after its eight iterations, 542 of them in one
-5.5 x 10 um box at the west region's east edge, and setup at SS -163.2 ps
-on extracted parasitics (TNS -61,744 ps; global route: -56.7 ps), with
-1,165 pins over the slew limit behind weak tracker flops whose nets came
-out longer than their global routes. The ECO round (with slew repair from
-387b284) was stopped in its detailed route, which reworked far more than
-the nets it touched (runs/route-16.rst). `make signoff` ran on
-route-16's scratch build (not a clean checkout, so not recorded): SIGNOFF
-FAIL, with setup -163.3 ps, hold -14.4 ps, clock slew at TT 253.8 ps, IR
-drop 2.65% and 2.80%, 41 DRC markers and 58 shorts open; the rows in
-`signoff/pending` now give route-16's figures, the power ratio (15.1%
-against 15%) among them.
-runs/signoff.csv is still route-9's full sign-off on the square core
-(commit 78d488b).
+The design is **not signed off**. No run of the current flow has reached
+sign-off yet; the last full sign-off of a routed layout is route-16's, on a
+scratch build (SIGNOFF FAIL: setup -163.3 ps, hold -14.4 ps, clock slew at
+TT 253.8 ps, 1,165 slew pins, IR drop 2.65% and 2.80%, 41 DRC markers, 58
+shorts and 667 routing markers open; `signoff/pending` gives each item's
+figure and cause). runs/signoff.csv is still route-9's recorded sign-off on
+the square core (commit 78d488b).
+
+What route-16 left, and what the flow now does about it
+(runs/route-17.rst):
+
+- Routing markers, DRC and shorts: 542 of the 667 markers lay where the
+  first legalization had packed band cells into the west region's last
+  rows (99% of cell area in 5 um bins). The first legalization keeps the
+  placement regions since 506b571; on place-19's global placement no bin of
+  that edge is above 53%. No detailed route has run on it yet.
+- Setup: route-16's worst paths were behind weak flops whose routed nets
+  came out longer than their global routes, and a configuration-queue
+  enable path crossed the die six times, because the floorplan script gave
+  gates that feed both the west and the east units to the east. Since
+  7712d05 such gates go with the registers that feed them: the tree stage
+  on the new floorplan (cts-27) ends at -75.6 ps (TNS -236 ps) against
+  -162.2 ps (TNS -3,674 ps) on the old one (cts-26). The repairs on
+  global-route parasitics keep 30% of slew and 20% of capacitance margin
+  (a50bef5).
+- ECO: a round that adds cells and routes them rerouted every net of the
+  design, so the stage now swaps threshold voltages only (same cell shapes,
+  no routing). On route-16's routed database it takes setup from -163.2 to
+  -109.5 ps (TNS -61,744 to -14,988 ps).
+- Hold: the five scan inputs that route-16 missed by up to 14.4 ps get
+  their delay cells with 30 ps of margin at global route (e30ba0c).
+- IR drop: the M8 and M9 straps run every 18 um (07197c1). route-16's
+  final database with only the grid rebuilt so drops 1.82% in sign-off's ir
+  check (2.80% with the old grid rebuilt the same way).
+- Idle power: half the balancing delay cells stood in front of clock gates
+  and drew 0.78 of the 2.11 mW of idle cell power; their fast steps are
+  HB1xp67 on light clock pins since ff53ac1 (not yet measured on a routed
+  layout).
+
+Runs of this flow so far: place-20, cts-26 and route-17 (the fenced
+legalization on place-19's global placement with the old floorplan and
+grid; global route: no overflow, setup -231.7 ps, hold -41.1 ps at FF, worst
+path into `rd_slot` behind an SDFHx1 whose net the last global route made
+longer after the last repair), and place-21 and cts-27 (the flow of
+e30ba0c from the floorplan on, synthesis as for place-19 from the same
+inputs). These are scratch builds, not a clean checkout.
 
 RTL: frozen at commit 25d4b00, changed at 17b7658 for the idle power and at
 b8fd96a, where the tracker entries reset from the registered
-`gate_reset_q` so that no clock gate's enable waits for the reset tree
-(bench 16 of 16, coverage 98.1% lines and 98.4% branches, mutants 28 of 30
-and 19 of 20 with the same three survivors, `signoff --only
-lock,design,bench,coverage,mutants` on that RTL), and at 4694cc7, where the buffer write enable no longer waits for the release at
-the W edge (design review F1; bench 16 of 16, coverage 98.1% and 98.4%,
-mutants 28 of 30 and 19 of 20, the same three survivors; on 4694cc7 the
-tracker's is listed under case 0's name, since synthesis merges the fresh
-terms of cases 0 and 1 into one net and the stuck-at lands on case 1's
-gate; the same stuck-at made by hand in case 0 fails the bench in
-reset_core). The invariant assertions
-came back at 25cac9f.
+`gate_reset_q` so that no clock gate's enable waits for the reset tree,
+and at 4694cc7, where the buffer write enable no longer waits for the
+release at the W edge (design review F1). On 4694cc7: bench 16 of 16,
+coverage 98.1% lines and 98.4% branches, mutants 28 of 30 and 19 of 20 with
+the same three survivors (`signoff --only
+lock,design,bench,coverage,mutants`; the tracker's survivor is listed under
+case 0's name, since synthesis merges the fresh terms of cases 0 and 1).
+The invariant assertions came back at 25cac9f.
 
 Floorplan: the 3:2 rectangle of the requirements, die 304.56 x 204.12 um
-(62,166 um2), core 300.24 x 199.80 um, 52.0% at floorplan. The buffer rows
-sit east of the middle; three placement regions keep the units that move no
-cell data beside the rows during global placement, and since ee843b1 the
-output registers join their edge's region (they had stayed in the band
-behind the inverter after the scan flop's QN). Regions cut to the band and
-to the height between the flow macros (fa7e23f, place-16 and place-17)
-overflowed the global route at the band's mouths and were given up again
-at 59d589d. place-18 (that floorplan) places with setup -20.7 ps at SS on
-ideal clocks (place-15: -95.9 ps). The M8 and M9 straps
-now run every 36 um, so the outermost M9 pair lies over the east flow-table
-SRAMs (route-9's worst IR drop was at the north-east one); no drop has
-been measured on it yet.
+(62,166 um2), core 300.24 x 199.80 um, 52.0% at floorplan, buffer rows east
+of the middle, three placement regions during global placement (west:
+ingress, tracker, arbiter, hole timer, configuration; east: egress, flow
+table and the output registers; the band between). Clock tree: the
+specification's planned tree (trunk from the pin in 40 um tiles, gates
+sized by load and enable slack, gate copies, no dummy loads, balancing
+delay cells, macro clocks 60 ps early).
 
-Clock tree: the flow builds the specification's planned tree since 9b91e33
-(trunk from the pin in 40 um tiles, gates sized by their load, gate copies
-by location and load count, no dummy loads, balancing delay cells as high
-in the tree as they go, macro clocks 60 ps early in passes). On place-18
-(cts-22) it has 2,426 buffers and delay cells beside 736 gates (route-9's
-script: 5,550 on place-15), 68.0 ps of skew at SS, insertion 432 ps at SS
-on average, hold buffers 0.29%. The routing stage's global step on it
-(route-15) leaves 112 overflow and setup -91.2 ps on global-route
-parasitics (runs/cts-19.rst). cts-22 and route-15 ran from a scratch
-checkout whose region boxes are those of 59d589d, with the tree and
-routing scripts of d8f60a0, which 59d589d keeps.
-
-Since 4694cc7 the buffer write enable no longer waits for the release at
-the W edge (design review F1), and place-19 places with setup -1.3 ps on
-ideal clocks. From c1d5959 gates with a tight enable keep to ICGx1 to
-ICGx5, whose enable setup is 40 ps shorter than ICGx8DC's. cts-24 on
-place-19 has 53.0 ps of skew at SS and setup -101.3 ps (TNS -1,573 ps,
-a configuration-queue path that crosses the die twice). With 30 extra
-global-route iterations in place of 3 (0fa8667), route-16's global route
-has no overflow, setup -56.7 ps on global-route parasitics (TNS -1,191
-ps, the arbiter's 64-way select into `rd_slot`) and hold -7.7 ps at FF
-(runs/route-16.rst).
-
-CI (`bash .ci/run` in a fresh clone, with an empty HOME) places without
-timing-driven net weights; the full flow keeps them. CI passed at commit
-e7d9a18 in 10 minutes (624 s, run beside a detailed route); the commits
-after it change the ECO stage, which CI does not run, and documents.
+CI (`bash .ci/run` in a fresh clone with an empty HOME) passed at commit
+a5766e7 in 8 min 54 s; it places without timing-driven net weights.
 
 ## Targets and results
 
@@ -165,10 +162,13 @@ Known weaknesses:
   placement cannot act on the regions and is off. The placer also counts
   every partial blockage into every region's fixed area, so the channel
   blockages are taken off for global placement (runs/place-16.rst).
-- Global routing still overflows by 112 after repair (route-15), in the
-  west region at x 20 to 60 um, so detailed routing has not started on the
-  3:2 floorplan. Without the channel blockages during global placement,
-  171 cells (24.7 um2) went into the pin channels (place-18).
+- The routing stage's last global route, after the last repair, is not
+  repaired again: on route-17 it left `hole_lost[47]` (an SDFHx1) driving
+  22.6 fF at 360 ps of slew, the worst path (-231.7 ps). Repairing inside
+  an incremental global route stopped with GRT-0183 (heap underflow) in a
+  probe on route-17's database. Without the channel blockages during
+  global placement, 171 cells (24.7 um2) went into the pin channels
+  (place-18).
 - The tree builds only the trees of 40 um tiles with more than 24 loads;
   the rest of the tree is the script's own. The tree builder left 5 gate
   copies' clock pins unconnected once (cts-20, 163 registers unclocked);
@@ -178,13 +178,11 @@ Known weaknesses:
 - The balancing leaves the registers above its target (the 95% point) as
   they are: 68.0 ps of skew at SS after cts-22. Launch registers in that
   tail cost setup, as ``rd_req`` does below.
-- The W stage's write enable ends at the macros' enable pins, not at a
-  flop (design review F1). The arbiter's ``rd_req`` reaches ``ce_in``
-  through the release and write-enable logic and is the worst path of
-  cts-21 (-126.6 ps) and route-14 (-111.9 ps): about 1,000 ps of logic and
-  wire, with the macro clock 60 ps before the mean of its drivers and
-  ``rd_req``'s clock after it; -91.2 ps on route-15. Registering the
-  enables at the banks, as the review names, is the remaining fix.
+- The arbiter's grant into `rd_slot`, `rd_source` and `rd_req` is the
+  worst path once the configuration queue's enables are local: from
+  `hole_lost[47]` on route-17's global route (-231.7 ps), from
+  `record_credit` at the tree stage of place-21 (cts-27, -75.6 ps; every
+  clock gate enable there has slack, the least +15.8 ps).
 - ``m_axis_tready`` selects the next beat of all 256 ``m_axis_tdata``
   registers; with those registers in the east region (ee843b1) the path has
   39.9 ps to spare at placement, against -95.9 ps on place-15.
@@ -193,17 +191,18 @@ Known weaknesses:
   from the start. The routing stage is split into global and detailed
   steps with a database each, and stops before detailed routing when the
   global route overflows.
-- The ECO stage's repair stopped on RSZ-0074 in route-7 and route-9 and
-  passed the database on unchanged; the cause is not known. The stage now
-  routes globally in its own session before repair and, on RSZ-0074, keeps
-  the named net as it is and repairs again; neither has run on a routed
-  database yet.
+- The ECO stage only swaps threshold voltages. It cannot add a buffer: a
+  detailed route after adding or resizing cells rerouted every net
+  (route-16), so slew misses and hold misses on paths without an LVT gate
+  stay as the routing stage leaves them.
 - The first detailed-placement step of place-15 stopped in its size report
   with a Tcl error that the rerun did not repeat; the cause was not found.
-- IR drop was worst at the north-east flow-table SRAM in the die's corner on
-  route-9. The M8 and M9 straps now run every 36 um with the outermost M9
-  pair over the east SRAMs (fa7e23f); the drop of that grid has not been
-  measured.
+- The 18 um grid's drop (1.82%) is measured on route-16's layout with the
+  grid rebuilt, not yet on a layout that the flow built with it.
+- The hand-off timing model does not agree with flat timing: through the
+  SS model in a wrapper, against the port budgets, output setup reads up to
+  211 ps and input hold 158 ps better than flat timing on route-16's views
+  (scripts/views/open_views.tcl fails on it; runs/route-17.rst).
 - The SDC sets no clock-path transition limit, so the own clock_slew check
   has nothing to judge; sign-off's clock check holds clock pins to 60 ps at
   the typical corner.
