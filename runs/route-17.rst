@@ -149,13 +149,12 @@ not ECO'd), two new scripts (6f6cc86) read them as a top owner:
   (``no GDS label on its LEF shapes``).
 * ``scripts/views/open_views.tcl``: the kit's technology LEF, rob.lef and
   rob_ss.lib read into a new session, a wrapper netlist with one ``rob``
-  on the top's ports, clocks propagated (the model carries the block's
-  insertion as min and max clock tree paths: 316 and 501 ps at SS), and the
-  integration notes' budgets counted from the reference register's clock
-  arrival that flat timing gives (592 ps late, 501 ps early at SS). The
-  LEF, the model and the wrapper agree on 654 signal pins. With ``clk_ts``
-  renamed in a copy of the LEF it fails (``LEF pins without a Liberty
-  pin``).
+  on the top's ports, clocks propagated, the block's derates applied to the
+  model as to any cell, and the integration notes' budgets counted from the
+  reference register's clock arrival as the functional SDC applies it at SS
+  (``u_egress.slot_q[1117]``: 441.1 ps late, 377.4 ps early). The LEF, the
+  model and the wrapper agree on 654 signal pins. With ``clk_ts`` renamed
+  in a copy of the LEF it fails (``LEF pins without a Liberty pin``).
 
 Slack of each port group at SS (ps), through the model and flat (the
 final database with its SPEF and the functional SDC):
@@ -163,17 +162,19 @@ final database with its SPEF and the functional SDC):
 ::
 
    group       ports  setup_model setup_flat hold_model hold_flat
-   s_axis_in    258     -122.1       -0.2      200.6      42.3
-   ready_in       2     -111.3       -0.8      209.0      52.2
-   s_axis_out     1      563.6      362.0      152.5     227.7
-   m_axis_out   258      528.1      324.8       62.2     141.6
-   cmp_out       65      243.8       32.2      170.1     177.8
+   s_axis_in    258       28.7       -0.2       77.2      42.3
+   ready_in       2       39.5       -0.8       85.6      52.2
+   s_axis_out     1      377.8      362.0      242.8     227.7
+   m_axis_out   258      340.6      324.8      156.9     141.6
+   cmp_out       65       48.0       32.2      259.4     177.8
 
-The model is pessimistic where the flat check is tight for input setup and
-output hold, but up to 211 ps optimistic for output setup and 158 ps for
-input hold, so a top timed with it against these budgets could pass what
-the block misses. The wrapper check fails on that (10 ps allowed). Not
-resolved: either the model's single insertion per clock stands for
-registers whose arrivals spread over 300 ps, or the budgets need another
-reference than the one flat timing uses; the integration notes say nothing
-yet about how a top owner should apply the budgets to the model.
+The first reading was far off (output setup up to 211 ps better through
+the model) for two faults of the script, both fixed before the figures
+above: it took the reference register from the views' resolved SDC, which
+was written at TT, where another register sits at the mean (592 against
+441 ps at SS), and it left the model without the block's derates. What is
+left: the model reads every output group 15.8 ps better than flat timing,
+input setup 29 to 40 ps better (the worst input path ends at a clock gate's
+enable) and hold 15 to 82 ps better (``cmp_out`` the most). The wrapper
+check fails on that (10 ps allowed), so a top timed with the model needs
+that margin or a model that keeps it; not resolved.
