@@ -116,22 +116,40 @@ sequence numbers, because the protocol cannot detect that.
 Hand-off views
 --------------
 
-=====================  ==================================================  ===================
-View                   Content                                             Status
-=====================  ==================================================  ===================
-GDS                    full layout of ``rob``                              route-7, not clean
-LEF abstract           outline, pins, M1 to M9 obstructions, M9 supply     route-7, not clean
-                       straps
-Liberty timing model   ``func`` mode at the slow and fast corners          route-7, not clean
-netlist                Verilog, after scan insertion                       route-7, not clean
-SPEF                   extracted parasitics of the routed block            route-7, not clean
-SDC                    ``func`` and ``shift`` constraints of the block     route-7, not clean
+=====================  ==================================================  ====================
+View                   Content                                             Last built
+=====================  ==================================================  ====================
+GDS                    full layout of ``rob``                              route-16, not clean
+LEF abstract           outline, pins on their edges and layers, M1 to M7   route-16, not clean
+                       obstructions, M9 supply straps
+Liberty timing model   ``func`` mode at SS, TT and FF, one session each    route-16, not clean
+netlist                Verilog, after scan insertion                       route-16, not clean
+SPEF                   extracted parasitics of the routed block, one per   route-16, not clean
+                       corner (one extraction rule set)
+SDC                    ``func`` and ``shift`` constraints as timed on the  route-16 (``func``)
+                       layout, reference pins and numbers resolved
 technology set-up      script that builds the set-up without SLVT          scripts/make_tech.tcl
-=====================  ==================================================  ===================
+=====================  ==================================================  ====================
 
-`make views` builds these views (build/views/), at the slow, typical and
-fast corners. Route-7's layout still has routing violations and misses
-timing (see the README), so its views serve trial integration only.
+`make views` builds these views (build/views/) from the final database. The
+``shift`` SDC view is new and has been written once, from route-16's
+database in a probe, not yet by a flow run. No routed layout is clean yet
+(see the README), so the views serve trial integration only.
+
+Using the timing model. The model's arcs include the block's clock
+insertion, and it carries the insertion's range as minimum and maximum
+clock tree paths (316 and 501 ps at SS on route-16); time it with the
+clock propagated and with the top's derates applied to it as to any cell.
+The port budgets above count from the block's reference register, whose
+clock arrives 441.1 ps (late) and 377.4 ps (early) after the ``clk_core``
+pin at SS on route-16, so at the top an input budget of 530 ps is an input
+delay of 441.1 + 530 ps from the clock at the pin and an output budget of
+470 ps an output delay of 470 - 441.1 ps. Timed so in a wrapper
+(``make check-views``), the route-16 model reads 15.8 ps better than flat
+timing on every output group, 29 to 40 ps better on input setup and 15 to
+82 ps better on hold: keep that margin at the top until the model is
+corrected. The LEF's 656 pins match the GDS's labels, pin shapes and wires.
+The SRAMs have typical views only, so every arc through them is an estimate.
 
 Power and IR drop
 -----------------

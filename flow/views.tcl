@@ -1,5 +1,6 @@
 # Hand-off views of rob, one session a step (from the project root):
-#   VIEW_STEP=abstract openroad -exit flow/views.tcl           LEF, netlist, SDC, SPEF, GDS
+#   VIEW_STEP=abstract openroad -exit flow/views.tcl           LEF, netlist, func SDC, SPEF, GDS
+#   VIEW_STEP=shift_sdc openroad -exit flow/views.tcl          shift SDC
 #   VIEW_STEP=liberty VIEW_CORNER=ss openroad -exit flow/views.tcl   timing model of one corner
 # With several corners loaded, every timing model gets the slow corner's
 # clock to output, which hides hold at the top, so each corner has a session.
@@ -57,6 +58,20 @@ if {$step eq "abstract"} {
   read_spef $out/${top}_tt.spef
   write_sdc -no_timestamp $out/${top}_func.sdc
 
+} elseif {$step eq "shift_sdc"} {
+
+  # the shift mode's constraints, resolved the same way, in a session of
+  # their own
+  foreach lib $tech(libs_tt) {
+    read_liberty $lib
+  }
+  suppress_message STA 1212
+  read_db $build/final/$top.odb
+  read_spef $out/${top}_tt.spef
+  set ::clock_tree_built 1
+  read_sdc constraints/rob_shift.sdc
+  write_sdc -no_timestamp $out/${top}_shift.sdc
+
 } elseif {$step eq "liberty"} {
 
   set corner $::env(VIEW_CORNER)
@@ -79,5 +94,5 @@ if {$step eq "abstract"} {
   write_timing_model -library_name ${top}_$corner -cell_name $top $out/${top}_$corner.lib
 
 } else {
-  error "views: step must be abstract or liberty, not '$step'"
+  error "views: step must be abstract, shift_sdc or liberty, not '$step'"
 }

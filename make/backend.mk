@@ -67,7 +67,9 @@ build/views/inputs.sha: FORCE build/final/rob.gds
 	$(call content_stamp,$(VIEWS_INPUTS),)
 build/views/rob.lef: build/views/inputs.sha
 	$(call run_logged,build/views/abstract.log,env VIEW_STEP=abstract $(OPENROAD) flow/views.tcl)
-build/views/rob_ss.lib: build/views/rob.lef
+build/views/rob_shift.sdc: build/views/rob.lef
+	$(call run_logged,build/views/shift_sdc.log,env VIEW_STEP=shift_sdc $(OPENROAD) flow/views.tcl)
+build/views/rob_ss.lib: build/views/rob_shift.sdc
 	$(call run_logged,build/views/liberty_ss.log,env VIEW_STEP=liberty VIEW_CORNER=ss $(OPENROAD) flow/views.tcl)
 build/views/rob_tt.lib: build/views/rob_ss.lib
 	$(call run_logged,build/views/liberty_tt.log,env VIEW_STEP=liberty VIEW_CORNER=tt $(OPENROAD) flow/views.tcl)
