@@ -67,6 +67,8 @@ set flow(route_congestion_iterations) 30
 # route of its own), so the margin goes in here.
 set flow(route_slew_margin) 30
 set flow(route_cap_margin) 20
+# rounds of slew repair and routing after the timing repair
+set flow(route_final_rounds) 3
 
 if {$route_step eq "global"} {
   # global route
@@ -156,12 +158,20 @@ if {$route_step eq "global"} {
   # tracker register drove 34.9 fF through them unbuffered (550 ps of slew,
   # the worst setup path). Slew and capacitance are repaired again on these
   # routes, and if that changed the netlist everything is routed once more.
-  set before_cells [llength [$block getInsts]]
+  # Each new route moves some nets again: on route-17 one such round left
+  # `hole_lost[47]` (an SDFHx1) driving 22.6 fF at 360 ps of slew, the
+  # worst path (-231.7 ps). On route-17's database a second round took the
+  # slew and capacitance violators from 64 to 18 and setup from -195.8 to
+  # -163.6 ps (a probe, not this script), so the round repeats up to
+  # flow(route_final_rounds) times while repair still changes something.
   set delay_cells [get_lib_cells */HB*]
-  set_dont_use $delay_cells
-  tee -variable second_repair "repair_design -slew_margin $flow(route_slew_margin) -cap_margin $flow(route_cap_margin)"
-  unset_dont_use $delay_cells
-  if {[llength [$block getInsts]] != $before_cells || [regexp {(Resized|Inserted) [1-9]} $second_repair]} {
+  for {set round 1} {$round <= $flow(route_final_rounds)} {incr round} {
+    set before_cells [llength [$block getInsts]]
+    set_dont_use $delay_cells
+    tee -variable second_repair "repair_design -slew_margin $flow(route_slew_margin) -cap_margin $flow(route_cap_margin)"
+    unset_dont_use $delay_cells
+    if {[llength [$block getInsts]] == $before_cells && ![regexp {(Resized|Inserted) [1-9]} $second_repair]} break
+    puts "route: final repair round $round changed the netlist, routing again"
     legalize_added 0
     global_route -congestion_iterations $flow(route_congestion_iterations) -allow_congestion
     estimate_parasitics -global_routing

@@ -92,14 +92,39 @@ module rob_arbiter #(
   end
 
   // winner source and slot
+  // Each group's own pick gives its slot, skip flag and index within the
+  // group while the group itself is being chosen; the chosen group then
+  // selects one of eight. A single 64-way select after the winner vector put
+  // seven OR levels behind the group choice, the worst path of the tree
+  // stage (cts-27: record_credit to rd_slot, -75.6 ps). The winner is one-hot
+  // or zero, so both give the same values.
+  logic [GROUPS-1:0][7:0]       local_pick;
+  logic [GROUPS-1:0][3:0]       local_slot;
+  logic [GROUPS-1:0][2:0]       local_index;
+  logic [GROUPS-1:0]            local_skip;
+
+  always_comb begin
+    for (int g = 0; g < GROUPS; g++) begin
+      local_pick[g] = use_masked ? local_masked[g] : local_any[g];
+      local_slot[g] = '0;
+      local_index[g] = '0;
+      local_skip[g] = 1'b0;
+      for (int i = 0; i < 8; i++) begin
+        local_slot[g] = local_slot[g] | (slot_padded[8 * g + i] & {4{local_pick[g][i]}});
+        local_index[g] = local_index[g] | (3'(i) & {3{local_pick[g][i]}});
+        local_skip[g] = local_skip[g] | (skip_padded[8 * g + i] & local_pick[g][i]);
+      end
+    end
+  end
+
   always_comb begin
     winner_source = '0;
     winner_slot = '0;
     winner_skip = 1'b0;
-    for (int s = 0; s < PADDED; s++) begin
-      winner_source = winner_source | (6'(s) & {6{winner[s]}});
-      winner_slot = winner_slot | (slot_padded[s] & {4{winner[s]}});
-      winner_skip = winner_skip | (skip_padded[s] & winner[s]);
+    for (int g = 0; g < GROUPS; g++) begin
+      winner_source = winner_source | ({3'(g), local_index[g]} & {6{group_first[g]}});
+      winner_slot = winner_slot | (local_slot[g] & {4{group_first[g]}});
+      winner_skip = winner_skip | (local_skip[g] & group_first[g]);
     end
   end
 

@@ -178,3 +178,32 @@ input setup 29 to 40 ps better (the worst input path ends at a clock gate's
 enable) and hold 15 to 82 ps better (``cmp_out`` the most). The wrapper
 check fails on that (10 ps allowed), so a top timed with the model needs
 that margin or a model that keeps it; not resolved.
+
+The arbiter's winner select
+---------------------------
+
+With the configuration queue's enables local, cts-27's worst path runs
+from ``record_credit`` through the arbiter's request, its two-level pick
+and the 64-way select of the winner's slot into ``rd_slot`` (-75.6 ps; the
+select alone took seven OR levels, about 470 ps, after the winner vector).
+The select is now made in each group of eight while the group is chosen,
+and the chosen group then picks one of eight. tests/cases/arbiter_equiv.sh
+proves the new arbiter equal to the old one (Yosys equiv_make, equiv_simple
+and equiv_induct over 5 steps: 955 points, all proven) and fails with the
+source index's halves swapped (6 unproven). Synthesized at SS without wires
+or clock tree (OpenSTA on the netlists of both):
+
+::
+
+   endpoint      arrival before  after
+   rd_slot[2]        1075.1      1026.5
+   rd_req            1055.4      1029.2
+   skip_grant        1073.1       995.6
+
+Cells 44,913 to 44,606. `signoff --only lock,design,bench,coverage,mutants`
+on it: bench 16 of 16, coverage 98.1% of lines and 98.4% of branches,
+mutants 28 of 30 and 18 of 20. The control draw changed with the RTL and
+holds a survivor that the earlier draws did not: the hole timer's
+``!(seen_direct_q && seen_relay_q)`` stuck at true in the arming
+condition, which by hand changes no behaviour (README, known weaknesses).
+No layout of this RTL exists yet.

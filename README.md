@@ -77,7 +77,16 @@ coverage 98.1% lines and 98.4% branches, mutants 28 of 30 and 19 of 20 with
 the same three survivors (`signoff --only
 lock,design,bench,coverage,mutants`; the tracker's survivor is listed under
 case 0's name, since synthesis merges the fresh terms of cases 0 and 1).
-The invariant assertions came back at 25cac9f.
+The invariant assertions came back at 25cac9f. At the commit after
+653c5af the arbiter's winner select is built per group of eight in
+parallel with the choice of group (the tree stage's worst path,
+`record_credit` to `rd_slot`, cts-27); tests/cases/arbiter_equiv.sh proves
+it equal to the earlier arbiter with Yosys's equiv passes (955 equivalence
+points, induction over 5 steps) and fails when the source index's halves
+are swapped. On that RTL: bench 16 of 16, coverage 98.1% and 98.4%,
+mutants 28 of 30 and 18 of 20; synthesis gives 44,606 cells (44,913
+before) and the path into `rd_slot` arrives 49 ps earlier on the
+synthesized netlist at SS without wires. No layout has been made of it yet.
 
 Floorplan: the 3:2 rectangle of the requirements, die 304.56 x 204.12 um
 (62,166 um2), core 300.24 x 199.80 um, 52.0% at floorplan, buffer rows east
@@ -120,7 +129,7 @@ that touches them is an estimate.
 | idle / full-load power | <= 15% | 15.1% (idle 2.110 mW, full load 14.004 mW, standard cells; route-9: 20.1%) | route-16 (power_ratio) |
 | hold buffers | < 10% of cell area | 0.63% (745 buffers) routed | route-16 (hold_buffer_share) |
 | static IR drop | <= 2.5% per rail | 2.65% on VDD, 2.80% on VSS, worst at the flow-table SRAMs on the east edge (route-9: 2.92%, 2.93%) | route-16 (sign-off on the scratch build) |
-| mutants caught | 26 of 30, 14 of 20 | 28 of 30, 19 of 20 | signoff --only mutants on the RTL of 4694cc7 |
+| mutants caught | 26 of 30, 14 of 20 | 28 of 30, 18 of 20 (4694cc7: 28, 19) | signoff --only mutants on the RTL of the arbiter change |
 | coverage | 90% lines and branches | 98.1% lines, 98.4% branches | signoff --only coverage on the RTL of 4694cc7 |
 
 `NUM_SOURCES` is 64, the planned figure. place-19 has 50,307 placed cells
@@ -130,7 +139,13 @@ repairs (runs/place-14.rst). route-9's final netlist had 62,382 cells.
 
 Known weaknesses:
 
-- Mutants left alive. Three survive on the RTL of 25cac9f, b8fd96a and 4694cc7: the clk_ts
+- Mutants left alive. With the arbiter change the draw of control
+  mutants holds a fourth survivor: the hole timer's test that both seen
+  bits were not yet set, stuck at false in the arming condition. By hand
+  (not a proof) it changes nothing: both seen bits are set only at the slot
+  start that arms the hole, and from then on the hole is armed until it
+  expires and is lost, which the same condition excludes.
+  Three survive on the RTL of 25cac9f, b8fd96a and 4694cc7: the clk_ts
   capture's reset delay, which changes only when the alive flag rises after
   a clk_ts reset, a time the specification leaves free; the tracker's
   fresh flag in the marker update of a release at the W edge, which cannot
