@@ -77,8 +77,7 @@ coverage 98.1% lines and 98.4% branches, mutants 28 of 30 and 19 of 20 with
 the same three survivors (`signoff --only
 lock,design,bench,coverage,mutants`; the tracker's survivor is listed under
 case 0's name, since synthesis merges the fresh terms of cases 0 and 1).
-The invariant assertions came back at 25cac9f. At the commit after
-653c5af the arbiter's winner select is built per group of eight in
+The invariant assertions came back at 25cac9f. At bbaa006 the arbiter's winner select is built per group of eight in
 parallel with the choice of group (the tree stage's worst path,
 `record_credit` to `rd_slot`, cts-27); tests/cases/arbiter_equiv.sh proves
 it equal to the earlier arbiter with Yosys's equiv passes (955 equivalence
