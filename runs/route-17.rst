@@ -136,6 +136,30 @@ has at most 2.5 fF (a gate's or tap buffer's clock input: about 50 ps of
 slew at SS). cts-26 is the first tree built so; its idle power is measured
 on the routed layout (below).
 
+The routing stage's last global route
+-------------------------------------
+
+route-17's global step ended at -231.7 ps (TNS -14,440 ps), hold -41.1 ps
+at FF, no overflow. Its worst path starts at ``hole_lost[47]``, an SDFHx1
+driving 22.6 fF at 360 ps of slew (Liberty limit 320 ps): the stage repairs
+slew with 30% of margin, then times, repairs hold and routes everything
+again, and that last route is not repaired. A probe on route-17's database
+(global route again as the stage does it, then rounds of slew repair with
+the stage's margins, legalization and a full global route; slew and
+capacitance violators from report_check_types):
+
+::
+
+   step       time    setup WNS  hold FF  violators
+   route 0    512 s    -195.8     -33.9      64
+   round 1    442 s    -163.6     -41.4      18
+   round 2    448 s    -154.4     -26.7       8
+
+From bbaa006 the stage repeats its last repair and route up to three times
+while the repair still changes the netlist (with a hold repair and a route
+in each round, as before). Repairing inside an incremental global route
+instead stopped with GRT-0183 (heap underflow on a net) in another probe.
+
 The views, opened as the top owner would
 ----------------------------------------
 

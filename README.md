@@ -97,7 +97,7 @@ sized by load and enable slack, gate copies, no dummy loads, balancing
 delay cells, macro clocks 60 ps early).
 
 CI (`bash .ci/run` in a fresh clone with an empty HOME) passed at commit
-a5766e7 in 8 min 54 s; it places without timing-driven net weights.
+16a4879 in 8 min 59 s; it places without timing-driven net weights.
 
 ## Targets and results
 
