@@ -156,6 +156,10 @@ Known weaknesses:
   back and none fires in the twelve runs; the committed bench starts from
   one random state (reset_both), and a wider sweep of random starts (324
   runs, none failing) was run once and is not part of the bench.
+- The tracker's `kill_q` (a pending release overlapped by a `TRACKER`
+  write of its source in W) may be unreachable, since the arbiter grants
+  no source whose write is in W; whether a slipped read can meet such a
+  write was not analysed, and no test is known to set it.
 - A slot start that falls in the edge at which a hole watch restarts is not
   counted, so a loss can come up to one slot late, never early.
 - The gate-level runs of the project's checks copy every non-clock input
