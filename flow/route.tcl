@@ -116,6 +116,13 @@ if {$route_step eq "global"} {
       if {$slack < $scan_hold_margin} { lappend short [list $name $slack] }
     }
     if {![llength $short]} break
+    # On global-route parasitics every insert_buffer routes its nets again
+    # at once, over 3 s each: the global step on place-21's tree spent more
+    # than 50 minutes in this loop at the 30 ps margin and was stopped. On
+    # placement estimates 200 took under a second, and the one global-route
+    # update after them 16 s (a probe on route-17's database). Slacks are
+    # still taken on the global routes.
+    estimate_parasitics -placement
     foreach entry $short {
       lassign $entry name slack
       set count [expr {max(1, int(ceil(($scan_hold_margin - $slack) / $hold_step_ps / $pass)))}]
