@@ -82,11 +82,12 @@ checks: check-no-slvt check-hold-buffers check-clock-slew check-power-ratio chec
 
 # the hand-off views opened as the top owner would: LEF pins against the GDS,
 # then the LEF and the SS timing model in a wrapper against flat timing
-check-views: build/views/rob_ff.lib
-	$(PYTHON_KLAYOUT) scripts/views/lef_gds_pins.py build/views/rob.lef build/views/rob.gds
+build/views/open/block.txt: build/views/rob_ff.lib
 	@mkdir -p build/views/open
 	@env VIEW_STEP=block $(OPENROAD) scripts/views/open_views.tcl > build/views/open/block.log 2>&1; \
 	  status=$$?; grep '^open_views' build/views/open/block.log; exit $$status
+check-views: build/views/open/block.txt
+	$(PYTHON_KLAYOUT) scripts/views/lef_gds_pins.py build/views/rob.lef build/views/rob.gds
 	@env VIEW_STEP=wrapper $(OPENROAD) scripts/views/open_views.tcl > build/views/open/wrapper.log 2>&1; \
 	  status=$$?; grep '^open_views' build/views/open/wrapper.log; cat build/views/open/wrapper.txt; exit $$status
 
@@ -169,7 +170,7 @@ selftest-scan-shift: build/final/rob.v $(CHECKS_DIR)/cells.v
 
 # the LEF with its first M4 pin moved 5 um up, then with clk_ts renamed to
 # a pin that the timing model does not have
-selftest-views: build/views/rob_ff.lib
+selftest-views: build/views/open/block.txt
 	@mkdir -p $(CHECKS_DIR)/selftest/views
 	perl -0pe 's/(LAYER M4 ;\s*RECT\s+[-0-9.]+ )([-0-9.]+)( [-0-9.]+ )([-0-9.]+)/$$1.($$2+5).$$3.($$4+5)/e' \
 	  build/views/rob.lef > $(CHECKS_DIR)/selftest/views/moved_pin.lef
