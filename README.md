@@ -105,34 +105,36 @@ Figures marked route-9 come from that run's whole sign-off on the square
 core (commit 78d488b, `signoff run signoff/rob.toml --record`,
 runs/signoff.csv) and the project's own checks on its final layout, with
 extracted parasitics. place-19, cts-24 and route-16 are the 3:2 floorplan
-at commit c1d5959 (RTL of 4694cc7) before detailed routing, on estimated
-and global-route parasitics. Setup is at SS 0.63 V 100 C and hold
+at commit c1d5959 (RTL of 4694cc7); route-16 is the last routed layout and
+was signed off on its scratch build, not recorded. place-21 and cts-27 are
+the flow of e30ba0c (RTL of 4694cc7) on estimated parasitics; route-17 is
+its global step on place-20's tree. Setup is at SS 0.63 V 100 C and hold
 at FF, with the SRAMs on typical-only views derated by 10%, so every slack
 that touches them is an estimate.
 
 | target | specification | measured | run |
 |---|---|---|---|
 | outline | about 3:2, wider than tall; die 61,000 to 63,500 um2 | 304.56 x 204.12 um (core aspect 1.503), 62,166 um2 | place-19 |
-| clk_core setup at SS | 1.176 ns, WNS >= 0 | routed: -163.2 ps extracted (TNS -61,744 ps); -56.7 ps on global-route parasitics; -101.3 ps after the tree | route-16, cts-24 |
-| hold at FF | >= 0 | routed: -14.4 ps extracted; -7.7 ps on global-route parasitics; +10.0 ps after the tree | route-16, cts-24 |
-| global-route overflow | none before detailed routing | 0 in the first route, after repair and in the last route (route-15: 112) | route-16 |
+| clk_core setup at SS | 1.176 ns, WNS >= 0 | routed: -163.2 ps extracted (TNS -61,744 ps), -109.5 ps after the threshold-swap ECO probe; after the tree on the new floorplan -75.6 ps (TNS -236 ps) | route-16, cts-27 |
+| hold at FF | >= 0 | routed: -14.4 ps extracted (five scan inputs); +10.0 ps after the tree | route-16, cts-27 |
+| global-route overflow | none before detailed routing | 0 in every route of the global step | route-16, route-17 |
 | detailed routing | no violation | 667 markers after eight iterations (route-9: 901), 41 judged DRC markers and 58 shorts in the layout check, all in one cluster at the west region's east edge | route-16 (sign-off on the scratch build) |
 | clock slew | <= 60 ps at TT | 253.8 ps, 402 of 8,930 clock pins over (route-9: 288.5 ps, 917) | route-16 (sign-off on the scratch build) |
 | clk_core skew | port registers within 58.8 ps of the mean | passes (route-9: 92.6 ps); 53.0 ps between all registers at SS after the tree | route-16 (sign-off on the scratch build), cts-24 |
 | sustained rate in / out | <= 2.0 cycles per cell | 2.000 / 2.000 | bench run workload |
 | head latency, uncontended | <= 12 cycles | 6 cycles | bench run latency |
 | flops behind clock gates | >= 90% | 99.5% (8,887 of 8,930) in the routed netlist | route-16 (power_ratio) |
-| placed cells | about 50,000 | 50,307 without taps | place-19 |
-| starting utilization | 52% | 52.0% at floorplan, 53.6% placed | place-19 |
+| placed cells | about 50,000 | 50,487 without taps | place-21 |
+| starting utilization | 52% | 52.0% at floorplan, 53.7% placed | place-21 |
 | SLVT cells | none | none in the netlist (152 cell types) or the GDS (176 cells) | route-16 (no_slvt) |
 | idle / full-load power | <= 15% | 15.1% (idle 2.110 mW, full load 14.004 mW, standard cells; route-9: 20.1%) | route-16 (power_ratio) |
 | hold buffers | < 10% of cell area | 0.63% (745 buffers) routed | route-16 (hold_buffer_share) |
-| static IR drop | <= 2.5% per rail | 2.65% on VDD, 2.80% on VSS, worst at the flow-table SRAMs on the east edge (route-9: 2.92%, 2.93%) | route-16 (sign-off on the scratch build) |
+| static IR drop | <= 2.5% per rail | 2.65% on VDD, 2.80% on VSS, worst at the flow-table SRAMs on the east edge; 1.82% with route-16's layout and the 18 um grid rebuilt on it | route-16 (sign-off on the scratch build), irtest |
 | mutants caught | 26 of 30, 14 of 20 | 28 of 30, 18 of 20 (4694cc7: 28, 19) | signoff --only mutants on the RTL of the arbiter change |
-| coverage | 90% lines and branches | 98.1% lines, 98.4% branches | signoff --only coverage on the RTL of 4694cc7 |
+| coverage | 90% lines and branches | 98.1% lines, 98.4% branches | signoff --only coverage on the RTL of bbaa006 (4694cc7: the same) |
 
-`NUM_SOURCES` is 64, the planned figure. place-19 has 50,307 placed cells
-without taps, within 1% of the planned 50,000 (place-18: 50,374); place-13 had 55,919, of which
+`NUM_SOURCES` is 64, the planned figure. place-21 has 50,487 placed cells
+without taps, within 1% of the planned 50,000 (place-19: 50,307); place-13 had 55,919, of which
 12,223 were buffers that timing-driven placement kept from its trial
 repairs (runs/place-14.rst). route-9's final netlist had 62,382 cells.
 
