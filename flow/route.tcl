@@ -135,6 +135,15 @@ if {$route_step eq "global"} {
     estimate_parasitics -global_routing
   }
   puts "route: $scan_fixes delay cells on scan inputs"
+  # Nets made on placement estimates are not in the global router's own
+  # tables, and the setup repair after this stopped with a segmentation
+  # fault when it resized a cell on one (place-21's tree, second attempt of
+  # its global step), so everything is routed again first.
+  if {$scan_fixes > 0} {
+    legalize_added 0
+    global_route -congestion_iterations $flow(route_congestion_iterations) -allow_congestion
+    estimate_parasitics -global_routing
+  }
 
   # Setup and hold are repaired here on the global route's parasitics, so
   # that detailed routing starts from a design that meets timing. Iterations
