@@ -160,6 +160,21 @@ while the repair still changes the netlist (with a hold repair and a route
 in each round, as before). Repairing inside an incremental global route
 instead stopped with GRT-0183 (heap underflow on a net) in another probe.
 
+The scan inputs' delay cells at 30 ps of margin (e30ba0c) made the global
+step on place-21's tree crawl: on global-route parasitics each
+``insert_buffer`` routed its nets again (a stack sample showed FastRoute
+under the insertion), over 3 s each, and the step was stopped after more
+than 50 minutes in that loop. On placement estimates 200 insertions took
+under a second and the global-route update after them 16 s (probe on
+route-17's database), so from 9147e44 the cells go in on placement
+estimates while the slacks are still read on the global routes. The
+second attempt then put 5,242 delay cells on scan inputs (route-17 at
+10 ps: 244), and its setup repair stopped with a segmentation fault in the
+global router's net update when it resized a cell on one of the new nets,
+which the router had never seen. From 95d2385 the stage routes everything
+again after the scan pass. The third attempt (route-18) was running at
+landing.
+
 The views, opened as the top owner would
 ----------------------------------------
 
@@ -224,7 +239,11 @@ or clock tree (OpenSTA on the netlists of both):
    rd_req            1055.4      1029.2
    skip_grant        1073.1       995.6
 
-Cells 44,913 to 44,606. `signoff --only lock,design,bench,coverage,mutants`
+Cells 44,913 to 44,606. Placed (place-22) it meets setup on ideal clocks
+(place-21: -19.8 ps, into ``rd_slot``), and after the tree (cts-28) the
+worst path is the output registers' ``m_axis_tready`` select at -43.6 ps
+(TNS -516 ps; cts-27: -75.6 ps, TNS -236 ps, into ``rd_slot``), with no
+arbiter path among the five worst. `signoff --only lock,design,bench,coverage,mutants`
 on it: bench 16 of 16, coverage 98.1% of lines and 98.4% of branches,
 mutants 28 of 30 and 18 of 20. The control draw changed with the RTL and
 holds a survivor that the earlier draws did not: the hole timer's
