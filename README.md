@@ -43,7 +43,8 @@ What route-16 left, and what the flow now does about it
   gates that feed both the west and the east units to the east. Since
   7712d05 such gates go with the registers that feed them: the tree stage
   on the new floorplan (cts-27) ends at -75.6 ps (TNS -236 ps) against
-  -162.2 ps (TNS -3,674 ps) on the old one (cts-26). The repairs on
+  -162.2 ps (TNS -3,674 ps) on the old one (cts-26), and -43.6 ps with
+  the arbiter change (cts-28). The repairs on
   global-route parasitics keep 30% of slew and 20% of capacitance margin
   (a50bef5).
 - ECO: a round that adds cells and routes them rerouted every net of the
@@ -64,9 +65,16 @@ Runs of this flow so far: place-20, cts-26 and route-17 (the fenced
 legalization on place-19's global placement with the old floorplan and
 grid; global route: no overflow, setup -231.7 ps, hold -41.1 ps at FF, worst
 path into `rd_slot` behind an SDFHx1 whose net the last global route made
-longer after the last repair), and place-21 and cts-27 (the flow of
-e30ba0c from the floorplan on, synthesis as for place-19 from the same
-inputs). These are scratch builds, not a clean checkout.
+longer after the last repair); place-21 and cts-27 (the flow of e30ba0c
+from the floorplan on, synthesis as for place-19 from the same inputs);
+and place-22 and cts-28 (bbaa006, with the arbiter's new winner select,
+from synthesis): setup met at placement on ideal clocks, -43.6 ps (TNS
+-516 ps) after the tree, worst at the `m_axis_tready` select into the
+output registers. The routing stage's global step on cts-27 and cts-28 was
+running at landing, after two stops of its new scan-input pass (a crawl on
+global-route parasitics, then a segmentation fault in the router's net
+update; both fixed, runs/route-17.rst). No detailed route of the new
+floorplan exists yet. These are scratch builds, not a clean checkout.
 
 RTL: frozen at commit 25d4b00, changed at 17b7658 for the idle power and at
 b8fd96a, where the tracker entries reset from the registered
