@@ -105,7 +105,8 @@ sized by load and enable slack, gate copies, no dummy loads, balancing
 delay cells, macro clocks 60 ps early).
 
 CI (`bash .ci/run` in a fresh clone with an empty HOME) passed at commit
-16a4879 in 8 min 59 s; it places without timing-driven net weights.
+0a8dbda in 8 min 41 s; it places without timing-driven net weights. The
+commits after it change documents only.
 
 ## Targets and results
 
