@@ -178,9 +178,12 @@ The flow's tree script (flow/cts.tcl) builds the plan in these steps:
 * Buffers whose loads see more than 65 ps at SS are sized up, from the root
   down.
 * Balancing: registers are brought up to the 95% point of their arrivals at
-  SS by delay cells (``HB4xp67``, ``BUFx2`` last) placed as high in the tree
+  SS by delay cells (``HB4xp67``, then ``HB1xp67`` last where the pin at the
+  chain's end has at most 2.5 fF, else ``BUFx2``) placed as high in the tree
   as they can go, so a delay in front of a gate also gives its enable that
-  time.
+  time. Chains in front of gates run in idle as well: on route-16 they drew
+  0.78 of the 2.11 mW of idle cell power with ``BUFx2`` last, which takes
+  about 2.3 times the energy of ``HB1xp67`` per cycle.
 * Macros: each clock pin gets a ``BUFx6f`` beside it on the nearest trunk or
   tap net, and delay cells ahead of it to 60 ps before the mean arrival of
   its driving registers at SS, in passes until none is a ``BUFx2`` step
