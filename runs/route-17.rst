@@ -175,6 +175,29 @@ which the router had never seen. From 95d2385 the stage routes everything
 again after the scan pass. The third attempt (route-18) was running at
 landing.
 
+route-19: the global step of 95d2385 on cts-28 (the arbiter change)
+-------------------------------------------------------------------
+
+1,201 buffers from the first slew repair (1,180 violations at 30% of
+margin), 4,831 delay cells on scan inputs, then setup repair on
+global-route parasitics from -226.6 to -34.1 ps on its own estimate (TNS
+-2,027 ps), and hold to +10.1 ps. The final rounds then ran three times
+(slew repairs of 127, then fewer, then 26 nets; hold repairs of 8, 25 and 14
+buffers; each followed by a full route without overflow). The step ended
+at::
+
+   ss setup_wns_ps -159.9 setup_tns_ps -74546.8 hold_worst_ps 24.5
+   ff hold_worst_ps -1.5
+   global_route_overflow 0
+
+The worst path, ``rd_req`` to a tracker entry, runs through ``hold35740``,
+an HB4xp67 of 186.5 ps that a final round's hold repair put on a net of ten
+loads, some of them on setup paths; the rounds have no setup repair after
+their hold repair, so what the setup repair had reached (-34.1 ps) was
+lost. The rounds as committed therefore need a setup repair after each hold
+repair, or hold repair that keeps setup margin, before the next run; that
+was not done in time. No detailed route of this database was started.
+
 The views, opened as the top owner would
 ----------------------------------------
 

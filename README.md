@@ -70,11 +70,16 @@ from the floorplan on, synthesis as for place-19 from the same inputs);
 and place-22 and cts-28 (bbaa006, with the arbiter's new winner select,
 from synthesis): setup met at placement on ideal clocks, -43.6 ps (TNS
 -516 ps) after the tree, worst at the `m_axis_tready` select into the
-output registers. The routing stage's global step on cts-27 and cts-28 was
-running at landing, after two stops of its new scan-input pass (a crawl on
-global-route parasitics, then a segmentation fault in the router's net
-update; both fixed, runs/route-17.rst). No detailed route of the new
-floorplan exists yet. These are scratch builds, not a clean checkout.
+output registers. The routing stage's global step, after two stops of its
+new scan-input pass (a crawl on global-route parasitics, then a
+segmentation fault in the router's net update; both fixed), ran on cts-28
+(route-19): no overflow, and setup repair reached -34.1 ps, but the three
+final rounds of slew repair, hold repair and routing that 95d2385 has
+ended at -159.9 ps (TNS -74,547 ps), hold -1.5 ps at FF: a round's hold
+repair put a 186.5 ps delay cell on a setup path, and no setup repair
+follows it (runs/route-17.rst). That must be fixed before the next run.
+No detailed route of the new floorplan exists yet. These are scratch
+builds, not a clean checkout.
 
 RTL: frozen at commit 25d4b00, changed at 17b7658 for the idle power and at
 b8fd96a, where the tracker entries reset from the registered
@@ -191,8 +196,11 @@ Known weaknesses:
   placement cannot act on the regions and is off. The placer also counts
   every partial blockage into every region's fixed area, so the channel
   blockages are taken off for global placement (runs/place-16.rst).
-- The routing stage's last global route, after the last repair, is not
-  repaired again: on route-17 it left `hole_lost[47]` (an SDFHx1) driving
+- The routing stage's final rounds repair hold after slew and route
+  again without a setup repair: on route-19 they took setup from -34.1 to
+  -159.9 ps through one hold buffer on a setup path.
+- Before those rounds the stage's last global route was not repaired
+  again: on route-17 it left `hole_lost[47]` (an SDFHx1) driving
   22.6 fF at 360 ps of slew, the worst path (-231.7 ps). Repairing inside
   an incremental global route stopped with GRT-0183 (heap underflow) in a
   probe on route-17's database. Without the channel blockages during
