@@ -182,7 +182,7 @@ route-19: the global step of 95d2385 on cts-28 (the arbiter change)
 margin), 4,831 delay cells on scan inputs, then setup repair on
 global-route parasitics from -226.6 to -34.1 ps on its own estimate (TNS
 -2,027 ps), and hold to +10.1 ps. The final rounds then ran three times
-(slew repairs of 127, then fewer, then 26 nets; hold repairs of 8, 25 and 14
+(slew repairs on 127, 95 and 26 nets; hold repairs of 8, 25 and 14
 buffers; each followed by a full route without overflow). The step ended
 at::
 
