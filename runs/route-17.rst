@@ -172,8 +172,23 @@ second attempt then put 5,242 delay cells on scan inputs (route-17 at
 10 ps: 244), and its setup repair stopped with a segmentation fault in the
 global router's net update when it resized a cell on one of the new nets,
 which the router had never seen. From 95d2385 the stage routes everything
-again after the scan pass. The third attempt (route-18) was running at
-landing.
+again after the scan pass. The third attempt is route-18 below.
+
+route-18: the global step of 95d2385 on cts-27 (the old arbiter)
+-----------------------------------------------------------------
+
+Third attempt on place-21's tree, finished after landing: 5,242 delay
+cells on scan inputs, setup repair to -203.5 ps (TNS -105,408 ps) on its
+own estimate, three final rounds (slew repairs on 151, 88 and 49 nets, hold
+repairs of 20, 2 and 4 buffers), and at the end::
+
+   ss setup_wns_ps -199.6 setup_tns_ps -20175.0 hold_worst_ps 19.3
+   ff hold_worst_ps -1.7
+   global_route_overflow 0
+
+Its worst path runs between tracker entries, also through a hold buffer
+(``hold36286``, HB4xp67, 119.6 ps). Here the rounds cut TNS by five and left
+the worst slack where the setup repair had it.
 
 route-19: the global step of 95d2385 on cts-28 (the arbiter change)
 -------------------------------------------------------------------

@@ -81,6 +81,7 @@ place-21    e30ba0c     placement  -19.8   -19.8      -9.0   n/a       n/a    7,
 cts-27      e30ba0c     cts        -75.6   -236       10.0   n/a       n/a    8,094      n/a     n/a
 place-22    bbaa006     placement  0.0     0.0        -8.6   n/a       n/a    7,929      50,022  53.6%
 cts-28      bbaa006     cts        -43.6   -516       10.0   n/a       n/a    8,044      n/a     n/a
+route-18    95d2385-    global     -199.6  -20,175    -1.7   0         n/a    n/a        n/a     n/a
 route-19    95d2385     global     -159.9  -74,547    -1.5   0         n/a    n/a        n/a     n/a
 ==========  ==========  =========  ======  =========  =====  ========  =====  =========  ======  ======
 
@@ -162,7 +163,8 @@ the minus: place-19's floorplan and grid (runs/route-17.rst). place-21 and
 cts-27 are the flow of e30ba0c from the floorplan on (the new assignment of
 shared gates and the 18 um grid), with synthesis from the same inputs as
 place-19. place-22 and cts-28 are bbaa006 (the arbiter's new winner
-select) from synthesis, and route-19 the global step of 95d2385 on cts-28.
+select) from synthesis, and route-19 the global step of 95d2385 on cts-28;
+route-18 is that step on cts-27 (the minus: cts-27's RTL and tree).
 All from scratch builds.
 
 Records

@@ -78,6 +78,8 @@ final rounds of slew repair, hold repair and routing that 95d2385 has
 ended at -159.9 ps (TNS -74,547 ps), hold -1.5 ps at FF: a round's hold
 repair put a 186.5 ps delay cell on a setup path, and no setup repair
 follows it (runs/route-17.rst). That must be fixed before the next run.
+The same step on cts-27 (route-18, old arbiter) ended at -199.6 ps (TNS
+-20,175 ps), hold -1.7 ps, no overflow, also through a hold buffer.
 No detailed route of the new floorplan exists yet. These are scratch
 builds, not a clean checkout.
 
