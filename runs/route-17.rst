@@ -93,7 +93,7 @@ wires stay valid. On route-16's routed database:
    hold round 1: 3 cells to RVT, 5 endpoints still failing
    after:  ss setup_wns_ps -109.5 setup_tns_ps -14987.5; ff hold_worst_ps -14.4
 
-The first attempts of this stage stopped the session: walking paths found
+The first attempts of this stage stopped OpenROAD: walking paths found
 before a swap (freed by it) aborted, and a fast library's cell given to
 ``replace_cell`` left the slow corner at -1,485.8 ps. A round now gathers
 its cells before swapping and takes the slow corner's library cell.
