@@ -351,6 +351,77 @@ dict for {inst sides} $reached {
   dict set side_of $inst $best
 }
 puts "floorplan: [dict size $reached] gates walked back from registers, $shared of them feed more than one side"
+
+# Gates of the band's input logic
+# A gate that no side region's register reaches joins the band (it feeds
+# only band registers and macros), but where the
+# registers and input ports that feed it lie mostly in a side region, it
+# goes there, so that its output crosses into the band rather than its
+# inputs. Gates that drive a macro pin stay as the band's pin escape. On
+# place-23, 490 cells stood below the north macro at the band's west mouth
+# (82% of a 5 um bin), mostly gates feeding the read slot and cell data
+# registers, with 320 of them having most of their neighbours in the west
+# region. Clock gates stay with their registers.
+proc drives_macro {inst} {
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {![$iterm isOutputSignal] || $net eq "NULL"} continue
+    foreach load [$net getITerms] {
+      if {[[[$load getInst] getMaster] isBlock]} { return 1 }
+    }
+  }
+  return 0
+}
+set band_gates {}
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {[$master getType] ne "CORE" || [dict exists $side_of $inst]} continue
+  if {[regexp {^(DFF|SDF|ICG)} [$master getName]] || [drives_macro $inst]} continue
+  lappend band_gates $inst
+}
+set input_moves [dict create]
+foreach inst $band_gates {
+  set votes [dict create]
+  set seen [dict create $inst 1]
+  set walk [list $inst]
+  for {set step 0} {$step < [llength $walk] && $step < 400} {incr step} {
+    foreach iterm [[lindex $walk $step] getITerms] {
+      set net [$iterm getNet]
+      if {![$iterm isInputSignal] || $net eq "NULL"} continue
+      foreach bterm [$net getBTerms] {
+        set side [port_side $bterm]
+        if {$side ne ""} { dict incr votes $side }
+      }
+      if {![dict exists $driver_of $net]} continue
+      set source [dict get $driver_of $net]
+      if {[dict exists $seen $source]} continue
+      dict set seen $source 1
+      if {[[$source getMaster] isBlock]} {
+        dict incr votes band
+      } elseif {[regexp {^(DFF|SDF)} [[$source getMaster] getName]]} {
+        if {[dict exists $side_of $source]} { dict incr votes [dict get $side_of $source] }
+      } else {
+        lappend walk $source
+      }
+    }
+  }
+  set band_votes [expr {[dict exists $votes band] ? [dict get $votes band] : 0}]
+  set best band
+  set most $band_votes
+  foreach side {west east} {
+    if {[dict exists $votes $side] && [dict get $votes $side] > $most} {
+      set best $side
+      set most [dict get $votes $side]
+    }
+  }
+  if {$best ne "band"} { dict set input_moves $inst $best }
+}
+set input_counts [dict create west 0 east 0]
+dict for {inst side} $input_moves {
+  dict set side_of $inst $side
+  dict incr input_counts $side
+}
+puts "floorplan: [llength $band_gates] gates feed only band registers, [dict get $input_counts west] of them west and [dict get $input_counts east] east by their inputs"
 foreach inst [$block getInsts] {
   set type [[$inst getMaster] getType]
   if {[string match CORE* $type] && $type ne "CORE_WELLTAP" && ![dict exists $side_of $inst]} {
