@@ -55,6 +55,13 @@ foreach net [$block getNets] {
 # Kept here rather than in flow/config.tcl, so that a change to it does not
 # redo placement.
 set flow(route_congestion_iterations) 30
+# Each global route picks the worst tenth of the nets by slack and routes
+# them on the low-resistance layers. Routed again without a netlist change,
+# route-20's final global route read -49.0 ps (TNS -258 ps) in plain
+# routing and -2.7 ps (TNS -3 ps) with these options, in probes of one
+# thread. We take the spread that each route after a repair put on the
+# repaired nets to come from the layers the router chose for them.
+set flow(route_timing_args) {-resistance_aware -critical_nets_percentage 10}
 # Slew and capacitance margins (%) of the repairs on global-route
 # parasitics. route-16 repaired with none: its detailed routes came out
 # longer than the global routes in the west region, and 1,165 pins went over
@@ -81,7 +88,8 @@ if {$route_step eq "global"} {
   # and the same database routed with 50 allowed took 7 of them and 3.5
   # minutes to reach 0. The cap is now flow(route_congestion_iterations).
   pin_access
-  tee -file $out/reports/global_route.txt "global_route -congestion_iterations $flow(route_congestion_iterations) -allow_congestion \
+  estimate_parasitics -placement
+  tee -file $out/reports/global_route.txt "global_route -congestion_iterations $flow(route_congestion_iterations) -allow_congestion $flow(route_timing_args) \
     -congestion_report_file $out/reports/congestion.rpt -verbose"
   estimate_parasitics -global_routing
 
@@ -144,7 +152,7 @@ if {$route_step eq "global"} {
   # its global step), so everything is routed again first.
   if {$scan_fixes > 0} {
     legalize_added 0
-    global_route -congestion_iterations $flow(route_congestion_iterations) -allow_congestion
+    global_route -congestion_iterations $flow(route_congestion_iterations) -allow_congestion {*}$flow(route_timing_args)
     estimate_parasitics -global_routing
   }
 
@@ -169,7 +177,7 @@ if {$route_step eq "global"} {
   # them (not traced). Started before repair_design, the incremental route
   # held repair for over 40 minutes without a step (route-8).
   legalize_added 0
-  tee -file $out/reports/global_route_repair.txt "global_route -congestion_iterations $flow(route_congestion_iterations) -allow_congestion \
+  tee -file $out/reports/global_route_repair.txt "global_route -congestion_iterations $flow(route_congestion_iterations) -allow_congestion $flow(route_timing_args) \
     -congestion_report_file $out/reports/congestion_repair.rpt -verbose"
   estimate_parasitics -global_routing
 
@@ -202,7 +210,7 @@ if {$route_step eq "global"} {
     if {$design_changed} {
       puts "route: final round $round: slew and capacitance repair changed the netlist, routing again"
       legalize_added 0
-      global_route -congestion_iterations $flow(route_congestion_iterations) -allow_congestion
+      global_route -congestion_iterations $flow(route_congestion_iterations) -allow_congestion {*}$flow(route_timing_args)
       estimate_parasitics -global_routing
     }
     set hold_wns [worst_slack -min]
@@ -217,7 +225,7 @@ if {$route_step eq "global"} {
       repair_timing -hold -hold_margin $hold_margin -setup_margin $flow(route_hold_setup_margin) \
         -max_iterations $flow(route_repair_iterations)
       legalize_added 0
-      global_route -congestion_iterations $flow(route_congestion_iterations) -allow_congestion
+      global_route -congestion_iterations $flow(route_congestion_iterations) -allow_congestion {*}$flow(route_timing_args)
       estimate_parasitics -global_routing
     }
     set sta_crpr_enabled 0
@@ -226,7 +234,7 @@ if {$route_step eq "global"} {
     }
     set sta_crpr_enabled 1
     legalize_added 0
-    tee -file $out/reports/global_route_repair.txt "global_route -congestion_iterations $flow(route_congestion_iterations) -allow_congestion \
+    tee -file $out/reports/global_route_repair.txt "global_route -congestion_iterations $flow(route_congestion_iterations) -allow_congestion $flow(route_timing_args) \
       -congestion_report_file $out/reports/congestion_repair.rpt -verbose"
     estimate_parasitics -global_routing
   }
