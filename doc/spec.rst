@@ -432,8 +432,14 @@ and the band) and east. The registers of a west or east unit join its region,
 and so does every gate found walking back from their inputs through gates
 only, which brings the unit's next-state logic and its clock gates. Every
 other cell joins the band region: the buffer's write and read logic, and the
-registers that the RTL names at the top level (a unit's output registers,
-such as the cell and read registers) with the logic that feeds them. The
+registers whose outputs reach a macro (the cell and read registers). Two
+rules keep the band's input logic out of its west mouth, where the placer
+otherwise packs it against the region boundary beside the first slice. A
+register named at the top level whose output reaches no macro goes with the
+registers and input ports that feed it, by count (244 west and 35 east). A
+gate that only band registers reach goes the same way unless it drives a
+macro pin itself (1,517 west and 24 east), so that its output crosses into
+the band rather than its inputs. Clock gates stay with their registers. The
 regions hold during global placement only. Repair, tree and hold buffers
 belong to no region, so the regions are removed before repair and
 legalization.
