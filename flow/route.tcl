@@ -55,13 +55,6 @@ foreach net [$block getNets] {
 # Kept here rather than in flow/config.tcl, so that a change to it does not
 # redo placement.
 set flow(route_congestion_iterations) 30
-# Each global route picks the worst tenth of the nets by slack and routes
-# them on the low-resistance layers. Routed again without a netlist change,
-# route-20's final global route read -49.0 ps (TNS -258 ps) in plain
-# routing and -2.7 ps (TNS -3 ps) with these options, in probes of one
-# thread. We take the spread that each route after a repair put on the
-# repaired nets to come from the layers the router chose for them.
-set flow(route_timing_args) {-resistance_aware -critical_nets_percentage 10}
 # Slew and capacitance margins (%) of the repairs on global-route
 # parasitics. route-16 repaired with none: its detailed routes came out
 # longer than the global routes in the west region, and 1,165 pins went over
@@ -88,8 +81,7 @@ if {$route_step eq "global"} {
   # and the same database routed with 50 allowed took 7 of them and 3.5
   # minutes to reach 0. The cap is now flow(route_congestion_iterations).
   pin_access
-  estimate_parasitics -placement
-  tee -file $out/reports/global_route.txt "global_route -congestion_iterations $flow(route_congestion_iterations) -allow_congestion $flow(route_timing_args) \
+  tee -file $out/reports/global_route.txt "global_route -congestion_iterations $flow(route_congestion_iterations) -allow_congestion \
     -congestion_report_file $out/reports/congestion.rpt -verbose"
   estimate_parasitics -global_routing
 
@@ -152,7 +144,7 @@ if {$route_step eq "global"} {
   # its global step), so everything is routed again first.
   if {$scan_fixes > 0} {
     legalize_added 0
-    global_route -congestion_iterations $flow(route_congestion_iterations) -allow_congestion {*}$flow(route_timing_args)
+    global_route -congestion_iterations $flow(route_congestion_iterations) -allow_congestion
     estimate_parasitics -global_routing
   }
 
@@ -177,7 +169,7 @@ if {$route_step eq "global"} {
   # them (not traced). Started before repair_design, the incremental route
   # held repair for over 40 minutes without a step (route-8).
   legalize_added 0
-  tee -file $out/reports/global_route_repair.txt "global_route -congestion_iterations $flow(route_congestion_iterations) -allow_congestion $flow(route_timing_args) \
+  tee -file $out/reports/global_route_repair.txt "global_route -congestion_iterations $flow(route_congestion_iterations) -allow_congestion \
     -congestion_report_file $out/reports/congestion_repair.rpt -verbose"
   estimate_parasitics -global_routing
 
@@ -210,7 +202,7 @@ if {$route_step eq "global"} {
     if {$design_changed} {
       puts "route: final round $round: slew and capacitance repair changed the netlist, routing again"
       legalize_added 0
-      global_route -congestion_iterations $flow(route_congestion_iterations) -allow_congestion {*}$flow(route_timing_args)
+      global_route -congestion_iterations $flow(route_congestion_iterations) -allow_congestion
       estimate_parasitics -global_routing
     }
     set hold_wns [worst_slack -min]
@@ -225,7 +217,7 @@ if {$route_step eq "global"} {
       repair_timing -hold -hold_margin $hold_margin -setup_margin $flow(route_hold_setup_margin) \
         -max_iterations $flow(route_repair_iterations)
       legalize_added 0
-      global_route -congestion_iterations $flow(route_congestion_iterations) -allow_congestion {*}$flow(route_timing_args)
+      global_route -congestion_iterations $flow(route_congestion_iterations) -allow_congestion
       estimate_parasitics -global_routing
     }
     set sta_crpr_enabled 0
@@ -234,10 +226,23 @@ if {$route_step eq "global"} {
     }
     set sta_crpr_enabled 1
     legalize_added 0
-    tee -file $out/reports/global_route_repair.txt "global_route -congestion_iterations $flow(route_congestion_iterations) -allow_congestion $flow(route_timing_args) \
+    tee -file $out/reports/global_route_repair.txt "global_route -congestion_iterations $flow(route_congestion_iterations) -allow_congestion \
       -congestion_report_file $out/reports/congestion_repair.rpt -verbose"
     estimate_parasitics -global_routing
   }
+
+  # last route
+  # The route that detailed routing follows takes the worst tenth of the
+  # nets by slack onto the low-resistance layers. Routed again without a
+  # netlist change, route-20's final global route read -49.0 ps (TNS -258
+  # ps) in plain routing and -2.7 ps (TNS -3 ps) this way, with no overflow
+  # (probes). The repairs above stay on plain routes. After a
+  # resistance-aware first route, the first slew repair of the closing run
+  # had not ended in 40 minutes, and a stack sample found it in the
+  # router's update of a new buffer's nets.
+  tee -file $out/reports/global_route_repair.txt "global_route -congestion_iterations $flow(route_congestion_iterations) -allow_congestion \
+    -resistance_aware -critical_nets_percentage 10 -congestion_report_file $out/reports/congestion_repair.rpt -verbose"
+  estimate_parasitics -global_routing
 
   # Antennas. The technology LEF of ASAP7 has no antenna rules, so this is a
   # check that stays at zero; a diode-free repair runs if it ever is not.
