@@ -1,26 +1,23 @@
 # ECO stage of rob on the routed database: openroad -exit flow/eco.tcl
-# With setup and hold clean at both corners it only passes the database on.
-# Otherwise it swaps threshold voltages on the extracted parasitics: RVT to
-# LVT on failing setup paths, LVT to RVT on failing hold paths where setup
-# has room. The two flavours of each cell have the same size and the same
-# pin and obstruction shapes on every routing layer (the kit's LEFs differ
-# only in the threshold layers), so the routed wires stay as they are and
-# nothing is routed again.
-#
-# A round that added and resized cells and then routed the touched nets
-# (up to 387b284) could not serve: its detailed route reworked every net of
-# the design (route-16: 21,940 violations at 70% of its first iteration, more
-# than the full route's 11,393 there), with or without a global route of its
-# own. Slew and capacitance are therefore repaired with margin before
-# detailed routing (flow/route.tcl), and what this stage cannot swap away is
-# reported and left.
 
 source flow/config.tcl
 set build [expr {[info exists ::env(FLOW_BUILD)] ? $::env(FLOW_BUILD) : "build"}]
 source $build/tech/tech.tcl
-set_thread_count $flow(route_threads)
+# FLOW_THREADS runs the stage on fewer threads where other runs use the
+# machine. The detailed route repeats only at one thread count.
+set threads [expr {[info exists ::env(FLOW_THREADS)] ? $::env(FLOW_THREADS) : $flow(route_threads)}]
+set_thread_count $threads
 set out $build/eco
 file mkdir $out/reports
+
+# extraction of the routed ECO database, as a separate run
+if {[info exists ::env(ECO_STEP)] && $::env(ECO_STEP) eq "extract"} {
+  read_db $out/$flow(top).odb
+  define_process_corner -ext_model_index 0 X
+  extract_parasitics -ext_model_file $tech(platform)/rcx_patterns.rules
+  write_spef $out/$flow(top).spef
+  exit
+}
 
 define_corners ss ff
 foreach lib $tech(libs_ss) {
@@ -42,6 +39,7 @@ read_sdc constraints/rob_func.sdc
 set_false_path -from [get_ports scan_en]
 source $tech(rc_script)
 set_routing_layers -signal M2-M7 -clock $flow(clock_layers)
+source flow/legalize.tcl
 foreach pattern $tech(dont_use) {
   set barred [get_lib_cells -quiet */$pattern]
   if {[llength $barred]} { set_dont_use $barred }
@@ -114,7 +112,10 @@ puts $handle "setup: $setup_failing failing endpoints at ss"
 puts $handle "hold: $hold_failing failing endpoints at ff"
 
 # Setup: every RVT cell on every failing path goes to LVT, round by round,
-# until no path fails or none has an RVT cell left.
+# until no path fails or none has an RVT cell left. The two flavours of a
+# cell have the same size and the same pin and obstruction shapes on every
+# routing layer (the kit's LEFs differ only in the threshold layers), so
+# these swaps leave the wires as they are.
 set to_lvt 0
 for {set round 1} {$round <= 6 && $setup_failing > 0} {incr round} {
   set swapped 0
@@ -131,8 +132,167 @@ for {set round 1} {$round <= 6 && $setup_failing > 0} {incr round} {
   if {!$swapped} break
 }
 
+# Sizing round
+# Setup paths that the swaps leave failing are repaired on the same
+# parasitics by threshold swaps, sizing and pin swaps, without buffering,
+# cloning or buffer removal, so that no net is added or split. Delay cells
+# stay out of the repair and CRPR is off for it, as in the routing stage.
+set eco_sizing_iterations 1000
+
+# {net {instance/pin ...}} of every signal net
+proc net_connections {} {
+  set connections [dict create]
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net isSpecial]} continue
+    set pins {}
+    foreach iterm [$net getITerms] {
+      lappend pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+    }
+    dict set connections [$net getName] [lsort $pins]
+  }
+  return $connections
+}
+
+# a master's name without its threshold flavour
+proc footprint {master} {
+  regsub {_ASAP7_75t_[RL]$} $master "" name
+  return $name
+}
+
+set resized {}
+set moved {}
+set reroute [dict create]
+if {$setup_failing > 0} {
+  set before_sizing [placed_cells]
+  set frozen_cells $before_sizing
+  set connections [net_connections]
+
+  # The incremental global route opens before the repair, because a repair
+  # run without it stopped with a segmentation fault in the global router's
+  # callback on its first swap (eco-1's first attempt). When the route ends
+  # it takes the wires off every net of a cell whose master changed,
+  # threshold swaps included.
+  source flow/layer_adjustments.tcl
+  global_route -start_incremental
+
+  set delay_cells [get_lib_cells */HB*]
+  set_dont_use $delay_cells
+  set sta_crpr_enabled 0
+  repair_timing -setup -setup_margin 0 -sequence "vt_swap,sizeup,swap" -max_iterations $eco_sizing_iterations
+  set sta_crpr_enabled 1
+  unset_dont_use $delay_cells
+
+  legalize_added 0
+
+  # changed cells and their nets
+  set displacement 0
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![dict exists $before_sizing $name]} continue
+    lassign [dict get $before_sizing $name] master x y
+    lassign [$inst getLocation] new_x new_y
+    set is_resized [expr {[footprint $master] ne [footprint [[$inst getMaster] getName]]}]
+    set is_moved [expr {$x != $new_x || $y != $new_y}]
+    if {$is_resized} { lappend resized $inst }
+    if {$is_moved} {
+      lappend moved $inst
+      set displacement [expr {max($displacement, abs($new_x - $x) + abs($new_y - $y))}]
+    }
+    if {$is_resized || $is_moved} {
+      foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && ![$net isSpecial]} { dict set reroute [$net getName] $net }
+      }
+    }
+  }
+  dict for {name pins} [net_connections] {
+    if {![dict exists $connections $name] || [dict get $connections $name] ne $pins} {
+      dict set reroute $name [$block findNet $name]
+    }
+  }
+  puts $handle "sizing: [llength $resized] cells resized, [llength $moved] moved by legalization (at most\
+    [format %.2f [expr {double($displacement) / [$block getDbUnitsPerMicron]}]] um)"
+  puts $handle "after sizing, on the routed parasitics: [join [slack_line] {; }]"
+  flush $handle
+
+  # The wires go before the incremental route ends, which routes a net
+  # globally only once it has no detailed route. The nets without wires
+  # after it are the ones to route again.
+  dict for {name net} $reroute {
+    if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
+  }
+  global_route -end_incremental -allow_congestion
+  set reroute [dict create]
+  set unguided 0
+  foreach net [$block getNets] {
+    if {[$net isSpecial] || [$net getWire] ne "NULL"} continue
+    if {[llength [$net getITerms]] + [llength [$net getBTerms]] < 2} continue
+    dict set reroute [$net getName] $net
+    if {![llength [$net getGuides]]} { incr unguided }
+  }
+  puts $handle "incremental global route: [dict size $reroute] nets without wires, $unguided of them without guides"
+  flush $handle
+}
+
+# Detailed route of the changed nets
+# Only the nets without wires are routed again. After a repair of 1,600
+# cells and a full global route, route-16's ECO detailed route reworked the
+# whole design (21,940 violations at 70% of its first iteration). The
+# router still checks the whole die in its first three iterations, which
+# route only the nets without wires (50, 46 and 16 minutes at four threads
+# on eco-1, from 27,895 violations to 5,500), and from the fourth it reworks
+# every marker, the routing stage's 2,818 at the band's west mouth as well.
+# So the iterations are capped.
+set eco_route_iterations 4
+set routed [expr {[dict size $reroute] > 0}]
+if {$routed} {
+  # A pin without an access point (DRT-1231) can stop the route on a net that
+  # the round did not touch. That net's wires go too, and the route runs
+  # again, up to three times.
+  for {set attempt 1} {$attempt <= 4} {incr attempt} {
+    set route_log ""
+    set route_stopped [catch {tee -variable route_log "detailed_route -output_drc $out/reports/drc.rpt \
+      -droute_end_iter $eco_route_iterations -drc_report_iter_step 1 -verbose 1"} route_message]
+    if {!$route_stopped} break
+    if {$attempt == 4 || ![regexp {DRT-1231\] Pin (\S+)/(\S+) does not have access point} \
+        "$route_log\n$route_message" -> pin_inst pin_name]} {
+      error "eco: detailed route stopped: $route_message"
+    }
+    set inst [$block findInst $pin_inst]
+    if {$inst eq "NULL"} { set inst [$block findInst [string map {\\ ""} $pin_inst]] }
+    if {$inst eq "NULL"} { error "eco: detailed route stopped on DRT-1231 at $pin_inst, an instance not found" }
+    set net [[$inst findITerm $pin_name] getNet]
+    if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
+    dict set reroute [$net getName] $net
+    puts $handle "detailed route stopped on DRT-1231 at $pin_inst/$pin_name, net [$net getName] routed again"
+    flush $handle
+  }
+  set drc_count 0
+  if {[file exists $out/reports/drc.rpt]} {
+    set drc_handle [open $out/reports/drc.rpt r]
+    set drc_count [regexp -all -line {^\s*violation type:} [read $drc_handle]]
+    close $drc_handle
+  }
+  puts $handle "detailed route: [dict size $reroute] nets routed again, $drc_count markers after\
+    [expr {$eco_route_iterations + 1}] iterations"
+
+  # Extraction rewrites the wires that it reads (3,877,467 wire entries
+  # before and 721,156 after on route-20's routed database), and the hold
+  # swaps below must go out with the router's own wires. So the database is
+  # written here and extracted by a separate openroad run.
+  write_db $out/$flow(top).odb
+  exec env ECO_STEP=extract openroad -no_init -threads $threads -exit flow/eco.tcl >@ stdout 2>@ stderr
+  read_spef -corner ss $out/$flow(top).spef
+  read_spef -corner ff $out/$flow(top).spef
+  puts $handle "after routing, extracted: [join [slack_line] {; }]"
+  flush $handle
+} else {
+  file copy -force $build/route/$flow(top).spef $out/$flow(top).spef
+}
+
 # Hold: an LVT gate on a failing hold path goes to RVT where the setup
-# slack through its output keeps the margin (ps).
+# slack through its output keeps the margin (ps). The rounds run on the
+# stage's own extraction when it routed.
 set hold_setup_margin 20.0
 set to_rvt 0
 for {set round 1} {$round <= 6 && [llength [failing_ends min ff]] > 0} {incr round} {
@@ -160,7 +320,10 @@ for {set round 1} {$round <= 6 && [llength [failing_ends min ff]] > 0} {incr rou
   incr to_rvt $swapped
   if {!$swapped} break
 }
-puts $handle "swapped: $to_lvt cells to LVT, $to_rvt to RVT; no cell added, moved or resized"
+puts $handle "setup: [llength [failing_ends max ss]] failing endpoints at ss after the stage"
+puts $handle "hold: [llength [failing_ends min ff]] failing endpoints at ff after the stage"
+puts $handle "changed: $to_lvt cells to LVT and $to_rvt to RVT in the swap rounds, [llength $resized] resized,\
+  [llength $moved] moved, [dict size $reroute] nets routed again"
 puts $handle "after: [join [slack_line] {; }]"
 close $handle
 

@@ -44,11 +44,12 @@ build/route/rob.odb build/route/rob.spef &: build/route/detail.sha
 	$(call run_logged,build/route/route.log,env ROUTE_STEP=detail $(OPENROAD) flow/route.tcl)
 	@cat build/route/reports/timing.txt
 
-# scripted ECO on the routed database
+# scripted ECO on the routed database: threshold swaps and sizing, the
+# changed nets routed again and the design extracted again
 eco: build/eco/rob.odb
 build/eco/inputs.sha: FORCE build/route/rob.odb
 	$(call content_stamp,$(ECO_INPUTS),)
-build/eco/rob.odb: build/eco/inputs.sha
+build/eco/rob.odb build/eco/rob.spef &: build/eco/inputs.sha
 	$(call run_logged,build/eco/eco.log,$(OPENROAD) flow/eco.tcl)
 	@cat build/eco/reports/timing.txt
 
