@@ -88,6 +88,7 @@ cts-29      bbaa006+    cts        -65.5   -1,319     10.1   n/a       n/a    8,
 cts-30      bbaa006+    cts        -50.1   -1,086     10.0   n/a       n/a    8,424      n/a     n/a
 route-20    a3caee5     routed     -122.7  -46,225    4.4    0         2,818  n/a        n/a     n/a
 place-23    bbaa006+    placement  0.0     0.0        -5.2   n/a       n/a    7,913      49,832  53.6%
+eco-1       1e4b6f6-    eco         -65.5   -4,868     2.9    n/a       3,211  n/a        n/a     n/a
 place-24    c861eaf     placement  0.0     0.0        -8.2   n/a       n/a    7,994      50,342  53.7%
 ==========  ==========  =========  ======  =========  =====  ========  =====  =========  ======  ======
 
@@ -177,10 +178,12 @@ three and four threads (the plus: their tree settings, runs/cts-29.rst);
 cts-30's settings are the flow's from the commit after 22b8d4d. The
 routed route-20 row is the routing stage's own extraction, before the
 ECO. place-23 is place-22's synthesis with the floorplan rule for
-top-level registers (the plus, runs/route-20.rst).
-All of these are from scratch builds. place-24 is the first stage of a
-`make signoff` in a clean checkout of c861eaf, with the floorplan rule for
-the gates of the band's input logic (runs/place-24.rst).
+top-level registers (the plus, runs/route-20.rst). eco-1 is the ECO stage
+of 1e4b6f6 on route-20's routed database, at four threads (the minus: the
+routing stage of a3caee5, runs/eco-1.rst). All of these are from scratch
+builds. place-24 is the first stage of a `make signoff` in a clean checkout
+of c861eaf, with the floorplan rule for the gates of the band's input logic
+(runs/place-24.rst).
 
 Records
 -------
@@ -217,6 +220,7 @@ Records
    route-16
    route-17
    route-20
+   eco-1
    cts-29
    views-1
    place-24
