@@ -88,7 +88,7 @@ cts-29      bbaa006+    cts        -65.5   -1,319     10.1   n/a       n/a    8,
 cts-30      bbaa006+    cts        -50.1   -1,086     10.0   n/a       n/a    8,424      n/a     n/a
 route-20    a3caee5     routed     -122.7  -46,225    4.4    0         2,818  n/a        n/a     n/a
 place-23    bbaa006+    placement  0.0     0.0        -5.2   n/a       n/a    7,913      49,832  53.6%
-eco-1       1e4b6f6-    eco         -65.5   -4,868     2.9    n/a       3,211  n/a        n/a     n/a
+eco-1       1e4b6f6-    eco        -65.5   -4,868     2.9    n/a       3,211  n/a        n/a     n/a
 place-24    c861eaf     placement  0.0     0.0        -8.2   n/a       n/a    7,994      50,342  53.7%
 ==========  ==========  =========  ======  =========  =====  ========  =====  =========  ======  ======
 
