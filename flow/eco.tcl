@@ -240,10 +240,9 @@ if {$setup_failing > 0} {
 # whole design (21,940 violations at 70% of its first iteration). The
 # router still checks the whole die in its first three iterations, which
 # route only the nets without wires (50, 46 and 16 minutes at four threads
-# on eco-1, from 27,895 violations to 5,500), and from the fourth it reworks
-# every marker, the routing stage's 2,818 at the band's west mouth as well.
-# So the iterations are capped.
-set eco_route_iterations 4
+# on eco-1, from 27,895 violations to 5,500), and from the fourth it works
+# on every marker left. The iterations stop where the routing stage's do.
+set eco_route_iterations 8
 set routed [expr {[dict size $reroute] > 0}]
 if {$routed} {
   # A pin without an access point (DRT-1231) can stop the route on a net that
