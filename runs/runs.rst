@@ -90,6 +90,8 @@ route-20    a3caee5     routed     -122.7  -46,225    4.4    0         2,818  n/
 place-23    bbaa006+    placement  0.0     0.0        -5.2   n/a       n/a    7,913      49,832  53.6%
 eco-1       1e4b6f6-    eco        -65.5   -4,868     2.9    n/a       3,211  n/a        n/a     n/a
 place-24    c861eaf     placement  0.0     0.0        -8.2   n/a       n/a    7,994      50,342  53.7%
+cts-32      c861eaf     cts        0.0     0.0        10.1   n/a       n/a    8,541      n/a     n/a
+route-22    14f1647     global     -0.2    -0.2       -0.2   0         n/a    n/a        n/a     n/a
 ==========  ==========  =========  ======  =========  =====  ========  =====  =========  ======  ======
 
 Cells count placed standard cells without the taps (9,361, and 9,421 from
@@ -183,7 +185,8 @@ of 1e4b6f6 on route-20's routed database, at four threads (the minus: the
 routing stage of a3caee5, runs/eco-1.rst). All of these are from scratch
 builds. place-24 is the first stage of a `make signoff` in a clean checkout
 of c861eaf, with the floorplan rule for the gates of the band's input logic
-(runs/place-24.rst).
+(runs/place-24.rst), cts-32 its tree and route-22 its routing stage of
+14f1647 (runs/route-22.rst).
 
 Records
 -------
@@ -224,3 +227,4 @@ Records
    cts-29
    views-1
    place-24
+   route-22

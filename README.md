@@ -22,98 +22,44 @@ mouth (runs/route-20.rst).
 
 ## State
 
-The design is **not signed off**. The last sign-off of a routed layout is
-route-20's, on a scratch build (global and detailed route of a3caee5 on
-cts-28, then the ECO, finish and views stages of 3729ad2): SIGNOFF FAIL,
-with 20 checks passed, `record` failed (runs/signoff.csv is still route-9's
-on the square core, commit 78d488b), `ir` failed only because its pending
-row had nothing left to cover (1.72% and 1.81% of drop; the row is gone),
-and routing, drc, lvs, slack (setup -102.7 ps), clocks (117.65 ps at TT)
-and electrical (42 slew pins) open under their signoff/pending rows. Hold
-passes in both modes at every corner. The project's own checks on it pass
-for no SLVT, hold buffers (3.82%), scan shift, four-state and the views
-(the new models within 0.9 ps of flat timing), and the power ratio: idle
-at 13.8% of full load (1.996 of 14.466 mW), 99.5% of flops gated. Most
-of what is open sits in the band-mouth cluster below, and the
-clock slew on the leaves that 7cebda8 has since made smaller.
+The design is **not signed off**. The closing run, one `make signoff` in a
+clean checkout with the lock beside it, started at c861eaf and took the
+routing and ECO changes up to ee40de8 before it reached those stages. Its
+placement (place-24), tree (cts-32) and global routing step (route-22)
+are done, and its detailed route was still running when these figures were
+written. Nothing after the global route has been run on it, so the sign-off
+verdict of this layout is not known yet.
 
-What route-16 left, and what the flow now does about it
-(runs/route-17.rst):
+| stage | run | setup WNS / TNS at SS (ps) | hold at FF (ps) | notes |
+|---|---|---|---|---|
+| placement | place-24 | 0.0 / 0 (ideal clocks) | -8.2 | 50,342 cells, 53.7%; the band mouth's fullest 5 um bin 36% (place-23: 82%) |
+| clock tree | cts-32 | 0.0 / 0 | +10.1 | on a plain global route at TT no register or gate clock pin over 60 ps (worst 50.0 ps) |
+| global route | route-22 | -0.2 / -0.2 | -0.2 | no overflow; the rounds' plain routes read -85 to -95 ps after each repair, the last resistance-aware route -0.2 ps |
 
-- Routing markers, DRC and shorts: 542 of the 667 markers lay where the
-  first legalization had packed band cells into the west region's last
-  rows (99% of cell area in 5 um bins). The first legalization keeps the
-  placement regions since 506b571; on place-19's global placement no bin of
-  that edge is above 53%. No detailed route has run on it yet.
-- Setup: route-16's worst paths were behind weak flops whose routed nets
-  came out longer than their global routes, and a configuration-queue
-  enable path crossed the die six times, because the floorplan script gave
-  gates that feed both the west and the east units to the east. Since
-  7712d05 such gates go with the registers that feed them: the tree stage
-  on the new floorplan (cts-27) ends at -75.6 ps (TNS -236 ps) against
-  -162.2 ps (TNS -3,674 ps) on the old one (cts-26), and -43.6 ps with
-  the arbiter change (cts-28). The repairs on
-  global-route parasitics keep 30% of slew and 20% of capacitance margin
-  (a50bef5).
-- ECO: a round that adds cells and routes them rerouted every net of the
-  design, so the stage now swaps threshold voltages only (same cell shapes,
-  no routing). On route-16's routed database it takes setup from -163.2 to
-  -109.5 ps (TNS -61,744 to -14,988 ps).
-- Hold: the five scan inputs that route-16 missed by up to 14.4 ps get
-  their delay cells with 30 ps of margin at global route (e30ba0c).
-- IR drop: the M8 and M9 straps run every 18 um (07197c1). route-16's
-  final database with only the grid rebuilt so drops 1.82% in sign-off's ir
-  check (2.80% with the old grid rebuilt the same way).
-- Idle power: half the balancing delay cells stood in front of clock gates
-  and drew 0.78 of the 2.11 mW of idle cell power; their fast steps are
-  HB1xp67 on light clock pins since ff53ac1 (not yet measured on a routed
-  layout).
+What changed for this run, each judged before it went in:
 
-Runs of this flow so far: place-20, cts-26 and route-17 (the fenced
-legalization on place-19's global placement with the old floorplan and
-grid; global route: no overflow, setup -231.7 ps, hold -41.1 ps at FF, worst
-path into `rd_slot` behind an SDFHx1 whose net the last global route made
-longer after the last repair); place-21 and cts-27 (the flow of e30ba0c
-from the floorplan on, synthesis as for place-19 from the same inputs);
-and place-22 and cts-28 (bbaa006, with the arbiter's new winner select,
-from synthesis): setup met at placement on ideal clocks, -43.6 ps (TNS
--516 ps) after the tree, worst at the `m_axis_tready` select into the
-output registers. The routing stage's global step, after two stops of its
-new scan-input pass (a crawl on global-route parasitics, then a
-segmentation fault in the router's net update; both fixed), ran on cts-28
-(route-19): no overflow, and setup repair reached -34.1 ps, but the three
-final rounds of slew repair, hold repair and routing that 95d2385 has
-ended at -159.9 ps (TNS -74,547 ps), hold -1.5 ps at FF: a round's hold
-repair put a 186.5 ps delay cell on a setup path, and no setup repair
-followed it (runs/route-17.rst). Since a3caee5 each round repairs hold with
-20 ps of setup margin and then setup on the new routes: the same step on
-cts-28 (route-20) ends at -31.5 ps (TNS -586 ps), hold 6.2 ps at FF, no
-overflow. Each full global route still moves the repaired nets by 45 to
-100 ps, so that figure is partly the last route's draw (runs/route-20.rst).
-The same step on cts-27 (route-18, old arbiter, route-19's rounds) ended at
--199.6 ps (TNS -20,175 ps), hold -1.7 ps, no overflow.
-On route-19's global routes 349 of 9,638 clock pins are over sign-off's 60
-ps at TT (worst 112 ps): the router takes the leaf clock nets for signal
-nets and routes them on M2 and M3, and the tree stage does not allow for
-that yet (runs/route-20.rst). Since 7cebda8 the tree keeps its leaves at
-the tree builder's size: on a global route of that tree (cts-30, a trial at
-four threads) 5 of 14,635 clock pins are over, worst 117.2 ps
-(runs/cts-29.rst).
-route-20's detailed route, the first on the new floorplan, ended with
-2,818 markers (route-16: 667), 2,814 of them in a 20 x 30 um window at the
-band's west mouth, where the placer packs top-level registers of the
-arbiter and the hole timer (`grant_onehot`, `hole_restart`) and their logic
-against the band region's boundary (96% of a 5 um bin at placement). On
-its own extraction setup is -122.7 ps (TNS -46,225 ps) and hold at FF is
-met (+4.4 ps); 41 pins are over the slew limit at SS. The ECO stage's
-threshold swaps (584 cells to LVT) take setup to -102.7 ps (TNS -16,218
-ps) (runs/route-20.rst).
-Since f485f76 a top-level register with no path to a macro goes to the
-region of the registers that feed it: on place-23 the mouth's bin above the
-south macro falls from 96% to 0%, while the one below the north macro stays
-at 82%, behind gates that feed band registers from the west (not routed
-yet). These are scratch
-builds, not a clean checkout.
+- The band's west mouth. route-20's detailed route left 2,814 of its 2,818
+  markers in a 20 x 30 um window there, where the placer packed the band's
+  input logic against the band region's boundary. A top-level register that
+  reaches no macro (f485f76) and a gate that only band registers reach
+  (c861eaf) now go to the side region of the registers and ports that feed
+  them (runs/place-24.rst).
+- The last global route. Routed again with no netlist change, route-20's
+  final global route read -49.0 ps in plain routing and -2.7 ps with the
+  worst tenth of the nets routed resistance-aware, so the routing stage
+  ends with one such route (14f1647, runs/route-22.rst).
+- The ECO stage sizes cells after its threshold swaps and routes the
+  changed nets again (1e4b6f6, ee40de8). On route-20's database it took
+  setup from -122.7 to -65.5 ps, with the router's markers at 3,211 against
+  2,818, nearly all at the old mouth (runs/eco-1.rst).
+
+The last complete sign-off is route-20's on a scratch build (before these
+changes): SIGNOFF FAIL with 20 checks passed, open routing, drc, lvs, slack
+(setup -102.7 ps), clocks (117.65 ps at TT) and electrical (42 slew pins),
+most of them in the mouth cluster, and record failed against route-9's
+runs/signoff.csv. Its own checks passed: no SLVT, hold buffers (3.82%),
+scan shift, four-state, views, and the power ratio (13.8%, 99.5% gated).
+signoff/pending lists each open item with its best figure.
 
 RTL: frozen at commit 25d4b00, changed at 17b7658 for the idle power and at
 b8fd96a, where the tracker entries reset from the registered
@@ -132,7 +78,8 @@ points, induction over 5 steps) and fails when the source index's halves
 are swapped. On that RTL: bench 16 of 16, coverage 98.1% and 98.4%,
 mutants 28 of 30 and 18 of 20; synthesis gives 44,606 cells (44,913
 before) and the path into `rd_slot` arrives 49 ps earlier on the
-synthesized netlist at SS without wires. No layout has been made of it yet.
+synthesized netlist at SS without wires. route-20 and the closing run are
+laid out from it.
 
 Floorplan: the 3:2 rectangle of the requirements, die 304.56 x 204.12 um
 (62,166 um2), core 300.24 x 199.80 um, 52.0% at floorplan, buffer rows east
@@ -145,8 +92,8 @@ trees of their own, gate copies, no dummy loads, balancing
 delay cells, macro clocks 60 ps early).
 
 CI (`bash .ci/run` in a fresh clone with an empty HOME) passed at commit
-efc6f14 in 7 min 57 s; it places without timing-driven net weights. The
-commits after it change documents only.
+ee40de8 in about 9 minutes; it places without timing-driven net weights.
+The commits after it change documents and signoff/pending only.
 
 ## Targets and results
 
@@ -167,9 +114,9 @@ that touches them is an estimate.
 | target | specification | measured | run |
 |---|---|---|---|
 | outline | about 3:2, wider than tall; die 61,000 to 63,500 um2 | 304.56 x 204.12 um (core aspect 1.503), 62,166 um2 | place-19 |
-| clk_core setup at SS | 1.176 ns, WNS >= 0 | -102.7 ps in sign-off after the ECO's threshold swaps (477 of 20,948 endpoints; -122.7 ps before them), -31.5 ps at the global route | route-20 (sign-off on the scratch build) |
+| clk_core setup at SS | 1.176 ns, WNS >= 0 | -102.7 ps in sign-off after the ECO's threshold swaps (477 of 20,948 endpoints; -122.7 ps before them), -31.5 ps at the global route; the closing run's global route -0.2 ps (TNS -0.2 ps, hold -0.2 ps at FF), not yet routed in detail | route-20 (sign-off on the scratch build), route-22 |
 | hold at FF | >= 0 | met in both modes at every corner (+4.4 ps at FF on the routing stage's extraction) | route-20 (sign-off on the scratch build) |
-| global-route overflow | none before detailed routing | 0 in every route of the global step | route-16, route-17, route-20 |
+| global-route overflow | none before detailed routing | 0 in every route of the global step | route-16, route-17, route-20, route-22 |
 | detailed routing | no violation | 2,818 markers after nine iterations, 2,814 at the band's west mouth; in sign-off 300 judged DRC markers in 10 rules and 72 shorts, all there | route-20 (sign-off on the scratch build) |
 | clock slew | <= 60 ps at TT | 117.65 ps, 325 of 8,930 clock pins over, with cts-28's tree (route-16: 253.8 ps, 402); 5 of 14,635 clock-network pins over on the global route of cts-30's smaller leaves | route-20 (sign-off on the scratch build), cts-30 |
 | clk_core skew | port registers within 58.8 ps of the mean | passes (route-9: 92.6 ps); 53.0 ps between all registers at SS after the tree | route-16 (sign-off on the scratch build), cts-24 |
@@ -238,8 +185,10 @@ Known weaknesses:
   touched: on route-20 each round's route took setup back by 45 to 100 ps
   after its setup repair, and an incremental route of only the changed
   nets did the same in a probe (-18.9 to -164.8 ps). The figure at the end
-  of the global step is therefore partly the last route's draw
-  (runs/route-20.rst).
+  of the global step was therefore partly the last route's draw
+  (runs/route-20.rst). Since 14f1647 the stage ends with one route that
+  takes the worst tenth of the nets resistance-aware; the rounds before it
+  still read 85 to 95 ps worse after each route (route-22).
 - Before those rounds the stage's last global route was not repaired
   again: on route-17 it left `hole_lost[47]` (an SDFHx1) driving
   22.6 fF at 360 ps of slew, the worst path (-231.7 ps). Repairing inside
@@ -250,10 +199,11 @@ Known weaknesses:
 - The tree builder builds only the trees of 30 um tiles with more than 12
   loads; the rest of the tree is the script's own. The global router routes
   every clock net that drives registers as a signal net, mostly on M2 and
-  M3, so the leaves are kept that small (7cebda8). On cts-30's global route
-  5 of 14,635 clock pins were still over 60 ps at TT (worst 117.2 ps), on
-  nets whose routes were not traced (runs/cts-29.rst). No layout with that
-  tree has been routed yet. The tree builder left 5 gate
+  M3, so the leaves are kept that small (7cebda8). On a plain global route
+  of cts-32 no register or gate clock pin is over 60 ps at TT (worst 50.0
+  ps), while three delay cells and one trunk buffer read up to 125.8 ps at
+  their inputs (runs/route-22.rst). No detailed route with that tree has
+  finished yet. The tree builder left 5 gate
   copies' clock pins unconnected once (cts-20, 163 registers unclocked);
   the stage now puts such loads back and fails on any unclocked clock pin.
   The tree is routed without a non-default rule (flow/route.tcl says why),
@@ -274,10 +224,12 @@ Known weaknesses:
   from the start. The routing stage is split into global and detailed
   steps with a database each, and stops before detailed routing when the
   global route overflows.
-- The ECO stage only swaps threshold voltages. It cannot add a buffer: a
-  detailed route after adding or resizing cells rerouted every net
-  (route-16), so slew misses and hold misses on paths without an LVT gate
-  stay as the routing stage leaves them.
+- The ECO stage swaps thresholds and sizes cells but adds no buffer, so
+  slew misses and buffer trees stay as the routing stage leaves them. When
+  its incremental global route ends it takes the wires off every net of a
+  cell whose master changed, threshold swaps included, and its detailed
+  route checks the whole die in the first three iterations (50, 46 and 16
+  minutes at four threads on eco-1).
 - The first detailed-placement step of place-15 stopped in its size report
   with a Tcl error that the rerun did not repeat; the cause was not found.
 - The hand-off timing models (a max and a min model per corner) agree
