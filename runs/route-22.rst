@@ -98,5 +98,38 @@ route-20's final route) and ended with 1,384,339 um of wire on 66,328 nets
 and no overflow. Hold at FF is 0.2 ps short on the global routes, which is
 left to the ECO stage's threshold swaps.
 
-Detailed routing started at about 01:00 UTC. Its result, the ECO and the
-sign-off of this layout are not in this record.
+Detailed route
+--------------
+
+The detailed route took 2 h 11 min (35.5 GB at ten threads) and ended
+with 879 markers after nine iterations (route-20: 2,818):
+
+==========  ======  ======  ======  =====  =====  =====  =====  =====  =====
+Iteration   0       1       2       3      4      5      6      7      8
+==========  ======  ======  ======  =====  =====  =====  =====  =====  =====
+route-22    27,696  10,692  10,463  1,889  1,368  1,205  1,084  972    879
+route-20    24,808  8,497   8,199   3,638  3,229  3,065  2,923  2,831  2,818
+==========  ======  ======  ======  =====  =====  =====  =====  =====  =====
+
+The band's west mouth routes now, and the markers sit in two new clusters
+(counted from drc.rpt with a probe script): 386 at x 30 to 50 um, y 90 to
+110 um inside the west region (end-of-line keep-out and shorts on M2 to
+M4) and 488 at x 80 to 110 um, y 10 to 50 um over the west end of the
+south row's first macro, most of them M6 shorts and keep-outs (350 of all
+markers are on M6). On the routing stage's own extraction:
+
+::
+
+   ss setup_wns_ps -97.0 setup_tns_ps -34426.1 hold_worst_ps 18.3
+   ff setup_wns_ps 0.0 setup_tns_ps 0.0 hold_worst_ps 4.6
+   drc_markers 879
+
+Setup thus lost 96.8 ps from the global route to the detailed route, about
+as much as route-20 lost (91.2 ps), so the resistance-aware last route did
+not carry into the detailed routes. The worst paths and the M6 cluster's
+nets were not read yet. The closing run was stopped once the routing stage
+had written its database, before the ECO stage, which had no time to
+finish. HPWL at placement is 1,002,445 um against place-23's 890,685 um
+(a probe): the gates that c861eaf moves west include gates that band
+registers feed too, and u_cell_buffer's nets grew from 10,363 to 58,135
+um.

@@ -92,6 +92,7 @@ eco-1       1e4b6f6-    eco        -65.5   -4,868     2.9    n/a       3,211  n/
 place-24    c861eaf     placement  0.0     0.0        -8.2   n/a       n/a    7,994      50,342  53.7%
 cts-32      c861eaf     cts        0.0     0.0        10.1   n/a       n/a    8,541      n/a     n/a
 route-22    14f1647     global     -0.2    -0.2       -0.2   0         n/a    n/a        n/a     n/a
+route-22    14f1647     routed     -97.0   -34,426    4.6    0         879    n/a        n/a     n/a
 ==========  ==========  =========  ======  =========  =====  ========  =====  =========  ======  ======
 
 Cells count placed standard cells without the taps (9,361, and 9,421 from

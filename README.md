@@ -25,16 +25,16 @@ mouth (runs/route-20.rst).
 The design is **not signed off**. The closing run, one `make signoff` in a
 clean checkout with the lock beside it, started at c861eaf and took the
 routing and ECO changes up to ee40de8 before it reached those stages. Its
-placement (place-24), tree (cts-32) and global routing step (route-22)
-are done, and its detailed route was still running when these figures were
-written. Nothing after the global route has been run on it, so the sign-off
-verdict of this layout is not known yet.
+placement (place-24), tree (cts-32) and routing stage (route-22) are
+done. It was stopped before the ECO stage, so the ECO, the views and the
+sign-off of this layout have not run and its verdict is not known.
 
 | stage | run | setup WNS / TNS at SS (ps) | hold at FF (ps) | notes |
 |---|---|---|---|---|
 | placement | place-24 | 0.0 / 0 (ideal clocks) | -8.2 | 50,342 cells, 53.7%; the band mouth's fullest 5 um bin 36% (place-23: 82%) |
 | clock tree | cts-32 | 0.0 / 0 | +10.1 | on a plain global route at TT no register or gate clock pin over 60 ps (worst 50.0 ps) |
 | global route | route-22 | -0.2 / -0.2 | -0.2 | no overflow; the rounds' plain routes read -85 to -95 ps after each repair, the last resistance-aware route -0.2 ps |
+| detailed route | route-22 | -97.0 / -34,426 | +4.6 | 879 markers (route-20: 2,818), in two new clusters: the west region at x 30 to 50, y 90 to 110 um, and M6 over the south row's first macro |
 
 What changed for this run, each judged before it went in:
 
@@ -47,7 +47,9 @@ What changed for this run, each judged before it went in:
 - The last global route. Routed again with no netlist change, route-20's
   final global route read -49.0 ps in plain routing and -2.7 ps with the
   worst tenth of the nets routed resistance-aware, so the routing stage
-  ends with one such route (14f1647, runs/route-22.rst).
+  ends with one such route (14f1647). On route-22 the detailed route still
+  lost 96.8 ps against it, as route-20 lost 91.2 ps against its plain route
+  (runs/route-22.rst).
 - The ECO stage sizes cells after its threshold swaps and routes the
   changed nets again (1e4b6f6, ee40de8). On route-20's database it took
   setup from -122.7 to -65.5 ps, with the router's markers at 3,211 against
