@@ -98,7 +98,9 @@ set_input_delay {*}$ts_outside -min 0 [get_ports rst_ts_n]
 # clk_ts to clk_core crossing
 # The Gray slot count and the alive flag enter clk_core through two-flop
 # synchronizers. One clk_core period bounds the skew between the bits of a
-# Gray count, so that a sample is at most one count off.
+# Gray count, so that a sample torn between two counts is followed by a whole
+# one at the next edge. The hole timer takes a count only when two
+# consecutive samples agree, so a torn sample never starts a slot.
 set sync_first_stages [get_pins {*.meta*/D}]
 set_max_delay $core_period -ignore_clock_latency -from [get_clocks clk_ts] -to $sync_first_stages
 # A synchronizer's first stage has no hold relation to the other clock.

@@ -236,10 +236,11 @@ if {$route_step eq "global"} {
   # nets by slack onto the low-resistance layers. Routed again without a
   # netlist change, route-20's final global route read -49.0 ps (TNS -258
   # ps) in plain routing and -2.7 ps (TNS -3 ps) this way, with no overflow
-  # (probes). The repairs above stay on plain routes. After a
-  # resistance-aware first route, the first slew repair of the closing run
-  # had not ended in 40 minutes, and a stack sample found it in the
-  # router's update of a new buffer's nets.
+  # (probes). The repairs above stay on plain routes, because a
+  # resistance-aware route takes about twice as long (18.6 against 8.6
+  # minutes on place-24's tree). A run with every route resistance-aware
+  # was stopped 25 minutes into its first slew repair, which took 28
+  # minutes on a plain route, so it gave no figure of its own.
   tee -file $out/reports/global_route_repair.txt "global_route -congestion_iterations $flow(route_congestion_iterations) -allow_congestion \
     -resistance_aware -critical_nets_percentage 10 -congestion_report_file $out/reports/congestion_repair.rpt -verbose"
   estimate_parasitics -global_routing

@@ -1,5 +1,5 @@
 // Round-robin release arbiter. Requests are picked in two levels, eight groups
-// of eight, starting after the last winner. A grant is registered and blocks
+// of eight, starting after the last released source. A grant is registered and blocks
 // the next cycle, and that idle cycle is used to build the priority mask for
 // the following pick, so the pick itself starts from a registered mask.
 module rob_arbiter #(
@@ -149,7 +149,10 @@ module rob_arbiter #(
 
   assign grant_onehot = grant_padded[NUM_SOURCES-1:0];
 
-  // Priority mask for the next pick: every source above the last winner.
+  // Priority mask for the next pick: every source above the last release.
+  // A skip grant leaves the turn where it is, or a source that skips while
+  // the credits are low would take the turn from every releasing source
+  // between the last release and itself.
   always_comb begin
     for (int s = 0; s < PADDED; s++) begin
       mask_next[s] = 6'(s) > rd_source;
@@ -159,7 +162,7 @@ module rob_arbiter #(
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       mask_q <= '1;
-    end else if (blocked) begin
+    end else if (rd_req) begin
       mask_q <= mask_next;
     end
   end

@@ -1,9 +1,11 @@
 // Configuration requests. Each request takes a response entry in cycle W, in
-// input order. Registers, counters and tracker entries are answered in W; a
-// schedule or flow-table access is made when its entry reaches the head of the
-// queue, and the egress sends the head entry once it is done. A flow-table
-// access first stops data cells at the egress, so it lands between the data
-// updates in the order in which the output stream carries them.
+// input order. Registers, counters and tracker entries are answered in W. A
+// schedule access is made in the next free cycle after W, in input order and
+// whatever responses wait ahead of it, and a flow-table access when its entry
+// heads the queue. The egress starts no data cell while the head entry is
+// still waiting for its access, and a flow-table access first stops data
+// cells there, so it lands between the data updates in the order in which the
+// output stream carries them.
 module rob_config #(
   parameter int NUM_SOURCES = 64,
   parameter int RESP_DEPTH = 4
@@ -228,41 +230,49 @@ module rob_config #(
   assign new_access = new_error ? ACCESS_NONE : is_schedule ? ACCESS_SCHEDULE : is_flow ? ACCESS_FLOW : ACCESS_NONE;
   assign new_data = new_error ? 32'd0 : cfg_write ? cfg_wdata : read_value;
 
-  // head entry and its access
+  // head entry and its flow-table access
   logic        head_valid;
   logic        head_done;
   logic [1:0]  head_access;
-  logic        head_write;
   logic [15:0] head_addr;
   logic [31:0] head_data;
-  logic        access_ack;
-  logic [31:0] access_rdata;
+  logic        flow_ack;
 
   assign head_valid = entry_valid_q[head_q];
   assign head_done = entry_done_q[head_q];
   assign head_access = entry_access_q[head_q];
-  assign head_write = entry_write_q[head_q];
   assign head_addr = entry_addr_q[head_q];
   assign head_data = entry_data_q[head_q];
 
-  assign sched_req = head_valid & ~head_done & (head_access == ACCESS_SCHEDULE);
-  assign sched_write = head_write;
-  assign sched_addr = head_addr[7:0];
-  assign sched_wdata = head_data;
-
-  assign egress_hold = head_valid & ~head_done & (head_access == ACCESS_FLOW);
-  assign flow_cfg_req = egress_hold & egress_held;
-  assign flow_cfg_write = head_write;
+  assign egress_hold = head_valid & ~head_done;
+  assign flow_cfg_req = egress_hold & (head_access == ACCESS_FLOW) & egress_held;
+  assign flow_cfg_write = entry_write_q[head_q];
   assign flow_cfg_flow = head_addr[9:1];
   assign flow_cfg_half = head_addr[0];
+  assign flow_ack = flow_cfg_req & flow_cfg_ack;
 
-  assign access_ack = (sched_req & sched_ack) | (flow_cfg_req & flow_cfg_ack);
-  assign access_rdata = (head_access == ACCESS_FLOW) ? flow_cfg_rdata : sched_rdata;
+  // schedule access pointer
+  // It walks the entries in input order, one per cycle, and stops at a
+  // schedule access until the timer serves it. Requests come at most one per
+  // cycle, so it reaches each entry in the cycle after its W cycle.
+  logic [PTR_BITS-1:0] sched_q;
+  logic                sched_valid;
+  logic                sched_pending;
+  logic                sched_done;
+
+  assign sched_valid = entry_valid_q[sched_q];
+  assign sched_pending = sched_valid & ~entry_done_q[sched_q] & (entry_access_q[sched_q] == ACCESS_SCHEDULE);
+  assign sched_req = sched_pending;
+  assign sched_write = entry_write_q[sched_q];
+  assign sched_addr = entry_addr_q[sched_q][7:0];
+  assign sched_wdata = entry_data_q[sched_q];
+  assign sched_done = sched_pending & sched_ack;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       head_q <= '0;
       tail_q <= '0;
+      sched_q <= '0;
     end else begin
       if (cfg_valid) begin
         tail_q <= tail_q + 1'b1;
@@ -270,16 +280,23 @@ module rob_config #(
       if (resp_take) begin
         head_q <= head_q + 1'b1;
       end
+      if (sched_valid & (~sched_pending | sched_ack)) begin
+        sched_q <= sched_q + 1'b1;
+      end
     end
   end
 
   for (genvar index = 0; index < RESP_DEPTH; index++) begin : g_entry
     logic allocate;
+    logic sched_complete;
+    logic flow_complete;
     logic complete;
     logic release_entry;
 
     assign allocate = cfg_valid & (tail_q == PTR_BITS'(index));
-    assign complete = access_ack & (head_q == PTR_BITS'(index));
+    assign sched_complete = sched_done & (sched_q == PTR_BITS'(index));
+    assign flow_complete = flow_ack & (head_q == PTR_BITS'(index));
+    assign complete = sched_complete | flow_complete;
     assign release_entry = resp_take & (head_q == PTR_BITS'(index));
 
     always_ff @(posedge clk) begin
@@ -305,7 +322,7 @@ module rob_config #(
         entry_addr_q[index] <= cfg_addr;
         entry_data_q[index] <= new_data;
       end else if (complete & ~entry_write_q[index]) begin
-        entry_data_q[index] <= access_rdata;
+        entry_data_q[index] <= flow_complete ? flow_cfg_rdata : sched_rdata;
       end
     end
   end

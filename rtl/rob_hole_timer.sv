@@ -1,7 +1,8 @@
-// Hole timer. The Gray slot count crosses from clk_ts bit by bit and a slot
-// starts only when the count rises by exactly one; any other change is a new
-// baseline. Each slot start reads its schedule entry, marks the direct and
-// relay sources as seen for every open hole, arms a countdown of MARGIN+1
+// Hole timer. The Gray slot count crosses from clk_ts bit by bit and counts
+// only once it has been seen unchanged at two consecutive core edges. A slot
+// starts only when that count rises by exactly one, and any other change is
+// a new baseline. Each slot start reads its schedule entry, marks the direct
+// and relay sources as seen for every open hole, arms a countdown of MARGIN+1
 // slots when a hole has seen both, and flags the hole lost when it runs out.
 module rob_hole_timer #(
   parameter int NUM_SOURCES = 64
@@ -34,7 +35,7 @@ module rob_hole_timer #(
   output logic [NUM_SOURCES-1:0]        hole_lost
 );
 
-  localparam logic [1:0] DISCARD_SAMPLES = 2'd2;
+  localparam logic [1:0] DISCARD_SAMPLES = 2'd3;
 
   logic [31:0] capture_gray;
   logic        capture_alive;
@@ -45,6 +46,8 @@ module rob_hole_timer #(
   logic        count_clk;
   logic [31:0] count_gray;
   logic [31:0] count_binary;
+  logic [31:0] previous_gray_q;
+  logic        steady;
   logic [31:0] last_q;
   logic        running_q;
   logic [1:0]  discard_q;
@@ -131,11 +134,15 @@ module rob_hole_timer #(
   end
 
   // baseline and slot start
-  // After the gate opens the synchronizer still holds two stale samples, and
-  // after the alive flag rises the count must be seen unchanged once before it
-  // becomes the baseline.
+  // The bits of a count change can reach the core one edge apart, so a
+  // single sample may be torn: a jump from 5 to 9 can read as 6 for one edge.
+  // A count is taken only when two consecutive samples agree, which a torn
+  // value never does, because the crossing skew is under one core period and
+  // counts change at least five core cycles apart. After the gate opens the
+  // synchronizer and the previous sample still hold three stale values.
+  assign steady = (count_gray == previous_gray_q);
   assign sample_valid = count_enable_q & alive_sync & (discard_q == 2'd0);
-  assign tick = sample_valid & running_q & (count_binary == last_q + 32'd1);
+  assign tick = sample_valid & running_q & steady & (count_binary == last_q + 32'd1);
 
   always_ff @(posedge clk) begin
     if (!rst_n || !count_enable_q || !alive_sync) begin
@@ -143,13 +150,16 @@ module rob_hole_timer #(
       discard_q <= DISCARD_SAMPLES;
     end else if (discard_q != 2'd0) begin
       discard_q <= discard_q - 2'd1;
-    end else if (count_binary == last_q) begin
+    end else if (steady) begin
       running_q <= 1'b1;
     end
   end
 
   always_ff @(posedge count_clk) begin
-    last_q <= count_binary;
+    previous_gray_q <= count_gray;
+    if (steady) begin
+      last_q <= count_binary;
+    end
   end
 
   always_ff @(posedge clk) begin
