@@ -5,7 +5,7 @@ set flow(design_json) design.json
 set flow(threads) 8
 # Detailed routing is the longest step and runs alone: routing and ECO
 # stages take more threads. Results repeat at a fixed count.
-set flow(route_threads) 10
+set flow(route_threads) 14
 
 # design size
 set flow(num_sources) 64
