@@ -50,8 +50,8 @@ The deframer must hold its beat while ``s_axis_tready`` is low. After a core
 reset ``s_axis_tready`` stays low until ``STATUS[0]`` is set. From then on it
 falls only while four configuration requests wait for their responses. It goes
 low one cycle after the last beat of the fourth one is taken, so one more beat
-can still be taken, and it rises two cycles after the oldest of them starts on
-``m_axis``. Data cells never hold back the input stream.
+can still be taken, and it rises two cycles after the first beat of the oldest
+response is valid on ``m_axis``. Data cells never hold back the input stream.
 
 ``scan_en`` and ``scan_mode`` must be 0 in functional operation. With
 ``scan_mode`` high, ``rst_core_n`` and ``rst_ts_n`` reach the flops directly
@@ -173,6 +173,11 @@ first present cell and the skipped sequence numbers are counted in
 2^16) are counted as lost. A cell filled in before the deadline cancels the hole.
 A head cell that arrives just as its hole is declared lost either voids the skip
 or is dropped as a late duplicate, as given under Where requests meet.
+Without contention the skip of a lost hole commits within 12 clk_core cycles of
+the clk_ts edge that starts the deciding slot on ``ts_slot_gray``, or one more
+when a synchronizer resolves late, and it then waits for its turn in the round
+robin like a release. A skip needs no egress slot or record place, so skips go
+on while ``m_axis`` or ``cmp`` is stalled.
 Whenever ``E`` moves or the hole closes, a hole that is still or newly open
 starts its watch again from the next slot. A source that is never both a direct
 and a relay source in the schedule never times out.
@@ -189,7 +194,8 @@ Slot counter
 changes by at most one count at a time and by at most one count in any two clk_ts
 cycles. A slot starts when the count is seen to rise by exactly one. Any other
 change (a jump of the time-sync block, a reset) is taken as a new baseline and
-starts no slot. Slot ``t`` uses schedule entry ``t mod 256``.
+starts no slot. The count wraps from 2^32 - 1 to 0, which is a rise by one. Slot
+``t`` uses schedule entry ``t mod 256``.
 
 Configuration cells
 ~~~~~~~~~~~~~~~~~~~
@@ -207,6 +213,8 @@ Bits        Field      Request (types 2 and 3)
 [63:32]     data       write data (ignored by a read)
 ==========  =========  =======================================================
 
+Bits of beat 0 that the request table does not list are ignored.
+
 ==========  =========  =======================================================
 Bits        Field      Response (type 4)
 ==========  =========  =======================================================
@@ -217,9 +225,9 @@ Bits        Field      Response (type 4)
 [63:32]     data       read data; for a write, the data as written; 0 on error
 ==========  =========  =======================================================
 
-All other bits of a response cell, beat 1 included, are zero. A response goes out
-at the next cell boundary of the output stream, ahead of data cells that are
-waiting. A data cell and a response are never interleaved.
+All other bits of a response cell, beat 1 included, are zero. A response goes
+ahead of every data cell that has not started on ``m_axis`` by the cycle after
+its request's W cycle. A data cell and a response are never interleaved.
 
 Registers
 ---------
@@ -235,7 +243,7 @@ Address       Name                  Acc.  Reset  Contents
 ============  ====================  ====  =====  ========================================================================
 0x0000        ``ID``                RO           [31:8] 0x524F42, [7:0] ``N``
 0x0001        ``MARGIN``            RW    8      [7:0] hole margin in slots
-0x0002        ``STATUS``            RO           [0] initialization done, [1] slot counter alive, [2] some hole open
+0x0002        ``STATUS``            RO           [0] initialization done, [1] alive flag of the slot counter, low only around a clk_ts reset, [2] some hole open
 0x0010        ``CELLS_IN``          WC    0      data cells accepted into the window
 0x0011        ``CELLS_OUT``         WC    0      data cells released (last beat sent)
 0x0012        ``DROP_DUPLICATE``    WC    0      duplicates dropped
@@ -291,7 +299,8 @@ Bits       Completion record (``cmp_data``)
 =========  ==============================================================
 
 A record leaves only after the last output beat of its flow's last cell has
-moved. The block holds eight records. Each data cell takes one of eight record
+moved. Records leave in the order in which their flows' last cells left on
+``m_axis``. The block holds eight records. Each data cell takes one of eight record
 places when it is granted and gives it back when its last beat leaves and it is
 not a last cell, or else when its record leaves on ``cmp``. While all eight
 places are taken, which can happen with fewer than eight records stored, data

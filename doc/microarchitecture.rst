@@ -144,8 +144,10 @@ Each tracker entry and each hole countdown sits behind its own ``rob_icg``.
 Their enables are built from registered one-hots and a registered copy of the
 reset, so they settle early. The reset copy lags the reset by one cycle, which
 leaves the gates open for one cycle after it, and the countdowns are held at
-zero in that cycle. Other registers with an enable are gated by synthesis. The slot-count synchronizer is gated off while no source has a hole,
-and on re-enable it discards two samples and takes a new baseline. During scan
+zero in that cycle. Other registers with an enable are gated by synthesis. The
+slot-count synchronizer is gated off while no source has a hole, and on
+re-enable it discards three samples and takes a new baseline once two samples
+agree. During scan
 shift every gate is open through its test enable.
 
 Pipeline and control registers load only in cycles where their stage carries

@@ -57,10 +57,13 @@ Clock          Period        Contents
 The two clocks are asynchronous. The only crossing is the 32-bit Gray slot
 count, which is registered in ``clk_ts``, synchronized bit by bit into
 ``clk_core`` by two-flop synchronizers (``rob_sync``) and converted to binary.
-Because ``clk_core`` is 2.7 times faster and the count changes at most once in
-two ``clk_ts`` cycles, two consecutive synchronized values differ by at most one
-count. A slot starts only when the value rises by exactly one. Any other change
-takes a new baseline and starts no slot.
+The bits of one change can reach ``clk_core`` one edge apart, so a single
+sample can mix the old and the new count (a jump from 5 to 9 can read as 6). The
+count is therefore taken only when two consecutive samples agree, which a mixed
+sample never does, because the skew between bits is bounded by one ``clk_core``
+period and the count changes at most once in two ``clk_ts`` cycles (5.4
+``clk_core`` cycles). A slot starts only when the taken count rises by exactly
+one. Any other change takes a new baseline and starts no slot.
 
 There are two modes. In ``func`` both clocks run at their periods above. In
 ``shift`` both clock ports run at 10 ns (100 MHz) and keep their names,
@@ -280,7 +283,10 @@ grant every two cycles, one macro read per cell per bank port, and enough egress
 cell slots. A slot is reserved at the grant (edge 2) and freed on the registered
 handshake of the cell's last beat (edge 8 without back-pressure), a loop of six
 cycles, or eight with a bank slip. Four slots, counting the bank read register,
-cover eight cycles at one cell every two cycles.
+cover eight cycles at one cell every two cycles. A FLOW response takes up to
+eight cycles of ``m_axis``, six of them idle, a SCHEDULE response three with one
+idle, and any other response two. Configuration traffic takes that time from the
+data rate.
 
 The 12-cycle bound runs from the handshake of the last input beat of an
 uncontended in-order head cell to the handshake of its first output beat.
@@ -468,9 +474,10 @@ Edge     Pins                                                       Pins  Length
 west     ``s_axis_*``                                               259   204 um  0.79 um
 east     ``m_axis_*``, ``cmp_*`` between the flow macros            325   112 um  0.34 um
 north    ``clk_ts``, ``rst_ts_n``, ``ts_slot_gray`` (between the    70    305 um
-         schedule macro and the rows), ``clk_core``, ``rst_core_n``
-         (over the middle of the north macro nearest to the centre),
-         scan ports (between the rows and the flow macro)
+         schedule macro and the rows), ``clk_core``,
+         ``rst_core_n`` (over the middle of the north macro
+         nearest to the centre), scan ports (between the rows and
+         the flow macro)
 south    none                                                       0
 =======  =========================================================  ====  ======  =======
 
@@ -751,10 +758,10 @@ start and cells are data cells of one-cell flows.
                      its last beat swept over the 8 cycles around      ``CELLS_LOST`` 0. 0 sent after it: only 1
                      the loss                                          leaves, ``CELLS_LOST`` 1, ``DROP_DUPLICATE`` 1.
                                                                        Never 1 before 0
-2    holes           0, 1, 16; wait until 0 and 1 have left;           0, 1, 17 leave. ``CELLS_LOST`` 15 (2 to 16),
+2    holes           1, 16, 0; wait until 0 and 1 have left;           0, 1, 17 leave. ``CELLS_LOST`` 15 (2 to 16),
                      slot k; 18; slot k + 1; 17; slot k + 2;           ``DROP_WINDOW`` 2, ``DROP_DUPLICATE`` 0. After
                      slot k + 3; 19; three slots                       19: ``CELLS_LOST`` 16 and 19 leaves
-3    holes           0, 1, 2, 16; wait until 0 to 2 have left;         0, 1, 2, 17, 18 leave. ``CELLS_LOST`` 14 (3 to
+3    holes           1, 2, 16, 0; wait until 0 to 2 have left;         0, 1, 2, 17, 18 leave. ``CELLS_LOST`` 14 (3 to
                      slot k; 18; slot k + 1; 17; three slots           16), ``DROP_WINDOW`` 1, ``DROP_DUPLICATE`` 0
 4    reset_core      sender of source 5 at 65535 across a core         0 and 1 leave in order. ``CELLS_LOST`` 0,
                      reset; after the walk: 65535; slot k; 1;          ``DROP_WINDOW`` 1
