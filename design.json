@@ -44,7 +44,9 @@
       "+test=reset_core",
       "+test=reset_ts",
       "+test=reset_both +verilator+rand+reset+2 +verilator+seed+7",
-      "+test=idle"
+      "+test=idle",
+      "+test=response_order",
+      "+test=schedule_write"
     ]
   },
   "spec": "doc/spec.rst",

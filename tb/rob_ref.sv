@@ -31,6 +31,7 @@ package rob_ref_pkg;
     logic             flow_write;
     logic             config_count;
     logic [31:0]      serial;
+    logic [63:0]      request_edge;
     logic [31:0]      low;
     logic [31:0]      high;
     logic [4:0]       choices;
@@ -791,6 +792,7 @@ package rob_ref_pkg;
       r.address = address;
       r.write = write;
       r.serial = request_serial[31:0];
+      r.request_edge = edge_now;
       r.low = write ? data : 0;
       r.high = r.low;
       request_serial++;
@@ -890,6 +892,27 @@ package rob_ref_pkg;
 
     function bit [31:0] flow_word(bit [63:0] entry, bit half);
       return half ? entry[63:32] : entry[31:0];
+    endfunction
+
+    // A response goes ahead of every data cell whose first beat is not valid
+    // on m_axis by the cycle after its request's W cycle. With beat 1 of the
+    // request taken at edge L, W ends at edge L + 1, so a data cell first seen
+    // valid at edge L + 3 or later must wait for every response still owed.
+    localparam int RESPONSE_AHEAD_EDGES = 2;
+    int order_errors = 0;
+
+    function void data_start(bit [255:0] beat0, longint start_edge);
+      foreach (responses[i]) begin
+        if (start_edge > longint'(responses[i].request_edge) + RESPONSE_AHEAD_EDGES) begin
+          order_errors++;
+          if (order_errors <= 3) begin
+            fail($sformatf("data cell of source %0d seq %0d started at cycle %0d, ahead of the response to address %h (tag %h) requested at cycle %0d",
+                           beat0[13:8], beat0[47:32], start_edge, responses[i].address, responses[i].tag,
+                           responses[i].request_edge));
+          end
+          break;
+        end
+      end
     endfunction
 
     // Response cell seen on the output stream

@@ -69,7 +69,9 @@ package rob_tb_pkg;
     int         out_ready_percent = 100;
     int         cmp_ready_percent = 100;
     bit         out_have_beat0 = 0;
+    bit         out_started = 0;
     bit [255:0] out_beat0;
+    bit [63:0]  out_log [$];
     longint     out_first_edge = 0;
     longint     data_first_edge = 0;
     longint     data_out_count = 0;
@@ -504,6 +506,8 @@ package rob_tb_pkg;
           "reset_ts": test_reset_ts();
           "reset_both": test_reset_both();
           "idle": test_idle();
+          "response_order": test_response_order();
+          "schedule_write": test_schedule_write();
           default: model.fail($sformatf("unknown test %s", test_name));
         endcase
         finish_run();
@@ -641,16 +645,24 @@ module rob_tb;
       // as a new last cell frees its place
       if (bus.cmp_valid && bus.cmp_ready) stim.model.output_record(bus.cmp_data);
 
+      // First cycle of each output cell's beat 0
+      if (bus.m_axis_tvalid && !stim.out_have_beat0 && !stim.out_started) begin
+        stim.out_started = 1;
+        if (bus.m_axis_tdata[3:0] == 4'd1) stim.model.data_start(bus.m_axis_tdata, stim.cycle);
+      end
+
       // Output handshake
       if (bus.m_axis_tvalid && bus.m_axis_tready) begin
         if (!stim.out_have_beat0) begin
           if (bus.m_axis_tlast) stim.model.fail("output cell of one beat");
+          stim.out_started = 0;
           stim.out_beat0 = bus.m_axis_tdata;
           stim.out_have_beat0 = 1;
           stim.out_first_edge = stim.cycle;
         end else begin
           stim.out_have_beat0 = 0;
           if (!bus.m_axis_tlast) stim.model.fail("second output beat without tlast");
+          stim.out_log.push_back(stim.out_beat0[63:0]);
           if (stim.out_beat0[3:0] == 4'd1) begin
             stim.model.output_cell({bus.m_axis_tdata, stim.out_beat0});
             stim.data_first_edge = stim.out_first_edge;
@@ -682,6 +694,7 @@ module rob_tb;
         stim.model.reset_core();
         stim.model.num_sources = stim.num_sources;
         stim.out_have_beat0 = 0;
+        stim.out_started = 0;
       end
       if (stim.model.errors >= stim.model.error_limit) stim.finish_run();
     end

@@ -1639,3 +1639,202 @@
       config_read(16'h0002);
       read_all_counters();
     endtask
+
+    // Output cells in the order they left, as source:seq or r and the tag
+    function string out_item(bit [63:0] header);
+      if (header[3:0] == 4'd4) return $sformatf("r%0d", header[15:8]);
+      return $sformatf("%0d:%0d", header[13:8], header[47:32]);
+    endfunction
+
+    function string cell_item(int source, bit [15:0] seq);
+      return $sformatf("%0d:%0d", source, seq);
+    endfunction
+
+    function string response_item(bit [7:0] tag);
+      return $sformatf("r%0d", tag);
+    endfunction
+
+    task expect_out_order(string expected [$], string label);
+      string seen;
+      string wanted;
+      bit    same;
+      seen = "";
+      wanted = "";
+      foreach (out_log[i]) seen = {seen, " ", out_item(out_log[i])};
+      foreach (expected[i]) wanted = {wanted, " ", expected[i]};
+      same = out_log.size() == expected.size();
+      foreach (expected[i]) if (same && out_item(out_log[i]) != expected[i]) same = 0;
+      if (!same) model.fail($sformatf("%s: m_axis carried%s, expected%s", label, seen, wanted));
+      out_log.delete();
+    endtask
+
+    // Three cells of one source wait on the blocked output, the first one on
+    // m_axis; then a few requests, of which at least one is a SCHEDULE access.
+    // Every response must leave ahead of the two cells that had not started.
+    task response_order_case(int source, bit [15:0] head, int kind, string label);
+      string expected [$];
+      set_head(source, head);
+      wait_drained();
+      out_ready_percent = 0;
+      wait_cycles(4);
+      out_log.delete();
+      for (int i = 0; i < 3; i++) send_next_cell(source, 0, 1, 1, i % 2);
+      wait_input_idle();
+      wait_cycles(30);
+      expected.push_back(cell_item(source, head));
+
+      // Requests back to back
+      case (kind)
+        0: begin
+          expected.push_back(response_item(next_tag));
+          config_read(16'h0000);
+          expected.push_back(response_item(next_tag));
+          config_read(16'h0103);
+        end
+        1: begin
+          expected.push_back(response_item(next_tag));
+          config_read(16'h0400 + 16'(2 * 8 * source));
+          expected.push_back(response_item(next_tag));
+          config_read(16'h0103);
+        end
+        2: begin
+          expected.push_back(response_item(next_tag));
+          config_read(16'h1000 + source[15:0]);
+          expected.push_back(response_item(next_tag));
+          config_read(16'h0103);
+        end
+        3: begin
+          expected.push_back(response_item(next_tag));
+          config_read(16'h0103);
+          expected.push_back(response_item(next_tag));
+          config_read(16'h0104);
+        end
+        4: begin
+          expected.push_back(response_item(next_tag));
+          config_write(16'h0105, 32'h0000_0A0B);
+          expected.push_back(response_item(next_tag));
+          config_read(16'h0105);
+          expected.push_back(response_item(next_tag));
+          config_write(16'h0106, 32'h0000_0C0D);
+        end
+        default: begin
+          expected.push_back(response_item(next_tag));
+          config_read(16'h0107);
+          expected.push_back(response_item(next_tag));
+          config_write(16'h0108, 32'hFFFF_FFFF);
+          expected.push_back(response_item(next_tag));
+          config_read(16'h0108);
+          expected.push_back(response_item(next_tag));
+          config_read(16'h0109);
+        end
+      endcase
+
+      wait_input_idle();
+      wait_cycles(40);
+      out_ready_percent = 100;
+      wait_drained();
+      expected.push_back(cell_item(source, head + 16'd1));
+      expected.push_back(cell_item(source, head + 16'd2));
+      expect_out_order(expected, label);
+    endtask
+
+    // Responses against waiting data cells, with SCHEDULE accesses that are
+    // served behind other requests
+    task test_response_order();
+      int errors_before;
+      start_run();
+      set_margin(255);
+      wait_drained();
+      response_order_case(7, 16'd100, 0, "ID read, then SCHEDULE read");
+      response_order_case(7, 16'd200, 1, "FLOW read, then SCHEDULE read");
+      response_order_case(7, 16'd300, 2, "TRACKER read, then SCHEDULE read");
+      response_order_case(12, 16'd65534, 3, "two SCHEDULE reads");
+      response_order_case(12, 16'd400, 4, "three SCHEDULE writes and reads");
+      response_order_case(31, 16'd500, 5, "four SCHEDULE writes and reads");
+
+      // Output running through a backlog, with lone SCHEDULE reads between
+      // the data cells; the model checks each response against the cells
+      // that start after its W cycle
+      errors_before = model.order_errors;
+      out_ready_percent = 0;
+      for (int i = 0; i < 12; i++) begin
+        for (int s = 20; s < 24; s++) send_next_cell(s, 0, 1, 1, i % 2);
+      end
+      wait_input_idle();
+      wait_cycles(20);
+      out_ready_percent = 100;
+      for (int i = 0; i < 8; i++) begin
+        wait_cycles(5 + i);
+        config_read(16'h0110 + i[15:0]);
+      end
+      wait_drained();
+      $display("response order with the output running: %0d data cells started ahead of a waiting response",
+               model.order_errors - errors_before);
+      $display("response order: %0d data cells started ahead of a waiting response in all", model.order_errors);
+      read_all_counters();
+    endtask
+
+    // A SCHEDULE write behind two reads, with the output blocked, must still
+    // reach the schedule before the slot that reads its entry. The hole at E
+    // then lasts to slot c + 3, and E, sent in slot c + 2, fills it.
+    task test_schedule_write();
+      int        source;
+      bit [31:0] c;
+      bit [15:0] e;
+      bit [31:0] lost;
+      bit [31:0] duplicate;
+      string     expected [$];
+      start_run();
+      slot_period = 32;
+      set_margin(0);
+      source = 9;
+      e = 16'd500;
+      wait_drained();
+      c = slot_count + 6;
+      for (int t = 1; t <= 3; t++) config_write(16'h0100 + 16'((c + t) % 256), {18'h0, source[5:0], 2'b0, source[5:0]});
+      set_head(source, e);
+      read_counter(CELLS_LOST, lost);
+      read_counter(DROP_DUPLICATE, duplicate);
+      if (slot_count >= c) model.fail($sformatf("bench: slot %0d already started during the set-up", c));
+      out_ready_percent = 0;
+      seen_seq[source].delete();
+      out_log.delete();
+
+      // Hole at E during slot c, then the requests back to back
+      wait_slot(c);
+      wait_ts_cycles(6);
+      send_data(source, e + 16'd1, 8 * source, 1, 1, 1);
+      expected.push_back(response_item(next_tag));
+      config_read(16'h0000);
+      expected.push_back(response_item(next_tag));
+      config_read(16'h0000);
+      expected.push_back(response_item(next_tag));
+      config_write(16'h0100 + 16'((c + 1) % 256), {18'h0, 6'(source + 1), 2'b0, 6'(source + 1)});
+
+      // E in the middle of slot c + 2
+      wait_slot(c + 2);
+      wait_ts_cycles(12);
+      send_data(source, e, 8 * source, 1, 1, 0);
+      wait_input_idle();
+      wait_cycles(30);
+      out_ready_percent = 100;
+      expected.push_back(cell_item(source, e));
+      expected.push_back(cell_item(source, e + 16'd1));
+
+      // Checked on the output and the counters before any drain, which would
+      // wait for ever on a head that the block has dropped
+      for (int waited = 0; waited < 1000 && out_log.size() < expected.size(); waited++) wait_cycles(1);
+      wait_cycles(40);
+      expect_out_order(expected, "SCHEDULE write behind two reads");
+      expect_seen(source, '{e, e + 16'd1}, "SCHEDULE write behind two reads");
+      begin
+        bit [31:0] value;
+        config_read_value(16'h0016, value);
+        if (value != lost) model.fail($sformatf("SCHEDULE write behind two reads: CELLS_LOST moved by %0d, expected 0", value - lost));
+        config_read_value(16'h0012, value);
+        if (value != duplicate) model.fail($sformatf("SCHEDULE write behind two reads: DROP_DUPLICATE moved by %0d, expected 0", value - duplicate));
+      end
+      wait_drained();
+      send_next[source] = e + 16'd2;
+      read_all_counters();
+    endtask
