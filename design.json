@@ -46,7 +46,8 @@
       "+test=reset_both +verilator+rand+reset+2 +verilator+seed+7",
       "+test=idle",
       "+test=response_order",
-      "+test=schedule_write"
+      "+test=schedule_write",
+      "+test=round_robin"
     ]
   },
   "spec": "doc/spec.rst",

@@ -374,14 +374,14 @@ package rob_ref_pkg;
     // cell arrives, up to five cells may already be granted ahead of it (the
     // four egress cell slots and one whose last beat moves at that edge), and
     // one more grant can go out before its bitmap write reaches the arbiter.
-    // From then on, round robin over 64 sources grants every other requesting
-    // source at most once before the waiting head. So no source passes a
-    // waiting head more than 5 + 1 + 1 = 7 times, and a head waits for at most
-    // 63 + 6 = 69 other cells.
-    localparam int PASS_LIMIT = 7;
+    // After those six cells, round robin grants every other requesting source
+    // at most once before the waiting head, so a second pass by one source is
+    // an error and a head waits for at most 6 + 63 = 69 other cells.
     localparam int WAIT_IN_FLIGHT = 6;
     int         pass_count [64][64];
     int         wait_count [64];
+    int         fairness_errors = 0;
+    int         longest_wait = 0;
 
     function void clear_passes(int s);
       wait_count[s] = 0;
@@ -392,14 +392,16 @@ package rob_ref_pkg;
     function void count_passes(int x);
       for (int s = 0; s < num_sources; s++) begin
         if (s == x || !bitmap[s][0]) continue;
-        pass_count[s][x]++;
         wait_count[s]++;
-        if (pass_count[s][x] == PASS_LIMIT + 1) begin
-          fail($sformatf("round robin: head %0d of source %0d passed %0d times by source %0d",
-                         head[s], s, pass_count[s][x], x));
-        end
-        if (wait_count[s] == int'(num_sources) - 1 + WAIT_IN_FLIGHT + 1) begin
-          fail($sformatf("round robin: head %0d of source %0d waited %0d cells", head[s], s, wait_count[s]));
+        if (wait_count[s] > longest_wait) longest_wait = wait_count[s];
+        if (wait_count[s] <= WAIT_IN_FLIGHT) continue;
+        pass_count[s][x]++;
+        if (pass_count[s][x] == 2) begin
+          fairness_errors++;
+          if (fairness_errors <= 3) begin
+            fail($sformatf("round robin: head %0d of source %0d passed twice by source %0d, %0d other cells so far",
+                           head[s], s, x, wait_count[s]));
+          end
         end
       end
       clear_passes(x);

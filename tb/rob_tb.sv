@@ -508,6 +508,7 @@ package rob_tb_pkg;
           "idle": test_idle();
           "response_order": test_response_order();
           "schedule_write": test_schedule_write();
+          "round_robin": test_round_robin();
           default: model.fail($sformatf("unknown test %s", test_name));
         endcase
         finish_run();

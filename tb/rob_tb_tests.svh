@@ -1838,3 +1838,56 @@
       send_next[source] = e + 16'd2;
       read_all_counters();
     endtask
+
+    // Round robin while one source's marker hole expires again and again and
+    // the record places are taken most of the time. Every other source keeps
+    // a full window of one-cell flows; the model counts, for each waiting
+    // head, the cells of other sources that leave before it.
+    task test_round_robin();
+      int skipper;
+      bit filling;
+      int skipper_cells;
+      start_run();
+      skipper = 37;
+      slot_period = 2;
+      set_margin(0);
+      program_schedule_one(skipper);
+      wait_drained();
+      out_ready_percent = 100;
+      cmp_ready_percent = 25;
+      filling = 1;
+      skipper_cells = 0;
+      fork
+        begin
+          for (int i = 0; i < 16; i++) begin
+            for (int s = 0; s < num_sources; s++) begin
+              if (s == skipper) continue;
+              while (in_queue.size() >= 4) wait_cycles(1);
+              send_next_cell(s, 0, 1, 1, (i + s) % 2);
+            end
+          end
+          wait_input_idle();
+          while (model.releasable() != 0) wait_cycles(1);
+          filling = 0;
+        end
+        begin
+          // A cell 20 ahead of the head every 12 cycles, each one beyond the window
+          while (filling) begin
+            send_data(skipper, send_next[skipper] + 16'd20, 8 * skipper, 1, 1, 0);
+            send_next[skipper] += 16'd21;
+            skipper_cells++;
+            wait_cycles(12);
+          end
+        end
+      join
+      cmp_ready_percent = 100;
+      wait_hole_closed(skipper);
+      wait_drained();
+      if (model.head[skipper] != send_next[skipper]) begin
+        model.fail($sformatf("source %0d: head %0d after its last skip, expected %0d",
+                             skipper, model.head[skipper], send_next[skipper]));
+      end
+      $display("round robin: %0d cells of source %0d skipped, longest wait of a head %0d cells, %0d second passes by one source",
+               skipper_cells, skipper, model.longest_wait, model.fairness_errors);
+      read_all_counters();
+    endtask
