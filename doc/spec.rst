@@ -630,7 +630,19 @@ reset_ts         ``clk_ts`` reset alone with an armed hole, in each cycle of a
                  transfer, at minimum length
 reset_both       both resets from a random state at minimum length, then traffic
 idle             no traffic, slot counter running
+response_order   responses against data cells that wait on a blocked output,
+                 with ``SCHEDULE`` accesses behind other requests, and lone
+                 ``SCHEDULE`` reads between data cells on a running output
+schedule_write   a ``SCHEDULE`` write behind two reads on a blocked output
+                 changes the entry before its slot starts, margin 0
+round_robin      every other source with a full window while one source's
+                 loss skips are granted and the record places are taken
 ===============  ==============================================================
+
+The hole timer has a unit testbench of its own (``make sim-unit``, in CI). It
+holds one bit of the slot-count synchronizer's first stage back by one core
+edge during a jump of the count, a skew that a two-state simulation of the
+whole block never produces.
 
 The ordering protocol is model-checked in Murphi (``make model``, outside CI).
 ``make model-mutants`` builds variants of both models with one rule broken each
