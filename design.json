@@ -44,10 +44,7 @@
       "+test=reset_core",
       "+test=reset_ts",
       "+test=reset_both +verilator+rand+reset+2 +verilator+seed+7",
-      "+test=idle",
-      "+test=response_order",
-      "+test=schedule_write",
-      "+test=round_robin"
+      "+test=idle"
     ]
   },
   "spec": "doc/spec.rst",

@@ -620,9 +620,14 @@ holes            schedule and margin, margin 0, direct later than relay, a singl
                  releases and loss skips of every source at heads written to a
                  random value, its complement and just below the wrap
 config           every register, schedule and flow access, tracker writes and
-                 reads with data of the same source around them
+                 reads with data of the same source around them, responses
+                 against data cells that wait on a blocked output, a
+                 ``SCHEDULE`` write behind two reads that must change its entry
+                 before the entry's slot starts
 backpressure     random back-pressure on both outputs, ``cmp_ready`` held low,
-                 records after their flow's last beat, flow-table bank slips
+                 records after their flow's last beat, flow-table bank slips,
+                 round robin while one source's loss skips are granted and the
+                 record places are taken
 malformed        one-beat and three-beat packets, invalid types and sources
 reset_core       core reset alone, mid-cell, at minimum length, first access,
                  sender continuing at 40000
@@ -630,19 +635,13 @@ reset_ts         ``clk_ts`` reset alone with an armed hole, in each cycle of a
                  transfer, at minimum length
 reset_both       both resets from a random state at minimum length, then traffic
 idle             no traffic, slot counter running
-response_order   responses against data cells that wait on a blocked output,
-                 with ``SCHEDULE`` accesses behind other requests, and lone
-                 ``SCHEDULE`` reads between data cells on a running output
-schedule_write   a ``SCHEDULE`` write behind two reads on a blocked output
-                 changes the entry before its slot starts, margin 0
-round_robin      every other source with a full window while one source's
-                 loss skips are granted and the record places are taken
 ===============  ==============================================================
 
-The hole timer has a unit testbench of its own (``make sim-unit``, in CI). It
-holds one bit of the slot-count synchronizer's first stage back by one core
-edge during a jump of the count, a skew that a two-state simulation of the
-whole block never produces.
+The bench holds at most twelve runs, so later cases join the run that is
+closest to them. The hole timer also has a unit testbench (``make sim-unit``,
+in CI). It holds one bit of the slot-count synchronizer's first stage back by
+one core edge during a jump of the count, a skew that a two-state simulation
+of the whole block never produces.
 
 The ordering protocol is model-checked in Murphi (``make model``, outside CI).
 ``make model-mutants`` builds variants of both models with one rule broken each

@@ -506,9 +506,6 @@ package rob_tb_pkg;
           "reset_ts": test_reset_ts();
           "reset_both": test_reset_both();
           "idle": test_idle();
-          "response_order": test_response_order();
-          "schedule_write": test_schedule_write();
-          "round_robin": test_round_robin();
           default: model.fail($sformatf("unknown test %s", test_name));
         endcase
         finish_run();

@@ -1173,6 +1173,11 @@
         $display("tracker write with the head waiting, output opening and outcome:%s", outcomes);
       end
       send_next[5] = 101;
+
+      // Responses against waiting data cells, and a SCHEDULE write behind
+      // other requests on a blocked output
+      response_order_cases();
+      schedule_write_case();
       read_all_counters();
     endtask
 
@@ -1266,6 +1271,10 @@
       end
       send_next[30] = 128;
       send_next[31] = 128;
+
+      // Round robin while one source's loss skips are granted and the record
+      // places are taken
+      round_robin_case();
       read_all_counters();
     endtask
 
@@ -1740,10 +1749,8 @@
 
     // Responses against waiting data cells, with SCHEDULE accesses that are
     // served behind other requests
-    task test_response_order();
+    task response_order_cases();
       int errors_before;
-      start_run();
-      set_margin(255);
       wait_drained();
       response_order_case(7, 16'd100, 0, "ID read, then SCHEDULE read");
       response_order_case(7, 16'd200, 1, "FLOW read, then SCHEDULE read");
@@ -1771,20 +1778,18 @@
       $display("response order with the output running: %0d data cells started ahead of a waiting response",
                model.order_errors - errors_before);
       $display("response order: %0d data cells started ahead of a waiting response in all", model.order_errors);
-      read_all_counters();
     endtask
 
     // A SCHEDULE write behind two reads, with the output blocked, must still
     // reach the schedule before the slot that reads its entry. The hole at E
     // then lasts to slot c + 3, and E, sent in slot c + 2, fills it.
-    task test_schedule_write();
+    task schedule_write_case();
       int        source;
       bit [31:0] c;
       bit [15:0] e;
       bit [31:0] lost;
       bit [31:0] duplicate;
       string     expected [$];
-      start_run();
       slot_period = 32;
       set_margin(0);
       source = 9;
@@ -1836,18 +1841,16 @@
       end
       wait_drained();
       send_next[source] = e + 16'd2;
-      read_all_counters();
     endtask
 
     // Round robin while one source's marker hole expires again and again and
     // the record places are taken most of the time. Every other source keeps
     // a full window of one-cell flows; the model counts, for each waiting
     // head, the cells of other sources that leave before it.
-    task test_round_robin();
+    task round_robin_case();
       int skipper;
       bit filling;
       int skipper_cells;
-      start_run();
       skipper = 37;
       slot_period = 2;
       set_margin(0);
@@ -1867,7 +1870,9 @@
             end
           end
           wait_input_idle();
-          while (model.releasable() != 0) wait_cycles(1);
+          for (int s = 0; s < num_sources; s++) begin
+            while (model.bitmap[s] != 0) wait_cycles(1);
+          end
           filling = 0;
         end
         begin
@@ -1887,7 +1892,6 @@
         model.fail($sformatf("source %0d: head %0d after its last skip, expected %0d",
                              skipper, model.head[skipper], send_next[skipper]));
       end
-      $display("round robin: %0d cells of source %0d skipped, longest wait of a head %0d cells, %0d second passes by one source",
+      $display("round robin: %0d cells of source %0d skipped; in the run so far, longest wait of a head %0d cells, %0d second passes by one source",
                skipper_cells, skipper, model.longest_wait, model.fairness_errors);
-      read_all_counters();
     endtask
