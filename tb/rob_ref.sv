@@ -31,6 +31,7 @@ package rob_ref_pkg;
     logic             flow_write;
     logic             config_count;
     logic [31:0]      serial;
+    logic [63:0]      request_edge;
     logic [31:0]      low;
     logic [31:0]      high;
     logic [4:0]       choices;
@@ -373,14 +374,14 @@ package rob_ref_pkg;
     // cell arrives, up to five cells may already be granted ahead of it (the
     // four egress cell slots and one whose last beat moves at that edge), and
     // one more grant can go out before its bitmap write reaches the arbiter.
-    // From then on, round robin over 64 sources grants every other requesting
-    // source at most once before the waiting head. So no source passes a
-    // waiting head more than 5 + 1 + 1 = 7 times, and a head waits for at most
-    // 63 + 6 = 69 other cells.
-    localparam int PASS_LIMIT = 7;
+    // After those six cells, round robin grants every other requesting source
+    // at most once before the waiting head, so a second pass by one source is
+    // an error and a head waits for at most 6 + 63 = 69 other cells.
     localparam int WAIT_IN_FLIGHT = 6;
     int         pass_count [64][64];
     int         wait_count [64];
+    int         fairness_errors = 0;
+    int         longest_wait = 0;
 
     function void clear_passes(int s);
       wait_count[s] = 0;
@@ -391,14 +392,16 @@ package rob_ref_pkg;
     function void count_passes(int x);
       for (int s = 0; s < num_sources; s++) begin
         if (s == x || !bitmap[s][0]) continue;
-        pass_count[s][x]++;
         wait_count[s]++;
-        if (pass_count[s][x] == PASS_LIMIT + 1) begin
-          fail($sformatf("round robin: head %0d of source %0d passed %0d times by source %0d",
-                         head[s], s, pass_count[s][x], x));
-        end
-        if (wait_count[s] == int'(num_sources) - 1 + WAIT_IN_FLIGHT + 1) begin
-          fail($sformatf("round robin: head %0d of source %0d waited %0d cells", head[s], s, wait_count[s]));
+        if (wait_count[s] > longest_wait) longest_wait = wait_count[s];
+        if (wait_count[s] <= WAIT_IN_FLIGHT) continue;
+        pass_count[s][x]++;
+        if (pass_count[s][x] == 2) begin
+          fairness_errors++;
+          if (fairness_errors <= 3) begin
+            fail($sformatf("round robin: head %0d of source %0d passed twice by source %0d, %0d other cells so far",
+                           head[s], s, x, wait_count[s]));
+          end
         end
       end
       clear_passes(x);
@@ -791,6 +794,7 @@ package rob_ref_pkg;
       r.address = address;
       r.write = write;
       r.serial = request_serial[31:0];
+      r.request_edge = edge_now;
       r.low = write ? data : 0;
       r.high = r.low;
       request_serial++;
@@ -890,6 +894,27 @@ package rob_ref_pkg;
 
     function bit [31:0] flow_word(bit [63:0] entry, bit half);
       return half ? entry[63:32] : entry[31:0];
+    endfunction
+
+    // A response goes ahead of every data cell whose first beat is not valid
+    // on m_axis by the cycle after its request's W cycle. With beat 1 of the
+    // request taken at edge L, W ends at edge L + 1, so a data cell first seen
+    // valid at edge L + 3 or later must wait for every response still owed.
+    localparam int RESPONSE_AHEAD_EDGES = 2;
+    int order_errors = 0;
+
+    function void data_start(bit [255:0] beat0, longint start_edge);
+      foreach (responses[i]) begin
+        if (start_edge > longint'(responses[i].request_edge) + RESPONSE_AHEAD_EDGES) begin
+          order_errors++;
+          if (order_errors <= 3) begin
+            fail($sformatf("data cell of source %0d seq %0d started at cycle %0d, ahead of the response to address %h (tag %h) requested at cycle %0d",
+                           beat0[13:8], beat0[47:32], start_edge, responses[i].address, responses[i].tag,
+                           responses[i].request_edge));
+          end
+          break;
+        end
+      end
     endfunction
 
     // Response cell seen on the output stream
