@@ -81,11 +81,13 @@ to the cases of the specification's model results.
        the alive flag. A multi-bit jump, or a sample across it, is taken as a
        slot start or names the wrong slot, and a hole is lost early.
      - medium
-     - A slot starts only on a rise of exactly one. Any other change takes a
-       baseline. The alive flag falls before the capture can change and rises
-       after it has reloaded.
+     - A slot starts only on a rise of exactly one of a count that two
+       consecutive core samples agree on, so a sample torn across a jump
+       starts none. Any other change takes a baseline. The alive flag falls
+       before the capture can change and rises after it has reloaded.
      - reset_ts (armed hole, each cycle of a transfer, minimum length);
-       reset_both
+       reset_both; the hole timer's unit testbench (a jump with one bit of
+       the synchronizer's first stage one edge late)
    * - 9
      - A ``TRACKER`` write commits between R and W of an arrival of the same
        source and is overwritten by it, or the arrival is classed against the
