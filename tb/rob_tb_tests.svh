@@ -1179,6 +1179,7 @@
       response_order_cases();
       schedule_write_case();
       read_all_counters();
+      schedule_latency_case();
     endtask
 
     // Back-pressure on both outputs, record FIFO full, flow-table neighbours
@@ -1841,6 +1842,111 @@
       end
       wait_drained();
       send_next[source] = e + 16'd2;
+    endtask
+
+    // Lone SCHEDULE accesses and ID reads, with the output open and no hole
+    // anywhere. The timer then reads no slot entries, so every SCHEDULE
+    // access is served in the cycle after its W cycle and its response
+    // leaves a fixed number of cycles after W. Gaps of 0 to 7 idle cycles
+    // bring each response queue entry up at every phase.
+    task schedule_latency_case();
+      int        requests;
+      bit [31:0] status;
+      bit [7:0]  first_tag;
+      bit        schedule_access [$];
+      longint    w_edge [$];
+      longint    response_edge [$];
+      int        answered;
+      longint    seen_in;
+      longint    seen_out;
+      int        id_count [int];
+      int        schedule_count [int];
+      string     id_text;
+      string     schedule_text;
+      int        id_latency;
+      int        schedule_fastest;
+      int        schedule_slowest;
+
+      requests = 128;
+      out_ready_percent = 100;
+      wait_drained();
+
+      // Earlier marker holes closed
+      for (int s = 0; s < num_sources; s++) if (model.has_hole(s)) set_head(s, send_next[s]);
+      wait_drained();
+      config_read_value(16'h0002, status);
+      if (status[2]) model.fail("bench: a hole is open at the start of the SCHEDULE latency case");
+      wait_drained();
+
+      // Every eighth request is an ID read. It waits at least four idle
+      // cycles, so the SCHEDULE response ahead of it has left by the time its
+      // own is ready.
+      first_tag = next_tag;
+      for (int i = 0; i < requests; i++) begin
+        bit [15:0] entry_address;
+        entry_address = 16'h0100 + 16'($urandom_range(0, 255));
+        schedule_access.push_back(i % 8 != 0);
+        response_edge.push_back(-1);
+        if (i % 8 == 0) config_read(16'h0000, $urandom_range(4, 7));
+        else if ($urandom_range(0, 1)) config_write(entry_address, $urandom, $urandom_range(0, 7));
+        else config_read(entry_address, $urandom_range(0, 7));
+      end
+
+      // W cycles and first response beats
+      seen_in = in_last_edge;
+      seen_out = out_first_edge;
+      answered = 0;
+      for (int waited = 0; answered < requests; waited++) begin
+        wait_cycles(1);
+        if (in_last_edge != seen_in) begin
+          seen_in = in_last_edge;
+          w_edge.push_back(in_last_edge + 1);
+        end
+        if (out_first_edge != seen_out) begin
+          bit [7:0] index;
+          seen_out = out_first_edge;
+          index = out_beat0[15:8] - first_tag;
+          if (index < requests) response_edge[index] = out_first_edge;
+          answered++;
+        end
+        if (waited > 4000) begin
+          model.fail($sformatf("SCHEDULE latency: %0d of %0d requests answered", answered, requests));
+          finish_run();
+        end
+      end
+      wait_drained();
+      if (w_edge.size() != requests) begin
+        model.fail($sformatf("bench: %0d last beats taken for %0d requests", w_edge.size(), requests));
+        finish_run();
+      end
+
+      // Latencies by kind
+      for (int i = 0; i < requests; i++) begin
+        int latency;
+        latency = int'(response_edge[i] - w_edge[i]);
+        if (schedule_access[i]) schedule_count[latency]++;
+        else id_count[latency]++;
+      end
+      id_text = "";
+      schedule_text = "";
+      foreach (id_count[latency]) id_text = {id_text, $sformatf(" %0d at %0d cycles", id_count[latency], latency)};
+      foreach (schedule_count[latency]) schedule_text = {schedule_text, $sformatf(" %0d at %0d cycles", schedule_count[latency], latency)};
+      if (id_count.num() != 1 || schedule_count.num() != 1) begin
+        model.fail($sformatf("SCHEDULE latency: responses after W, ID reads%s, SCHEDULE accesses%s",
+                             id_text, schedule_text));
+      end
+
+      // The access takes the cycle after W and the schedule SRAM returns its
+      // data one cycle later, so a SCHEDULE response may leave two cycles
+      // after an ID response would. One cycle would also meet the rule.
+      void'(id_count.first(id_latency));
+      void'(schedule_count.first(schedule_fastest));
+      void'(schedule_count.last(schedule_slowest));
+      if (schedule_fastest < id_latency + 1 || schedule_slowest > id_latency + 2) begin
+        model.fail($sformatf("SCHEDULE latency: SCHEDULE responses %0d to %0d cycles after W, ID responses %0d, expected %0d or %0d",
+                             schedule_fastest, schedule_slowest, id_latency, id_latency + 1, id_latency + 2));
+      end
+      $display("SCHEDULE latency: responses after W, ID reads%s, SCHEDULE accesses%s", id_text, schedule_text);
     endtask
 
     // Round robin while one source's marker hole expires again and again and
