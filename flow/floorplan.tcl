@@ -354,10 +354,13 @@ puts "floorplan: [dict size $reached] gates walked back from registers, $shared 
 
 # Gates of the band's input logic
 # A gate that no side region's register reaches joins the band (it feeds
-# only band registers and macros), but where the
-# registers and input ports that feed it lie mostly in a side region, it
-# goes there, so that its output crosses into the band rather than its
-# inputs. Gates that drive a macro pin stay as the band's pin escape. On
+# only band registers and macros), but where every register and input port
+# that feeds it lies in a side region, it goes there, so that its output
+# crosses into the band rather than its inputs. Gates that drive a macro pin
+# or that a band register or macro also feeds stay in the band. Moving
+# those too, by a majority of their feeders (place-24), took 1,517 gates
+# west, and the placed wire grew by 12.5% (1,002,445 against 890,685 um
+# on place-23), most of it in the cell buffer's nets. On
 # place-23, 490 cells stood below the north macro at the band's west mouth
 # (82% of a 5 um bin), mostly gates feeding the read slot and cell data
 # registers, with 320 of them having most of their neighbours in the west
@@ -405,9 +408,9 @@ foreach inst $band_gates {
       }
     }
   }
-  set band_votes [expr {[dict exists $votes band] ? [dict get $votes band] : 0}]
+  if {[dict exists $votes band]} continue
   set best band
-  set most $band_votes
+  set most 0
   foreach side {west east} {
     if {[dict exists $votes $side] && [dict get $votes $side] > $most} {
       set best $side
