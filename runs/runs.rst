@@ -11,7 +11,7 @@ Run         RTL         Stage      WNS     TNS        Hold   Overflow  DRC    Ce
 ==========  ==========  =========  ======  =========  =====  ========  =====  =========  ======  ======
 place-1     pre-a4e2e2  placement  -58.3   -26,450    -1.0   n/a       n/a    6,742      44,547  54.0%
 place-2     bc3bf51     placement  -0.3    -0.3       -1.2   n/a       n/a    6,896      45,216  54.3%
-cts-1       bc3bf51     clock tree failed in timing repair (see record)
+cts-1       bc3bf51     failed     n/a     n/a        n/a    n/a       n/a    n/a        n/a     n/a
 place-3     d1b2f89     placement  0.0     0.0        -1.2   n/a       n/a    6,811      44,969  54.1%
 cts-2       d1b2f89     cts        -248.3  -245,254   -0.1   0 (GR)    n/a    7,884      n/a     n/a
 place-4     a31758c*    placement  0.0     0.0        -2.8   n/a       n/a    7,297      50,049  54.7%
@@ -62,7 +62,7 @@ place-16    fa7e23f     placement  -55.3   -24,279    5.7    n/a       n/a    7,
 cts-19      9b91e33     cts        -122.7  -75,695    10.0   n/a       n/a    8,068      n/a     n/a
 route-12    9b91e33     global     -150.9  -33,508    -18.3  1,014     n/a    n/a        n/a     n/a
 place-17    ee843b1     placement  -17.9   -1,427     5.5    n/a       n/a    7,892      49,911  53.5%
-cts-20      ee843b1+    cts        (not valid: 163 registers unclocked, runs/cts-19.rst)
+cts-20      ee843b1+    invalid    n/a     n/a        n/a    n/a       n/a    n/a        n/a     n/a
 cts-21      378dae8     cts        -126.6  -77,902    10.0   n/a       n/a    8,007      n/a     n/a
 route-14    378dae8     global     -111.9  -36,355    -49.3  340       n/a    n/a        n/a     n/a
 place-18    d8f60a0-    placement  -20.7   -2,199     -7.3   n/a       n/a    7,948      50,374  53.6%
@@ -93,9 +93,11 @@ place-24    c861eaf     placement  0.0     0.0        -8.2   n/a       n/a    7,
 cts-32      c861eaf     cts        0.0     0.0        10.1   n/a       n/a    8,541      n/a     n/a
 route-22    14f1647     global     -0.2    -0.2       -0.2   0         n/a    n/a        n/a     n/a
 route-22    14f1647     routed     -97.0   -34,426    4.6    0         879    n/a        n/a     n/a
+place-25    c2bc33b     placement  -18.3   -562       -7.5   n/a       n/a    8,030      50,724  53.7%
+place-26    4563278     placement  -14.1   -906       -1.4   n/a       n/a    7,998      50,391  53.6%
 ==========  ==========  =========  ======  =========  =====  ========  =====  =========  ======  ======
 
-Cells count placed standard cells without the taps (9,361, and 9,421 from
+cts-1 failed in timing repair (runs/cts-1.rst). Cells count placed standard cells without the taps (9,361, and 9,421 from
 place-6 on, whose core is larger). An asterisk marks RTL that differs from
 the commit in the gate reset only (place-4 and cts-3 ran before it).
 Utilization is cells, taps and macros over the core (57,340 um2, and 58,571
@@ -155,7 +157,8 @@ eight and ten threads (runs/cts-18.rst).
 place-16 and place-17 are the shorter east and band regions, place-17 with
 the output registers in their edge's region (runs/place-16.rst); cts-19
 and route-12 are the tree and global route on place-16 and cts-20 the tree
-script with wider gate copies (the plus) on place-17 (runs/cts-19.rst).
+script with wider gate copies (the plus) on place-17, not valid with 163
+registers left unclocked (runs/cts-19.rst).
 cts-21 and route-14 are commit 378dae8's tree and global route on place-17.
 place-18 is place-17 with full-height band and east regions (the minus,
 runs/place-16.rst; the floorplan of the commit after d8f60a0), and cts-22
@@ -188,6 +191,11 @@ builds. place-24 is the first stage of a `make signoff` in a clean checkout
 of c861eaf, with the floorplan rule for the gates of the band's input logic
 (runs/place-24.rst), cts-32 its tree and route-22 its routing stage of
 14f1647 (runs/route-22.rst).
+place-25 and place-26 are the RTL of 67e2111 (configuration queue, arbiter
+and hole timer mended) placed side by side in clean checkouts, with the
+band's input gates moved west by a majority of their feeders (place-25) or
+only with no band feeder at all (place-26, 4563278). place-26 is the
+closing run's placement (runs/place-26.rst).
 
 Records
 -------
@@ -229,3 +237,4 @@ Records
    views-1
    place-24
    route-22
+   place-26
