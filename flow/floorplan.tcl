@@ -311,6 +311,7 @@ for {set index 0} {$index < [llength $queue]} {incr index} {
   }
 }
 set shared 0
+set port_kept 0
 dict for {inst sides} $reached {
   if {[llength $sides] == 1} {
     dict set side_of $inst [lindex $sides 0]
@@ -319,6 +320,7 @@ dict for {inst sides} $reached {
   incr shared
   # registers and input ports feeding the gate, walked back through gates
   set votes [dict create]
+  set port_votes [dict create]
   set seen [dict create $inst 1]
   set walk [list $inst]
   for {set step 0} {$step < [llength $walk] && $step < 400} {incr step} {
@@ -327,7 +329,10 @@ dict for {inst sides} $reached {
       if {![$iterm isInputSignal] || $net eq "NULL"} continue
       foreach bterm [$net getBTerms] {
         set side [port_side $bterm]
-        if {$side ne ""} { dict incr votes $side }
+        if {$side ne ""} {
+          dict incr votes $side
+          dict incr port_votes $side
+        }
       }
       if {![dict exists $driver_of $net]} continue
       set source [dict get $driver_of $net]
@@ -340,8 +345,26 @@ dict for {inst sides} $reached {
       }
     }
   }
+
+  # A gate that an input port of one of its sides feeds stays on that side.
+  # The port's budget leaves about 570 ps of the cycle, too little for a
+  # crossing there and back: on cts-33 the gate that joins m_axis_tready
+  # with the configuration queue's head flags went west by count, and
+  # m_axis_tready reached the east region's m_axis_tdata registers over
+  # 380 um of wire (-118.6 ps after the tree).
   set best band
   set most 0
+  foreach side $sides {
+    if {[dict exists $port_votes $side] && [dict get $port_votes $side] > $most} {
+      set best $side
+      set most [dict get $port_votes $side]
+    }
+  }
+  if {$best ne "band"} {
+    incr port_kept
+    dict set side_of $inst $best
+    continue
+  }
   foreach side $sides {
     if {[dict exists $votes $side] && [dict get $votes $side] > $most} {
       set best $side
@@ -350,7 +373,7 @@ dict for {inst sides} $reached {
   }
   dict set side_of $inst $best
 }
-puts "floorplan: [dict size $reached] gates walked back from registers, $shared of them feed more than one side"
+puts "floorplan: [dict size $reached] gates walked back from registers, $shared of them feed more than one side, $port_kept of them kept on the side of an input port that feeds them"
 
 # Gates of the band's input logic
 # A gate that no side region's register reaches joins the band (it feeds
