@@ -64,3 +64,25 @@ strict rule for the band's input gates does to the routing markers.
 The tree itself: 8,927 clock_core registers at 474.6 to 546.6 ps of
 insertion at SS (skew 72.0 ps), 2,426 delay cells, 25 min 33 s at eight
 threads.
+
+place-27 and cts-34
+-------------------
+
+place-27 and cts-34 are the rule of d2e79a6 on the same RTL in a second
+clean checkout (eight threads, flow otherwise as place-26):
+
+=================================  ================  ================
+Figure                             place-26, cts-33  place-27, cts-34
+=================================  ================  ================
+HPWL after detailed placement      926,811 um        921,721 um
+setup at placement (ideal clocks)  -14.1 / -906      0.0 / 0
+setup after the tree               -118.6 / -27,606  -15.1 / -44.4
+hold after the tree (SS / FF)      +14.8 / +10.0     +10.7 / +10.0
+clk_core skew at SS                72.0 ps           50.9 ps
+tree stage's repair, first pass    -222.1 ps         -149.4 ps
+=================================  ================  ================
+
+The worst path after cts-34 is the arbiter's ``record_credit`` into
+``rd_slot`` (-15.1 ps, five endpoints), as on cts-27 before the arbiter's
+per-group select. The mouth's bins are as on place-26 (63% and 47%).
+cts-34 went on to its routing stage's global step (route-24).

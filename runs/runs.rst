@@ -95,6 +95,9 @@ route-22    14f1647     global     -0.2    -0.2       -0.2   0         n/a    n/
 route-22    14f1647     routed     -97.0   -34,426    4.6    0         879    n/a        n/a     n/a
 place-25    c2bc33b     placement  -18.3   -562       -7.5   n/a       n/a    8,030      50,724  53.7%
 place-26    4563278     placement  -14.1   -906       -1.4   n/a       n/a    7,998      50,391  53.6%
+cts-33      4563278     cts        -118.6  -27,606    10.0   n/a       n/a    8,517      n/a     n/a
+place-27    d2e79a6     placement  0.0     0.0        -5.9   n/a       n/a    8,024      50,495  53.7%
+cts-34      d2e79a6     cts        -15.1   -44.4      10.0   n/a       n/a    8,484      n/a     n/a
 ==========  ==========  =========  ======  =========  =====  ========  =====  =========  ======  ======
 
 cts-1 failed in timing repair (runs/cts-1.rst). Cells count placed standard cells without the taps (9,361, and 9,421 from
@@ -195,7 +198,10 @@ place-25 and place-26 are the RTL of 67e2111 (configuration queue, arbiter
 and hole timer mended) placed side by side in clean checkouts, with the
 band's input gates moved west by a majority of their feeders (place-25) or
 only with no band feeder at all (place-26, 4563278). place-26 is the
-closing run's placement (runs/place-26.rst).
+closing run's placement (runs/place-26.rst), cts-33 its tree, where
+``m_axis_tready`` crossed the die twice through a shared gate placed west.
+place-27 and cts-34 are the floorplan rule of d2e79a6 that keeps such a
+gate on its port's side, from a second clean checkout (runs/cts-33.rst).
 
 Records
 -------
@@ -238,3 +244,4 @@ Records
    place-24
    route-22
    place-26
+   cts-33
