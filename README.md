@@ -11,8 +11,8 @@ leaves. It is one flat block on ASAP7 (RVT and LVT cells, no SLVT) at 850 MHz wi
 
 ![Routed layout of run route-20](runs/route-20.png)
 
-The picture is the routed layout of run route-20 on the 3:2 outline (304.56
-x 204.12 um), drawn under the M8 and M9 straps that run every 18 um: 16
+The picture is the routed layout of run route-20 (RTL of bbaa006, before
+the mends of 67e2111) on the 3:2 outline (304.56 x 204.12 um), drawn under the M8 and M9 straps that run every 18 um: 16
 cell-buffer macros in two rows on the south and north edges, the tracker
 and the other control units in the west region, the egress, the flow table
 and the output registers in the east region beside the two flow-table
@@ -22,66 +22,61 @@ mouth (runs/route-20.rst).
 
 ## State
 
-The design is **not signed off**. The closing run, one `make signoff` in a
-clean checkout with the lock beside it, started at c861eaf and took the
-routing and ECO changes up to ee40de8 before it reached those stages. Its
-placement (place-24), tree (cts-32) and routing stage (route-22) are
-done. It was stopped before the ECO stage, so the ECO, the views and the
-sign-off of this layout have not run and its verdict is not known.
+The design is **not signed off**. The RTL was changed after freeze at
+67e2111 for three faults: a SCHEDULE access waited for its request to head
+the response queue (so data cells overtook its response and a schedule
+write behind unsent responses landed late), a loss skip's grant moved the
+round-robin turn past sources whose heads waited for credit, and a slot
+count sampled half-way through a multi-bit jump could start a slot. The
+project's testbenches have a case for each that fails on the RTL before the mend and passes
+on it (the `config` and `backpressure` runs, and the hole timer's unit
+testbench, `make sim-unit`). Every layout named below before place-25 is of
+the RTL before the mends and no longer describes the design.
+
+The closing run of the mended RTL is one `make signoff` in a clean checkout
+with the lock beside it, at 4563278 and later commits that change no stage
+input. Its stages so far:
 
 | stage | run | setup WNS / TNS at SS (ps) | hold at FF (ps) | notes |
 |---|---|---|---|---|
-| placement | place-24 | 0.0 / 0 (ideal clocks) | -8.2 | 50,342 cells, 53.7%; the band mouth's fullest 5 um bin 36% (place-23: 82%) |
-| clock tree | cts-32 | 0.0 / 0 | +10.1 | on a plain global route at TT no register or gate clock pin over 60 ps (worst 50.0 ps) |
-| global route | route-22 | -0.2 / -0.2 | -0.2 | no overflow; the rounds' plain routes read -85 to -95 ps after each repair, the last resistance-aware route -0.2 ps |
-| detailed route | route-22 | -97.0 / -34,426 | +4.6 | 879 markers (route-20: 2,818), in two new clusters: the west region at x 30 to 50, y 90 to 110 um, and M6 over the south row's first macro |
+| placement | place-26 | -14.1 / -906 (ideal clocks) | -1.4 | 50,391 cells, 53.6%; HPWL 926,811 um (place-25 with the older rule: 1,003,971) |
+| clock tree | cts-33 | -118.6 / -27,606 | +10.0 | `m_axis_tready` to the `m_axis_tdata` select over 380 um of detour (runs/cts-33.rst) |
+| global route | route-23 | -67.0 / -5,835 | -19.9 (-20.8 at SS) | no overflow, 1,234,991 um of wire, M6 at 24.6% (route-22: 31.9%); the rounds read -161.4, -151.7 and -129.0 ps after their repairs; 2 h 56 min |
 
-What changed for this run, each judged before it went in:
+cts-33 showed a fault of the floorplan rule for gates that feed both side
+regions: a gate that joins `m_axis_tready` with the configuration queue's
+head flags went west by count of its feeders, and the port's path crossed
+the die twice. Since d2e79a6 such a gate stays on the side of an input
+port that feeds it (10 gates change side). place-27 and cts-34 are that
+rule on the same RTL in a second clean checkout: setup 0.0 ps at placement on ideal clocks and -15.1 ps (TNS -44.4 ps, five endpoints of the arbiter's `record_credit` path) after the tree, hold +10.0 ps at FF, skew 50.9 ps (cts-33: 72.0 ps). Its routing stage (route-24) was started. The
+closing run goes on with cts-33 to show the detailed routing of the
+strict rule for the band's input gates (runs/place-26.rst). Its detailed
+route was running when these figures were written, and its ECO, views
+and sign-off have not run. The next closing run starts from a commit that
+carries d2e79a6.
 
-- The band's west mouth. route-20's detailed route left 2,814 of its 2,818
-  markers in a 20 x 30 um window there, where the placer packed the band's
-  input logic against the band region's boundary. A top-level register that
-  reaches no macro (f485f76) and a gate that only band registers reach
-  (c861eaf) now go to the side region of the registers and ports that feed
-  them (runs/place-24.rst).
-- The last global route. Routed again with no netlist change, route-20's
-  final global route read -49.0 ps in plain routing and -2.7 ps with the
-  worst tenth of the nets routed resistance-aware, so the routing stage
-  ends with one such route (14f1647). On route-22 the detailed route still
-  lost 96.8 ps against it, as route-20 lost 91.2 ps against its plain route
-  (runs/route-22.rst).
-- The ECO stage sizes cells after its threshold swaps and routes the
-  changed nets again (1e4b6f6, ee40de8). On route-20's database it took
-  setup from -122.7 to -65.5 ps, with the router's markers at 3,211 against
-  2,818, nearly all at the old mouth (runs/eco-1.rst).
+On the RTL of 52733e8 (`signoff --only lock,design,bench,coverage,mutants`,
+all passed): bench 16 of 16 items, coverage 98.1% of lines and 98.7% of
+branches, mutants 28 of 30 and 18 of 20 with the four survivors listed
+under Known weaknesses. A survivor of the first draw in the new schedule
+pointer (`sched_valid` stuck at 1, SCHEDULE accesses served up to three
+cycles late) got a case in the `config` run that checks one fixed
+SCHEDULE latency with no hole open, and the draw then caught it.
 
-The last complete sign-off is route-20's on a scratch build (before these
-changes): SIGNOFF FAIL with 20 checks passed, open routing, drc, lvs, slack
-(setup -102.7 ps), clocks (117.65 ps at TT) and electrical (42 slew pins),
-most of them in the mouth cluster, and record failed against route-9's
-runs/signoff.csv. Its own checks passed: no SLVT, hold buffers (3.82%),
-scan shift, four-state, views, and the power ratio (13.8%, 99.5% gated).
+The last complete sign-off is route-20's on a scratch build (RTL of
+bbaa006, before the mends): SIGNOFF FAIL with 20 checks passed, open
+routing, drc, lvs, slack (setup -102.7 ps), clocks (117.65 ps at TT) and
+electrical (42 slew pins), most of them in the band's west mouth cluster.
+Its own checks passed: no SLVT, hold buffers (3.82%), scan shift,
+four-state, views, and the power ratio (13.8%, 99.5% gated).
 signoff/pending lists each open item with its best figure.
 
-RTL: frozen at commit 25d4b00, changed at 17b7658 for the idle power and at
-b8fd96a, where the tracker entries reset from the registered
-`gate_reset_q` so that no clock gate's enable waits for the reset tree,
-and at 4694cc7, where the buffer write enable no longer waits for the
-release at the W edge (design review F1). On 4694cc7: bench 16 of 16,
-coverage 98.1% lines and 98.4% branches, mutants 28 of 30 and 19 of 20 with
-the same three survivors (`signoff --only
-lock,design,bench,coverage,mutants`; the tracker's survivor is listed under
-case 0's name, since synthesis merges the fresh terms of cases 0 and 1).
-The invariant assertions came back at 25cac9f. At bbaa006 the arbiter's winner select is built per group of eight in
-parallel with the choice of group (the tree stage's worst path,
-`record_credit` to `rd_slot`, cts-27); tests/cases/arbiter_equiv.sh proves
-it equal to the earlier arbiter with Yosys's equiv passes (955 equivalence
-points, induction over 5 steps) and fails when the source index's halves
-are swapped. On that RTL: bench 16 of 16, coverage 98.1% and 98.4%,
-mutants 28 of 30 and 18 of 20; synthesis gives 44,606 cells (44,913
-before) and the path into `rd_slot` arrives 49 ps earlier on the
-synthesized netlist at SS without wires. route-20 and the closing run are
-laid out from it.
+RTL history: frozen at commit 25d4b00, changed at 17b7658 for the idle
+power, at b8fd96a (tracker entries reset from the registered
+`gate_reset_q`), at 4694cc7 (buffer write enable without the release at
+the W edge, design review F1), at bbaa006 (the arbiter's winner select per
+group of eight, proved equal to the earlier arbiter by
+tests/cases/arbiter_equiv.sh) and at 67e2111 (the three mends above).
 
 Floorplan: the 3:2 rectangle of the requirements, die 304.56 x 204.12 um
 (62,166 um2), core 300.24 x 199.80 um, 52.0% at floorplan, buffer rows east
@@ -94,8 +89,9 @@ trees of their own, gate copies, no dummy loads, balancing
 delay cells, macro clocks 60 ps early).
 
 CI (`bash .ci/run` in a fresh clone with an empty HOME) passed at commit
-ee40de8 in about 9 minutes; it places without timing-driven net weights.
-The commits after it change documents and signoff/pending only.
+5bd6442 in about 10 minutes; it places without timing-driven net weights.
+The commits after it change documents and run records only, and d2e79a6,
+which changes the floorplan step that CI runs.
 
 ## Targets and results
 
@@ -131,8 +127,8 @@ that touches them is an estimate.
 | idle / full-load power | <= 15% | 13.8% (idle 1.996 mW, full load 14.466 mW, standard cells; route-16: 15.1%) | route-20 (power_ratio) |
 | hold buffers | < 10% of cell area | 3.82% (5,553 buffers, most of them on scan inputs) routed | route-20 (hold_buffer_share) |
 | static IR drop | <= 2.5% per rail | 1.72% on VDD, 1.81% on VSS with the 18 um grid (route-16: 2.65% and 2.80%) | route-20 (sign-off on the scratch build) |
-| mutants caught | 26 of 30, 14 of 20 | 28 of 30, 18 of 20 (4694cc7: 28, 19) | signoff --only mutants on the RTL of the arbiter change |
-| coverage | 90% lines and branches | 98.1% lines, 98.4% branches | signoff --only coverage on the RTL of bbaa006 (4694cc7: the same) |
+| mutants caught | 26 of 30, 14 of 20 | 28 of 30, 18 of 20 | signoff --only mutants on 52733e8 (bbaa006: the same) |
+| coverage | 90% lines and branches | 98.1% lines, 98.7% branches | signoff --only coverage on 52733e8 (bbaa006: 98.1%, 98.4%) |
 
 `NUM_SOURCES` is 64, the planned figure. place-21 has 50,487 placed cells
 without taps, within 1% of the planned 50,000 (place-19: 50,307); place-13 had 55,919, of which
@@ -141,7 +137,8 @@ repairs (runs/place-14.rst). route-9's final netlist had 62,382 cells.
 
 Known weaknesses:
 
-- Mutants left alive. With the arbiter change the draw of control
+- Mutants left alive. The same four survive on 52733e8 as on bbaa006.
+  With the arbiter change the draw of control
   mutants holds a fourth survivor: the hole timer's test that both seen
   bits were not yet set, stuck at false in the arming condition. By hand
   (not a proof) it changes nothing: both seen bits are set only at the slot
@@ -155,6 +152,23 @@ Known weaknesses:
   by hand, with a simulation probe over every bench run, not a proof); and
   the flow table's clock-gate enable stuck at 1, which changes no output, so
   no test can catch it; the tool did not prove it within its time.
+- The bench builds at `NUM_SOURCES` 64 only. Built at 48 on a scratch
+  copy, every run fails at its first `ID` read, which the reference model
+  checks against its default of 64 sources; no make option builds the bench
+  at another size.
+- The cases of the three mends have limits. The hole timer's unit
+  testbench reaches into the design by instance name (`u_count_sync.meta`,
+  the schedule SRAM's ports) and covers one skewed jump (bit 3 late), not
+  its meeting with the alive flag or a clk_ts reset. The round-robin check
+  lets six cells that may already be granted pass a present head, and its
+  figures cover the whole `backpressure` run. The order of responses and
+  data cells on a running output is checked by the reference model's rule
+  only, and the SCHEDULE latency case checks the quiet block (no hole
+  open), not a schedule access that meets a slot read.
+- The loss latency in the interface (12 core cycles after the deciding
+  clk_ts edge) was measured in simulation, which never tears a synchronized
+  sample or resolves a synchronizer late. The one more cycle for a late
+  resolution rests on reading the RTL.
 - The invariant assertions are judged only after a completed reset. Ten are
   back and none fires in the twelve runs; the committed bench starts from
   one random state (reset_both), and a wider sweep of random starts (324
