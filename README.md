@@ -89,9 +89,9 @@ trees of their own, gate copies, no dummy loads, balancing
 delay cells, macro clocks 60 ps early).
 
 CI (`bash .ci/run` in a fresh clone with an empty HOME) passed at commit
-5bd6442 in about 10 minutes; it places without timing-driven net weights.
-The commits after it change documents and run records only, and d2e79a6,
-which changes the floorplan step that CI runs.
+9e7b9ce in about 12 minutes, beside a detailed route; it places without
+timing-driven net weights. The commits after it change documents, run
+records and signoff/pending only.
 
 ## Targets and results
 
