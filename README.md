@@ -28,10 +28,11 @@ the response queue (so data cells overtook its response and a schedule
 write behind unsent responses landed late), a loss skip's grant moved the
 round-robin turn past sources whose heads waited for credit, and a slot
 count sampled half-way through a multi-bit jump could start a slot. The
-project's testbenches have a case for each that fails on the RTL before the mend and passes
-on it (the `config` and `backpressure` runs, and the hole timer's unit
-testbench, `make sim-unit`). Every layout named below before place-25 is of
-the RTL before the mends and no longer describes the design.
+project's testbenches have a case for each that fails on the RTL before
+the mend and passes on it (the `config` and `backpressure` runs, and the
+hole timer's unit testbench, `make sim-unit`). Every layout named below
+before place-25 is of the RTL before the mends and no longer describes the
+design.
 
 The closing run of the mended RTL is one `make signoff` in a clean checkout
 with the lock beside it, at 4563278 and later commits that change no stage
@@ -48,11 +49,14 @@ regions: a gate that joins `m_axis_tready` with the configuration queue's
 head flags went west by count of its feeders, and the port's path crossed
 the die twice. Since d2e79a6 such a gate stays on the side of an input
 port that feeds it (10 gates change side). place-27 and cts-34 are that
-rule on the same RTL in a second clean checkout: setup 0.0 ps at placement on ideal clocks and -15.1 ps (TNS -44.4 ps, five endpoints of the arbiter's `record_credit` path) after the tree, hold +10.0 ps at FF, skew 50.9 ps (cts-33: 72.0 ps). Its routing stage (route-24) was started. The
-closing run goes on with cts-33 to show the detailed routing of the
-strict rule for the band's input gates (runs/place-26.rst). Its detailed
-route was running when these figures were written, and its ECO, views
-and sign-off have not run. The next closing run starts from a commit that
+rule on the same RTL in a second clean checkout: setup 0.0 ps at placement
+on ideal clocks and -15.1 ps (TNS -44.4 ps, five endpoints of the
+arbiter's `record_credit` path) after the tree, hold +10.0 ps at FF, skew
+50.9 ps (cts-33: 72.0 ps). Its routing stage (route-24) was started. The
+closing run goes on with cts-33 to show the detailed routing of the strict
+rule for the band's input gates (runs/place-26.rst). Its detailed route
+was running when these figures were written, and its ECO, views and
+sign-off have not run. The next closing run starts from a commit that
 carries d2e79a6.
 
 On the RTL of 52733e8 (`signoff --only lock,design,bench,coverage,mutants`,
