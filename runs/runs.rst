@@ -99,6 +99,7 @@ cts-33      4563278     cts        -118.6  -27,606    10.0   n/a       n/a    8,
 place-27    d2e79a6     placement  0.0     0.0        -5.9   n/a       n/a    8,024      50,495  53.7%
 cts-34      d2e79a6     cts        -15.1   -44.4      10.0   n/a       n/a    8,484      n/a     n/a
 route-23    4563278     global     -67.0   -5,835     -19.9  0         n/a    n/a        n/a     n/a
+route-24    d2e79a6     global     0.0     0.0        5.1    0         n/a    n/a        n/a     n/a
 ==========  ==========  =========  ======  =========  =====  ========  =====  =========  ======  ======
 
 cts-1 failed in timing repair (runs/cts-1.rst). Cells count placed standard cells without the taps (9,361, and 9,421 from
@@ -203,7 +204,8 @@ closing run's placement (runs/place-26.rst), cts-33 its tree, where
 ``m_axis_tready`` crossed the die twice through a shared gate placed west.
 place-27 and cts-34 are the floorplan rule of d2e79a6 that keeps such a
 gate on its port's side, from a second clean checkout (runs/cts-33.rst).
-route-23 is the global step of the closing run on cts-33.
+route-23 is the global step of the closing run on cts-33, route-24 that of
+cts-34 (runs/route-24.rst).
 
 Records
 -------
@@ -247,3 +249,4 @@ Records
    route-22
    place-26
    cts-33
+   route-24

@@ -1,0 +1,48 @@
+route-23 and route-24: global steps of the mended RTL
+=====================================================
+
+route-23 is the global step of the closing run on cts-33 (flow of 4563278),
+route-24 the same step on cts-34 (floorplan of d2e79a6) in the second clean
+checkout. Both ran at 14 threads, side by side with other runs, so their
+times are not comparable with earlier records. The figures come from
+build/route/reports/global_timing.txt and the stage's log:
+
+::
+
+   route-23  route: final round 1: setup -161.4 ps (CRPR off), hold -11.8 ps
+             route: final round 2: setup -151.7 ps (CRPR off), hold -16.9 ps
+             route: final round 3: setup -129.0 ps (CRPR off), hold -16.8 ps
+             ss setup_wns_ps -67.0 setup_tns_ps -5835.1 hold_worst_ps -20.8
+             ff setup_wns_ps 0.0 setup_tns_ps 0.0 hold_worst_ps -19.9
+   route-24  route: final round 1: setup -64.1 ps (CRPR off), hold -3.0 ps
+             route: final round 2: setup -74.7 ps (CRPR off), hold -4.5 ps
+             route: final round 3: setup -30.7 ps (CRPR off), hold 5.1 ps
+             ss setup_wns_ps 0.0 setup_tns_ps 0.0 hold_worst_ps 15.8
+             ff setup_wns_ps 0.0 setup_tns_ps 0.0 hold_worst_ps 5.1
+
+==========================  ==============  ================  ================
+Figure                      route-22        route-23          route-24
+==========================  ==============  ================  ================
+RTL                         bbaa006         67e2111           67e2111
+tree                        cts-32          cts-33            cts-34
+setup at SS (last route)    -0.2 / -0.2     -67.0 / -5,835    0.0 / 0
+hold at FF                  -0.2            -19.9             +5.1
+overflow                    0               0                 0
+wire (last route)           n/a             1,234,991 um      1,217,502 um
+M6 usage                    31.9%           24.6%             24.6%
+stage time                  2 h 28 min      2 h 56 min        1 h 57 min
+==========================  ==============  ================  ================
+
+route-23 keeps the detour of ``m_axis_tready`` that cts-33 showed
+(runs/cts-33.rst); its last setup repair stopped at ``clkgate_clone_56``,
+the output registers' clock gate. route-24 meets setup and hold on its
+last global route, and that resistance-aware route did not lose what the
+rounds had repaired. Its
+worst hold path at FF is the arbiter's grant into the tracker's skip
+one-hot (+5.1 ps). Whether the detailed route keeps it is not known: the
+detailed route of route-22 lost 96.8 ps against its last global route.
+
+route-23's detailed route was started after its global step, since the
+two runs together would not fit in memory with a second detailed route
+(34 GB in use at its third iteration). route-24 has not been routed in
+detail.

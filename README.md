@@ -48,16 +48,21 @@ cts-33 showed a fault of the floorplan rule for gates that feed both side
 regions: a gate that joins `m_axis_tready` with the configuration queue's
 head flags went west by count of its feeders, and the port's path crossed
 the die twice. Since d2e79a6 such a gate stays on the side of an input
-port that feeds it (10 gates change side). place-27 and cts-34 are that
-rule on the same RTL in a second clean checkout: setup 0.0 ps at placement
-on ideal clocks and -15.1 ps (TNS -44.4 ps, five endpoints of the
-arbiter's `record_credit` path) after the tree, hold +10.0 ps at FF, skew
-50.9 ps (cts-33: 72.0 ps). Its routing stage (route-24) was started. The
-closing run goes on with cts-33 to show the detailed routing of the strict
-rule for the band's input gates (runs/place-26.rst). Its detailed route
-was running when these figures were written, and its ECO, views and
-sign-off have not run. The next closing run starts from a commit that
-carries d2e79a6.
+port that feeds it (10 gates change side). place-27, cts-34 and route-24
+are that rule on the same RTL in a second clean checkout of d2e79a6:
+
+| stage | run | setup WNS / TNS at SS (ps) | hold at FF (ps) | notes |
+|---|---|---|---|---|
+| placement | place-27 | 0.0 / 0 (ideal clocks) | -5.9 | 50,495 cells, 53.7%; HPWL 921,721 um |
+| clock tree | cts-34 | -15.1 / -44.4 | +10.0 | five endpoints of the arbiter's `record_credit` path; skew 50.9 ps (cts-33: 72.0 ps) |
+| global route | route-24 | 0.0 / 0 | +5.1 | no overflow, 1,217,502 um of wire; the rounds read -64.1, -74.7 and -30.7 ps after their repairs; 1 h 57 min (runs/route-24.rst) |
+
+route-24 has not been routed in detail: one detailed route takes about
+34 GB of the machine's 47, and route-23's was running. The closing run
+goes on with cts-33 to show the detailed routing of the strict rule for
+the band's input gates (runs/place-26.rst). Its ECO, views and sign-off
+have not run. The next closing run starts from a commit that carries
+d2e79a6.
 
 On the RTL of 52733e8 (`signoff --only lock,design,bench,coverage,mutants`,
 all passed): bench 16 of 16 items, coverage 98.1% of lines and 98.7% of
