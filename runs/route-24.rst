@@ -46,3 +46,28 @@ route-23's detailed route was started after its global step, since the
 two runs together would not fit in memory with a second detailed route
 (34 GB in use at its third iteration). route-24 has not been routed in
 detail.
+
+route-23's detailed route
+-------------------------
+
+The closing run's detailed route on route-23 took 1 h 40 min at 14 threads
+(36.5 GB peak) and left 794 markers after eight iterations (27,076 after
+the first, 9,200, 9,677, then 900 and 794 after the seventh and eighth).
+Counted in 20 um bins from build/route/reports/drc.rpt:
+
+===================================  =======
+Bin (lower left, um)                 Markers
+===================================  =======
+x 80, y 100 (the band's west mouth)  662
+x 40, y 100 (west region)            83
+x 40, y 80 (west region)             49
+===================================  =======
+
+By layer M2 315, M4 195, M3 171, M5 37; by type end-of-line keep-out 389,
+shorts 196. route-22's cluster on M6 over the south row's first macro is
+gone, and the mouth's cluster is back: place-26's strict rule filled the
+mouth's bins to 62% and 47% again, and 662 markers sit there (route-20:
+2,814 at 82%). place-27 has the same mouth bins (63% and 47%), so
+route-24's detailed route can be expected to meet the same cluster. On
+the routing stage's extraction route-23 reads -161.3 ps of setup (TNS
+-45,470 ps) and -10.5 ps of hold at FF. Its ECO was stopped at its start.

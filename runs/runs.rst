@@ -99,6 +99,7 @@ cts-33      4563278     cts        -118.6  -27,606    10.0   n/a       n/a    8,
 place-27    d2e79a6     placement  0.0     0.0        -5.9   n/a       n/a    8,024      50,495  53.7%
 cts-34      d2e79a6     cts        -15.1   -44.4      10.0   n/a       n/a    8,484      n/a     n/a
 route-23    4563278     global     -67.0   -5,835     -19.9  0         n/a    n/a        n/a     n/a
+route-23    4563278     routed     -161.3  -45,470    -10.5  0         794    n/a        n/a     n/a
 route-24    d2e79a6     global     0.0     0.0        5.1    0         n/a    n/a        n/a     n/a
 ==========  ==========  =========  ======  =========  =====  ========  =====  =========  ======  ======
 

@@ -43,6 +43,7 @@ input. Its stages so far:
 | placement | place-26 | -14.1 / -906 (ideal clocks) | -1.4 | 50,391 cells, 53.6%; HPWL 926,811 um (place-25 with the older rule: 1,003,971) |
 | clock tree | cts-33 | -118.6 / -27,606 | +10.0 | `m_axis_tready` to the `m_axis_tdata` select over 380 um of detour (runs/cts-33.rst) |
 | global route | route-23 | -67.0 / -5,835 | -19.9 (-20.8 at SS) | no overflow, 1,234,991 um of wire, M6 at 24.6% (route-22: 31.9%); the rounds read -161.4, -151.7 and -129.0 ps after their repairs; 2 h 56 min |
+| detailed route | route-23 | -161.3 / -45,470 | -10.5 | 794 markers after eight iterations, 662 of them at the band's west mouth (x 80 to 100, y 100 to 120 um), where the strict rule fills the bins to 62% and 47% again; ECO stopped at its start |
 
 cts-33 showed a fault of the floorplan rule for gates that feed both side
 regions: a gate that joins `m_axis_tready` with the configuration queue's
@@ -58,10 +59,12 @@ are that rule on the same RTL in a second clean checkout of d2e79a6:
 | global route | route-24 | 0.0 / 0 | +5.1 | no overflow, 1,217,502 um of wire; the rounds read -64.1, -74.7 and -30.7 ps after their repairs; 1 h 57 min (runs/route-24.rst) |
 
 route-24 has not been routed in detail: one detailed route takes about
-34 GB of the machine's 47, and route-23's was running. The closing run
-goes on with cts-33 to show the detailed routing of the strict rule for
-the band's input gates (runs/place-26.rst). Its ECO, views and sign-off
-have not run. The next closing run starts from a commit that carries
+36 GB of the machine's 47, and route-23's was running. Since place-27 has
+the same mouth bins as place-26, its detailed route can be expected to
+meet route-23's mouth cluster; the band's input gates need a rule between
+place-24's majority, which cleared the mouth and lengthened the wire by
+12.5%, and place-26's strict one (runs/route-24.rst). The ECO, views and
+sign-off of the mended RTL have not run. The next closing run starts from a commit that carries
 d2e79a6.
 
 On the RTL of 52733e8 (`signoff --only lock,design,bench,coverage,mutants`,
