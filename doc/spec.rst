@@ -284,9 +284,9 @@ cell slots. A slot is reserved at the grant (edge 2) and freed on the registered
 handshake of the cell's last beat (edge 8 without back-pressure), a loop of six
 cycles, or eight with a bank slip. Four slots, counting the bank read register,
 cover eight cycles at one cell every two cycles. A FLOW response takes up to
-eight cycles of ``m_axis``, six of them idle, a SCHEDULE response three with one
-idle, and any other response two. Configuration traffic takes that time from the
-data rate.
+eight cycles of ``m_axis``, six of them idle, a SCHEDULE response up to five
+with three idle, and any other response two. Configuration traffic takes that
+time from the data rate.
 
 The 12-cycle bound runs from the handshake of the last input beat of an
 uncontended in-order head cell to the handshake of its first output beat.
