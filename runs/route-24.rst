@@ -71,3 +71,32 @@ mouth's bins to 62% and 47% again, and 662 markers sit there (route-20:
 route-24's detailed route can be expected to meet the same cluster. On
 the routing stage's extraction route-23 reads -161.3 ps of setup (TNS
 -45,470 ps) and -10.5 ps of hold at FF. Its ECO was stopped at its start.
+
+route-24's detailed route
+-------------------------
+
+The detailed route of route-24 (second clean checkout, flow of d2e79a6)
+took 1 h 23 min at 14 threads (36.2 GB peak) and left 476 markers after
+eight iterations (8,706 after the first, 616, 546, 522 and 476 after the
+fifth to eighth). Counted from build/route/reports/drc.rpt:
+
+===================================  =======
+Bin (lower left, um)                 Markers
+===================================  =======
+x 80, y 100 (20 um, band's mouth)    455
+x 85, y 110 (5 um)                   440
+x 40, y 100 (20 um, west region)     20
+===================================  =======
+
+By layer M2 161, M3 136, M4 112; by type end-of-line keep-out 219, shorts
+140. The 5 um bin at x 85, y 110 holds 137 cells (17.6 um2 of 25) with 551
+signal pins, mostly AO221, AO22, AO32 and AO33 gates and hold buffers, at
+the band region's west edge below the north row's first macro. Of the 409
+cells within x 85 to 95, y 105 to 118 um, 240 belong to the band's
+placement group and 64 to the west one (105 were added later by repair).
+
+On the routing stage's extraction route-24 reads -103.2 ps of setup at SS
+(TNS -28,078 ps) and +5.0 ps of hold at FF, against 0.0 and +5.1 at its
+last global route. The worst path runs from the tracker's `entry_q` into
+`rd_slot` through gates in that bin, and its launch clock arrives 91 ps
+after its capture clock (538 against 447 ps).

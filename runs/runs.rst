@@ -101,6 +101,7 @@ cts-34      d2e79a6     cts        -15.1   -44.4      10.0   n/a       n/a    8,
 route-23    4563278     global     -67.0   -5,835     -19.9  0         n/a    n/a        n/a     n/a
 route-23    4563278     routed     -161.3  -45,470    -10.5  0         794    n/a        n/a     n/a
 route-24    d2e79a6     global     0.0     0.0        5.1    0         n/a    n/a        n/a     n/a
+route-24    d2e79a6     routed     -103.2  -28,078    5.0    0         476    n/a        n/a     n/a
 ==========  ==========  =========  ======  =========  =====  ========  =====  =========  ======  ======
 
 cts-1 failed in timing repair (runs/cts-1.rst). Cells count placed standard cells without the taps (9,361, and 9,421 from
