@@ -13,9 +13,9 @@ Block outline and pins
 =======================  ==========================================================
 Item                     Value
 =======================  ==========================================================
-outline                  304.56 x 204.12 um (62,166 um2), 3:2, wider than
-                         tall, in R0 (floorplan of the flow; no routed
-                         layout of it yet)
+outline                  304.99 x 204.12 um (62,255 um2), 3:2, wider than
+                         tall, in R0 (floorplan of the flow; no clean
+                         routed layout of it yet)
 signal layers            M1 to M7
 power                    M8 and M9 grid, supply pins are the M9 straps
                          (``VDD``, ``VSS``): 17 pairs of 1.6 um straps

@@ -355,8 +355,8 @@ The flop count is 4,032 in the tracker (64 sources of 63 bits: ``E``,
 bitmap, marker, valid, fresh, two seen bits, armed, 9-bit countdown, lost flag),
 about 4,100 in the data path (cell, write data and bank read registers, three
 egress cell slots, output beat register) and about 900 in the record FIFO,
-counters, timer and crossing. The core is 300.24 x 199.80 um (aspect 1.503),
-and with a 2.16 um margin the die is 304.56 x 204.12 um (62,166 um2).
+counters, timer and crossing. The core is 300.67 x 199.80 um (aspect 1.505),
+and with a 2.16 um margin the die is 304.99 x 204.12 um (62,255 um2).
 
 The floorplan follows the data flow from west to east. Cells enter on the
 west edge, are written across the buffer, and leave on the east edge, while

@@ -100,3 +100,41 @@ On the routing stage's extraction route-24 reads -103.2 ps of setup at SS
 last global route. The worst path runs from the tracker's `entry_q` into
 `rd_slot` through gates in that bin, and its launch clock arrives 91 ps
 after its capture clock (538 against 447 ps).
+
+eco-2: the ECO stage, finish, views and sign-off
+------------------------------------------------
+
+The ECO stage on route-24's routed database (14 threads, 1 h 14 min,
+39.1 GB peak) read from build/eco/reports:
+
+::
+
+   before: ss setup_wns_ps -103.2 setup_tns_ps -28078.3 hold_worst_ps 19.8; ff ... hold_worst_ps 5.0
+   setup round 1: 820 cells to LVT, 312 endpoints still failing
+   ...
+   setup round 6: 16 cells to LVT, 134 endpoints still failing
+   sizing: 339 cells resized, 103 moved by legalization (at most 2.97 um)
+   after sizing, on the routed parasitics: ss setup_wns_ps -3.7 setup_tns_ps -3.7 ...
+   incremental global route: 2332 nets without wires, 0 of them without guides
+   detailed route: 2332 nets routed again, 276 markers after 9 iterations
+   after routing, extracted: ss setup_wns_ps -42.2 setup_tns_ps -210.6 hold_worst_ps 19.9; ff ... hold_worst_ps 5.1
+
+Of the 276 markers, 241 lie in the 5 um bin at x 85, y 110 um and 14 in the
+one east of it. The finish, the views and `signoff run` followed in the same
+checkout (`make signoff SIGNOFF_ARGS=--record`, flow of d2e79a6, RTL of
+67e2111):
+
+::
+
+   SIGNOFF FAIL rob (not signed off): 21 passed; failed: clocks; open: routing, drc, lvs, slack, electrical
+
+The failed check is the pending row for the clock slew: that check now
+passes, so the row goes. Open, each at the band's west mouth but the
+slew pins: routing (276 markers in the router's own check), drc (20
+markers in 4 judged rules at x 88 to 90, y 111 to 114 um), lvs (28 shorts
+between nets), slack (setup -42.2 ps at SS, 17 of 21,021 endpoints, from
+the tracker's `entry_q` to `rd_slot`, with the launch clock 97 ps after
+the capture clock through two levels of clock gates; hold met, +5.1 ps)
+and electrical (13 pins over the slew limit at SS, worst 388.8 ps at a
+`cell_data` register input, limit 320 ps). Sign-off's figures are in
+runs/signoff.csv; the layout picture is runs/eco-2.png.

@@ -102,6 +102,9 @@ route-23    4563278     global     -67.0   -5,835     -19.9  0         n/a    n/
 route-23    4563278     routed     -161.3  -45,470    -10.5  0         794    n/a        n/a     n/a
 route-24    d2e79a6     global     0.0     0.0        5.1    0         n/a    n/a        n/a     n/a
 route-24    d2e79a6     routed     -103.2  -28,078    5.0    0         476    n/a        n/a     n/a
+eco-2       d2e79a6     eco        -42.2   -210.6     5.1    n/a       276    n/a        n/a     n/a
+place-28    64b9319     placement  0.0     0.0        -8.3   n/a       n/a    7,987      50,390  53.6%
+cts-35      64b9319     cts        0.0     0.0        10.0   n/a       n/a    8,510      n/a     n/a
 ==========  ==========  =========  ======  =========  =====  ========  =====  =========  ======  ======
 
 cts-1 failed in timing repair (runs/cts-1.rst). Cells count placed standard cells without the taps (9,361, and 9,421 from
@@ -207,7 +210,11 @@ closing run's placement (runs/place-26.rst), cts-33 its tree, where
 place-27 and cts-34 are the floorplan rule of d2e79a6 that keeps such a
 gate on its port's side, from a second clean checkout (runs/cts-33.rst).
 route-23 is the global step of the closing run on cts-33, route-24 that of
-cts-34 (runs/route-24.rst).
+cts-34 (runs/route-24.rst). eco-2 is the ECO stage on route-24's routed
+database in the same checkout, followed by its finish, views and sign-off
+(runs/route-24.rst). place-28 and cts-35 are the floorplan rule of 64b9319
+for the band's input gates (eightfold side feeders) in a third clean
+checkout (runs/place-28.rst).
 
 Records
 -------
@@ -252,3 +259,4 @@ Records
    place-26
    cts-33
    route-24
+   place-28

@@ -9,16 +9,17 @@ fabric's slot schedule, and emits a completion record when a flow's last cell
 leaves. It is one flat block on ASAP7 (RVT and LVT cells, no SLVT) at 850 MHz with
 19 fakeram macros.
 
-![Routed layout of run route-20](runs/route-20.png)
+![Routed layout of run eco-2](runs/eco-2.png)
 
-The picture is the routed layout of run route-20 (RTL of bbaa006, before
-the mends of 67e2111) on the 3:2 outline (304.56 x 204.12 um), drawn under the M8 and M9 straps that run every 18 um: 16
-cell-buffer macros in two rows on the south and north edges, the tracker
-and the other control units in the west region, the egress, the flow table
-and the output registers in the east region beside the two flow-table
-SRAMs, and the schedule SRAM in the north-west corner. It is not a clean
-layout: 2,818 routing markers are left, nearly all at the band's west
-mouth (runs/route-20.rst).
+The picture is the final layout of run eco-2 (RTL of 67e2111, floorplan
+of d2e79a6) on the 3:2 outline (304.99 x 204.12 um), drawn under the M8
+and M9 straps that run every 18 um: 16 cell-buffer macros in two rows on
+the south and north edges, the tracker and the other control units in the
+west region, the egress, the flow table and the output registers in the
+east region beside the two flow-table SRAMs, and the schedule SRAM in the
+north-west corner. It is not a clean layout: 276 routing markers are
+left, 241 of them in one 5 um bin at the band's west mouth
+(runs/route-24.rst).
 
 ## State
 
@@ -34,38 +35,49 @@ hole timer's unit testbench, `make sim-unit`). Every layout named below
 before place-25 is of the RTL before the mends and no longer describes the
 design.
 
-The closing run of the mended RTL is one `make signoff` in a clean checkout
-with the lock beside it, at 4563278 and later commits that change no stage
-input. Its stages so far:
+The last complete sign-off is eco-2: `make signoff SIGNOFF_ARGS=--record`
+in a clean checkout of d2e79a6 with the lock beside it (RTL of 67e2111),
+through place-27, cts-34, route-24 and the ECO stage (runs/route-24.rst,
+figures in runs/signoff.csv):
+
+    SIGNOFF FAIL rob (not signed off): 21 passed; failed: clocks; open: routing, drc, lvs, slack, electrical
+
+| check | eco-2 | cause |
+|---|---|---|
+| clocks | fails only on its pending row: the clock slew at TT is 50.5 ps (limit 60), so the row is gone from signoff/pending | |
+| routing | 276 markers, 241 in one 5 um bin at x 85, y 110 um | the band's west mouth, below the north row's first macro |
+| drc | 20 judged markers in 4 rules, all at x 88 to 90, y 111 to 114 um | same cluster |
+| lvs | 28 shorts between nets | same cluster |
+| slack | setup -42.2 ps at SS, 17 of 21,021 endpoints; hold +5.1 ps at FF | tracker `entry_q` to `rd_slot` through the cluster, launch clock 97 ps after capture |
+| electrical | 13 pins over the slew limit at SS (worst 388.8 ps, limit 320) | `cell_data` register inputs |
+
+Its own checks (`make checks` in the same run) passed: no SLVT, hold
+buffers (3.93%), scan shift, four-state (RTL and netlist), views, and the
+power ratio (13.1%, 99.5% of flops gated).
+
+Stages of that run, on each stage's own figures:
 
 | stage | run | setup WNS / TNS at SS (ps) | hold at FF (ps) | notes |
 |---|---|---|---|---|
-| placement | place-26 | -14.1 / -906 (ideal clocks) | -1.4 | 50,391 cells, 53.6%; HPWL 926,811 um (place-25 with the older rule: 1,003,971) |
-| clock tree | cts-33 | -118.6 / -27,606 | +10.0 | `m_axis_tready` to the `m_axis_tdata` select over 380 um of detour (runs/cts-33.rst) |
-| global route | route-23 | -67.0 / -5,835 | -19.9 (-20.8 at SS) | no overflow, 1,234,991 um of wire, M6 at 24.6% (route-22: 31.9%); the rounds read -161.4, -151.7 and -129.0 ps after their repairs; 2 h 56 min |
-| detailed route | route-23 | -161.3 / -45,470 | -10.5 | 794 markers after eight iterations, 662 of them at the band's west mouth (x 80 to 100, y 100 to 120 um), where the strict rule fills the bins to 62% and 47% again; ECO stopped at its start |
+| placement | place-27 | 0.0 / 0 (ideal clocks) | -5.9 | 50,495 cells, 53.7%; HPWL 921,721 um; mouth bins 63% and 47% |
+| clock tree | cts-34 | -15.1 / -44.4 | +10.0 | skew 50.9 ps at SS |
+| global route | route-24 | 0.0 / 0 | +5.1 | no overflow, 1,217,502 um of wire; 1 h 57 min |
+| detailed route | route-24 | -103.2 / -28,078 | +5.0 | 476 markers after eight iterations, 440 in the mouth's bin; 1 h 23 min at 14 threads |
+| ECO | eco-2 | -42.2 / -210.6 | +5.1 | 1,071 cells to LVT, 339 resized; 2,332 nets routed again, 276 markers; 1 h 14 min |
 
-cts-33 showed a fault of the floorplan rule for gates that feed both side
-regions: a gate that joins `m_axis_tready` with the configuration queue's
-head flags went west by count of its feeders, and the port's path crossed
-the die twice. Since d2e79a6 such a gate stays on the side of an input
-port that feeds it (10 gates change side). place-27, cts-34 and route-24
-are that rule on the same RTL in a second clean checkout of d2e79a6:
-
-| stage | run | setup WNS / TNS at SS (ps) | hold at FF (ps) | notes |
-|---|---|---|---|---|
-| placement | place-27 | 0.0 / 0 (ideal clocks) | -5.9 | 50,495 cells, 53.7%; HPWL 921,721 um |
-| clock tree | cts-34 | -15.1 / -44.4 | +10.0 | five endpoints of the arbiter's `record_credit` path; skew 50.9 ps (cts-33: 72.0 ps) |
-| global route | route-24 | 0.0 / 0 | +5.1 | no overflow, 1,217,502 um of wire; the rounds read -64.1, -74.7 and -30.7 ps after their repairs; 1 h 57 min (runs/route-24.rst) |
-
-route-24 has not been routed in detail: one detailed route takes about
-36 GB of the machine's 47, and route-23's was running. Since place-27 has
-the same mouth bins as place-26, its detailed route can be expected to
-meet route-23's mouth cluster; the band's input gates need a rule between
-place-24's majority, which cleared the mouth and lengthened the wire by
-12.5%, and place-26's strict one (runs/route-24.rst). The ECO, views and
-sign-off of the mended RTL have not run. The next closing run starts from a commit that carries
-d2e79a6.
+The mouth's cluster comes from the floorplan's rule for the band's input
+gates. The strict rule of d2e79a6 keeps in the band gates that join about
+270 west registers with one band register, and 240 of the 409 cells
+around the hot bin belonged to the band. Since 64b9319 such a gate goes to
+a side region when that side's feeders are at least eight times its band
+feeders: the nets between the west region and the band fall from 1,379 to
+869 (the majority rule of place-24 and place-25: 1,796), and place-28 lowers
+the two mouth bins from 63% and 47% to 48% and 13% with 919,744 um of
+placed wire (runs/place-28.rst). Its tree, cts-35, reads 0.0 ps of setup
+(TNS 0) and +10.0 ps of hold at FF, with 85.4 ps of clk_core skew at SS.
+Its global and detailed routes have not finished; the next closing run
+is a clean checkout of 64b9319 or a later commit that changes no stage
+input.
 
 On the RTL of 52733e8 (`signoff --only lock,design,bench,coverage,mutants`,
 all passed): bench 16 of 16 items, coverage 98.1% of lines and 98.7% of
@@ -75,14 +87,6 @@ pointer (`sched_valid` stuck at 1, SCHEDULE accesses served up to three
 cycles late) got a case in the `config` run that checks one fixed
 SCHEDULE latency with no hole open, and the draw then caught it.
 
-The last complete sign-off is route-20's on a scratch build (RTL of
-bbaa006, before the mends): SIGNOFF FAIL with 20 checks passed, open
-routing, drc, lvs, slack (setup -102.7 ps), clocks (117.65 ps at TT) and
-electrical (42 slew pins), most of them in the band's west mouth cluster.
-Its own checks passed: no SLVT, hold buffers (3.82%), scan shift,
-four-state, views, and the power ratio (13.8%, 99.5% gated).
-signoff/pending lists each open item with its best figure.
-
 RTL history: frozen at commit 25d4b00, changed at 17b7658 for the idle
 power, at b8fd96a (tracker entries reset from the registered
 `gate_reset_q`), at 4694cc7 (buffer write enable without the release at
@@ -90,8 +94,8 @@ the W edge, design review F1), at bbaa006 (the arbiter's winner select per
 group of eight, proved equal to the earlier arbiter by
 tests/cases/arbiter_equiv.sh) and at 67e2111 (the three mends above).
 
-Floorplan: the 3:2 rectangle of the requirements, die 304.56 x 204.12 um
-(62,166 um2), core 300.24 x 199.80 um, 52.0% at floorplan, buffer rows east
+Floorplan: the 3:2 rectangle of the requirements, die 304.99 x 204.12 um
+(62,255 um2), core 300.67 x 199.80 um, 52.0% at floorplan, buffer rows east
 of the middle, three placement regions during global placement (west:
 ingress, tracker, arbiter, hole timer, configuration; east: egress, flow
 table and the output registers; the band between). Clock tree: the
@@ -103,52 +107,55 @@ delay cells, macro clocks 60 ps early).
 CI (`bash .ci/run` in a fresh clone with an empty HOME) passed at commit
 9e7b9ce in about 12 minutes, beside a detailed route; it places without
 timing-driven net weights. The commits after it change documents, run
-records and signoff/pending only.
+records, signoff/pending and the floorplan rule for the band's input gates
+(64b9319), which CI places too but which it has not yet run.
 
 ## Targets and results
 
-Figures marked route-9 come from that run's whole sign-off on the square
-core (commit 78d488b, `signoff run signoff/rob.toml --record`,
-runs/signoff.csv) and the project's own checks on its final layout, with
-extracted parasitics. place-19, cts-24 and route-16 are the 3:2 floorplan
-at commit c1d5959 (RTL of 4694cc7); route-16 is the last routed layout and
-was signed off on its scratch build, not recorded. place-21 and cts-27 are
-the flow of e30ba0c (RTL of 4694cc7) on estimated parasitics; route-17 is
-its global step on place-20's tree. route-20 is the global and detailed
-route of a3caee5 on cts-28 (RTL of bbaa006), timed on the routing stage's
-own extraction; its sign-off on the scratch build (SIGNOFF FAIL) gives the
-rows marked so. Setup is at SS 0.63 V 100 C and hold
-at FF, with the SRAMs on typical-only views derated by 10%, so every slack
+Figures marked eco-2 come from that run's `signoff run --record` in a clean
+checkout of d2e79a6 (RTL of 67e2111; runs/signoff.csv, runs/route-24.rst)
+and the project's own checks on its final layout (`make checks` in the
+same run), with extracted parasitics. place-28 is the floorplan of
+64b9319 on estimated parasitics. Setup is at SS 0.63 V 100 C and hold at
+FF, with the SRAMs on typical-only views derated by 10%, so every slack
 that touches them is an estimate.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| outline | about 3:2, wider than tall; die 61,000 to 63,500 um2 | 304.56 x 204.12 um (core aspect 1.503), 62,166 um2 | place-19 |
-| clk_core setup at SS | 1.176 ns, WNS >= 0 | -102.7 ps in sign-off after the ECO's threshold swaps (477 of 20,948 endpoints; -122.7 ps before them), -31.5 ps at the global route; the closing run's global route -0.2 ps (TNS -0.2 ps, hold -0.2 ps at FF), not yet routed in detail | route-20 (sign-off on the scratch build), route-22 |
-| hold at FF | >= 0 | met in both modes at every corner (+4.4 ps at FF on the routing stage's extraction) | route-20 (sign-off on the scratch build) |
-| global-route overflow | none before detailed routing | 0 in every route of the global step | route-16, route-17, route-20, route-22 |
-| detailed routing | no violation | 2,818 markers after nine iterations, 2,814 at the band's west mouth; in sign-off 300 judged DRC markers in 10 rules and 72 shorts, all there | route-20 (sign-off on the scratch build) |
-| clock slew | <= 60 ps at TT | 117.65 ps, 325 of 8,930 clock pins over, with cts-28's tree (route-16: 253.8 ps, 402); 5 of 14,635 clock-network pins over on the global route of cts-30's smaller leaves | route-20 (sign-off on the scratch build), cts-30 |
-| clk_core skew | port registers within 58.8 ps of the mean | passes (route-9: 92.6 ps); 53.0 ps between all registers at SS after the tree | route-16 (sign-off on the scratch build), cts-24 |
+| outline | about 3:2, wider than tall; die 61,000 to 63,500 um2 | 304.99 x 204.12 um (core aspect 1.505), 62,255 um2 | eco-2 (sign-off) |
+| clk_core setup at SS | 1.176 ns, WNS >= 0 | **missed**: -42.2 ps in func, 17 of 21,021 endpoints (221.6 ps in all), after the ECO's threshold swaps (-103.2 ps before them; 0.0 ps at the last global route) | eco-2 (sign-off), route-24 |
+| hold at FF | >= 0 | met in both modes at every corner (+5.1 ps at FF) | eco-2 (sign-off) |
+| global-route overflow | none before detailed routing | 0 in every route of the global step | route-24 |
+| detailed routing | no violation | **missed**: 276 markers, 241 in one 5 um bin at the band's west mouth; in sign-off 20 judged DRC markers in 4 rules and 28 shorts, all there | eco-2 (sign-off) |
+| clock slew | <= 60 ps at TT | 50.5 ps, no clock pin over | eco-2 (sign-off) |
+| clk_core skew | port registers within 58.8 ps of the mean | 30.7 ps at SS in func; 81.5 ps between all registers | eco-2 (sign-off) |
 | sustained rate in / out | <= 2.0 cycles per cell | 2.000 / 2.000 | bench run workload |
 | head latency, uncontended | <= 12 cycles | 6 cycles | bench run latency |
-| flops behind clock gates | >= 90% | 99.5% (8,887 of 8,930) in the routed netlist | route-20 (power_ratio) |
-| placed cells | about 50,000 | 50,487 without taps | place-21 |
-| starting utilization | 52% | 52.0% at floorplan, 53.7% placed | place-21 |
-| SLVT cells | none | none in the netlist (150 cell types) or the GDS (174 cells) | route-20 (no_slvt) |
-| idle / full-load power | <= 15% | 13.8% (idle 1.996 mW, full load 14.466 mW, standard cells; route-16: 15.1%) | route-20 (power_ratio) |
-| hold buffers | < 10% of cell area | 3.82% (5,553 buffers, most of them on scan inputs) routed | route-20 (hold_buffer_share) |
-| static IR drop | <= 2.5% per rail | 1.72% on VDD, 1.81% on VSS with the 18 um grid (route-16: 2.65% and 2.80%) | route-20 (sign-off on the scratch build) |
-| mutants caught | 26 of 30, 14 of 20 | 28 of 30, 18 of 20 | signoff --only mutants on 52733e8 (bbaa006: the same) |
-| coverage | 90% lines and branches | 98.1% lines, 98.7% branches | signoff --only coverage on 52733e8 (bbaa006: 98.1%, 98.4%) |
+| flops behind clock gates | >= 90% | 99.5% (8,921 of 8,964) in the routed netlist | eco-2 (power_ratio) |
+| placed cells | about 50,000 | 50,495 without taps (place-28: 50,390) | place-27 |
+| starting utilization | 52% | 52.0% at floorplan, 53.7% placed | place-27 |
+| SLVT cells | none | none in the netlist (150 cell types) or the GDS (174 cells) | eco-2 (no_slvt) |
+| idle / full-load power | <= 15% | 13.1% (idle 2.129 mW, full load 16.236 mW, standard cells) | eco-2 (power_ratio) |
+| hold buffers | < 10% of cell area | 3.93% (5,938 buffers, 354.7 of 9,034.5 um2) routed | eco-2 (hold_buffer_share) |
+| static IR drop | <= 2.5% per rail | 1.77% on VDD, 1.94% on VSS with the 18 um grid | eco-2 (sign-off) |
+| mutants caught | 26 of 30, 14 of 20 | 28 of 30, 18 of 20 | eco-2 (sign-off; 52733e8 the same) |
+| coverage | 90% lines and branches | 98.1% lines, 98.7% branches | eco-2 (sign-off) |
 
-`NUM_SOURCES` is 64, the planned figure. place-21 has 50,487 placed cells
-without taps, within 1% of the planned 50,000 (place-19: 50,307); place-13 had 55,919, of which
+`NUM_SOURCES` is 64, the planned figure. place-27 has 50,495 placed cells
+without taps, within 1% of the planned 50,000 (place-28: 50,390); eco-2's
+sign-off counts 62,898 placed cells in the final layout. place-13 had 55,919, of which
 12,223 were buffers that timing-driven placement kept from its trial
-repairs (runs/place-14.rst). route-9's final netlist had 62,382 cells.
+repairs (runs/place-14.rst).
 
 Known weaknesses:
 
+- The global route's timing is optimistic against the extracted detailed
+  route: route-24 read 0.0 ps at its last global route and -103.2 ps after
+  extraction, route-22 -0.2 and -97.0 ps. The ECO's threshold swaps take
+  most of it back (eco-2: -3.7 ps on the routed parasitics), and its
+  reroute of 2,332 nets loses 38.5 ps again. The worst path's launch clock
+  runs through two levels of the tracker's clock gates and arrives 97 ps
+  after the capture clock of `rd_slot`.
 - Mutants left alive. The same four survive on 52733e8 as on bbaa006.
   With the arbiter change the draw of control
   mutants holds a fourth survivor: the hole timer's test that both seen
