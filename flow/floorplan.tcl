@@ -377,17 +377,30 @@ puts "floorplan: [dict size $reached] gates walked back from registers, $shared 
 
 # Gates of the band's input logic
 # A gate that no side region's register reaches joins the band (it feeds
-# only band registers and macros), but where every register and input port
-# that feeds it lies in a side region, it goes there, so that its output
-# crosses into the band rather than its inputs. Gates that drive a macro pin
-# or that a band register or macro also feeds stay in the band. Moving
-# those too, by a majority of their feeders (place-24), took 1,517 gates
-# west, and the placed wire grew by 12.5% (1,002,445 against 890,685 um
-# on place-23), most of it in the cell buffer's nets. On
-# place-23, 490 cells stood below the north macro at the band's west mouth
-# (82% of a 5 um bin), mostly gates feeding the read slot and cell data
-# registers, with 320 of them having most of their neighbours in the west
-# region. Clock gates stay with their registers.
+# only band registers and macros), unless the registers and input ports of
+# one side region that feed it, walked back through gates, are at least
+# eight times as many as the band registers and macros among its feeders.
+# It then goes to that side, so that its output crosses into the band
+# rather than its inputs. Gates that drive a macro pin stay in the band, and
+# clock gates stay with their registers.
+#
+# On the RTL of 67e2111 and this floorplan, with nets counted whose pins
+# lie in the west region and the band and nowhere else (a macro pin counts
+# as the band, a port as its edge's side):
+#
+#   rule                                  gates west  gates east  nets
+#   no band register or macro feeds it           888          18  1,379
+#   eight times as many side feeders           1,109          18    869
+#   majority of the feeders                    1,624          24  1,796
+#
+# The majority rule (place-24, place-25) also moved gates with many
+# macro inputs, whose read data then crossed, and its placed wire grew by
+# 8 to 12.5%. The strict rule (place-26, place-27) kept in the band gates
+# whose cones hold some 270 west registers and one band register (the
+# arbiter's skip_grant, for one); the band's west mouth, below the north row's
+# first macro, then filled to 62% and 47% of two 5 um bins, and route-23's
+# detailed route left 662 of its 794 markers there. The report lists the
+# crossing count of the rule in use.
 proc drives_macro {inst} {
   foreach iterm [$inst getITerms] {
     set net [$iterm getNet]
@@ -431,7 +444,6 @@ foreach inst $band_gates {
       }
     }
   }
-  if {[dict exists $votes band]} continue
   set best band
   set most 0
   foreach side {west east} {
@@ -440,7 +452,8 @@ foreach inst $band_gates {
       set most [dict get $votes $side]
     }
   }
-  if {$best ne "band"} { dict set input_moves $inst $best }
+  set band_feeders [expr {[dict exists $votes band] ? [dict get $votes band] : 0}]
+  if {$best ne "band" && $most >= 8 * $band_feeders} { dict set input_moves $inst $best }
 }
 set input_counts [dict create west 0 east 0]
 dict for {inst side} $input_moves {
@@ -454,6 +467,27 @@ foreach inst [$block getInsts] {
     dict set side_of $inst band
   }
 }
+# signal nets with pins in more than one region (a macro pin counts as the
+# band, a port as its edge's side)
+set crossing [dict create]
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "SIGNAL"} continue
+  set sides [dict create]
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {[[$inst getMaster] isBlock]} {
+      dict set sides band 1
+    } elseif {[dict exists $side_of $inst]} {
+      dict set sides [dict get $side_of $inst] 1
+    }
+  }
+  foreach bterm [$net getBTerms] {
+    set side [port_side $bterm]
+    if {$side ne ""} { dict set sides $side 1 }
+  }
+  if {[dict size $sides] > 1} { dict incr crossing [join [lsort [dict keys $sides]] +] }
+}
+puts "floorplan: nets crossing between regions: $crossing"
 
 # The placer places each region on its own and the cells outside every
 # region as one more. With the band's cells outside the regions, that
@@ -551,6 +585,9 @@ puts $handle [format "core_area_um2 %.1f" $core_area_um]
 puts $handle [format "cell_area_um2 %.1f" $cell_area]
 puts $handle [format "macro_area_um2 %.1f" $macro_area]
 puts $handle [format "utilization_pct %.1f" [expr {100.0 * ($cell_area + $macro_area) / $core_area_um}]]
+dict for {sides count} $crossing {
+  puts $handle "crossing_nets $sides $count"
+}
 dict for {side box} $region_boxes {
   lassign $box x0 y0 x1 y1
   puts $handle [format "region %s %.3f %.3f %.3f %.3f cell_area_um2 %.1f" $side $x0 $y0 $x1 $y1 [dict get $region_area $side]]
