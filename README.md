@@ -105,10 +105,9 @@ trees of their own, gate copies, no dummy loads, balancing
 delay cells, macro clocks 60 ps early).
 
 CI (`bash .ci/run` in a fresh clone with an empty HOME) passed at commit
-9e7b9ce in about 12 minutes, beside a detailed route; it places without
-timing-driven net weights. The commits after it change documents, run
-records, signoff/pending and the floorplan rule for the band's input gates
-(64b9319), which CI places too but which it has not yet run.
+b499738 in 9.5 minutes, beside a global route; it places without
+timing-driven net weights. The commits after it change documents and run
+records only.
 
 ## Targets and results
 
