@@ -236,8 +236,9 @@ Known weaknesses:
   M3, so the leaves are kept that small (7cebda8). On a plain global route
   of cts-32 no register or gate clock pin is over 60 ps at TT (worst 50.0
   ps), while three delay cells and one trunk buffer read up to 125.8 ps at
-  their inputs (runs/route-22.rst). No detailed route with that tree has
-  finished yet. The tree builder left 5 gate
+  their inputs (runs/route-22.rst). On eco-2's routed layout (tree of
+  d2e79a6) sign-off reads 50.5 ps at TT with no clock pin over 60 ps. The
+  tree builder left 5 gate
   copies' clock pins unconnected once (cts-20, 163 registers unclocked);
   the stage now puts such loads back and fails on any unclocked clock pin.
   The tree is routed without a non-default rule (flow/route.tcl says why),
@@ -267,9 +268,9 @@ Known weaknesses:
 - The first detailed-placement step of place-15 stopped in its size report
   with a Tcl error that the rerun did not repeat; the cause was not found.
 - The hand-off timing models (a max and a min model per corner) agree
-  with flat timing within 0.9 ps on every port group, setup and hold, on
-  route-20's scratch build (`make check-views`; runs/views-1.rst for the
-  causes of route-16's gap). The
+  with flat timing within 0.6 ps on every port group, setup and hold, at
+  SS on eco-2's views (`make check-views`; route-20's scratch build: 0.9
+  ps; runs/views-1.rst for the causes of route-16's gap). The
   models' arcs include the ``BUFx4_ASAP7_75t_R`` that the port budgets
   assume on every input, so a top that times its own driver into them
   counts about 8 ps at ``clk_core`` (1 to 3 ps at a data pin) twice.
