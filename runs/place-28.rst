@@ -46,5 +46,27 @@ global / detailed placement       51 / 13 min   60 / 11 min
 ================================  ============  ============
 
 The mouth's band bin falls to about place-25's figure (10%) with the wire of
-the strict rule. Whether the mouth routes clean is known only after the
-detailed route.
+the strict rule.
+
+cts-35 and route-25
+-------------------
+
+The same checkout's tree, cts-35 (21 min), reads 0.0 ps of setup at SS
+(TNS 0) and +10.0 ps of hold at FF on estimated parasitics, with clk_core
+insertion from 475.8 to 561.2 ps at SS and 85.4 ps of skew (cts-34: 50.9
+ps). Its global step, route-25 (1 h 59 min, beside route-24's ECO and
+sign-off and a CI run), from build/route/reports/global_timing.txt and the
+stage's log:
+
+::
+
+   route: final round 1: setup -138.7 ps (CRPR off), hold 5.4 ps
+   route: final round 2: setup -65.8 ps (CRPR off), hold 3.4 ps
+   route: final round 3: setup -46.9 ps (CRPR off), hold 6.9 ps
+   ss setup_wns_ps -6.8 setup_tns_ps -7.7 hold_worst_ps 13.9
+   ff setup_wns_ps 0.0 setup_tns_ps 0.0 hold_worst_ps 7.2
+   global_route_overflow 0
+
+No overflow, 1,235,754 um of wire on the last route (route-24: 1,217,502),
+M6 at 21.7%. Its detailed route had started when this record was written;
+whether the mouth routes clean is known only from it.

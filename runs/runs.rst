@@ -105,6 +105,7 @@ route-24    d2e79a6     routed     -103.2  -28,078    5.0    0         476    n/
 eco-2       d2e79a6     eco        -42.2   -210.6     5.1    n/a       276    n/a        n/a     n/a
 place-28    64b9319     placement  0.0     0.0        -8.3   n/a       n/a    7,987      50,390  53.6%
 cts-35      64b9319     cts        0.0     0.0        10.0   n/a       n/a    8,510      n/a     n/a
+route-25    64b9319     global     -6.8    -7.7       7.2    0         n/a    n/a        n/a     n/a
 ==========  ==========  =========  ======  =========  =====  ========  =====  =========  ======  ======
 
 cts-1 failed in timing repair (runs/cts-1.rst). Cells count placed standard cells without the taps (9,361, and 9,421 from
@@ -214,7 +215,7 @@ cts-34 (runs/route-24.rst). eco-2 is the ECO stage on route-24's routed
 database in the same checkout, followed by its finish, views and sign-off
 (runs/route-24.rst). place-28 and cts-35 are the floorplan rule of 64b9319
 for the band's input gates (eightfold side feeders) in a third clean
-checkout (runs/place-28.rst).
+checkout, route-25 its global step (runs/place-28.rst).
 
 Records
 -------

@@ -74,10 +74,11 @@ feeders: the nets between the west region and the band fall from 1,379 to
 869 (the majority rule of place-24 and place-25: 1,796), and place-28 lowers
 the two mouth bins from 63% and 47% to 48% and 13% with 919,744 um of
 placed wire (runs/place-28.rst). Its tree, cts-35, reads 0.0 ps of setup
-(TNS 0) and +10.0 ps of hold at FF, with 85.4 ps of clk_core skew at SS.
-Its global and detailed routes have not finished; the next closing run
-is a clean checkout of 64b9319 or a later commit that changes no stage
-input.
+(TNS 0) and +10.0 ps of hold at FF, with 85.4 ps of clk_core skew at SS,
+and its global step, route-25, -6.8 ps (TNS -7.7 ps) and +7.2 ps of hold
+at FF with no overflow and 1,235,754 um of wire. Its detailed route has
+not finished. That run (a clean checkout of 64b9319) is the next closing
+run; any later commit that changes no stage input serves too.
 
 On the RTL of 52733e8 (`signoff --only lock,design,bench,coverage,mutants`,
 all passed): bench 16 of 16 items, coverage 98.1% of lines and 98.7% of
