@@ -107,8 +107,8 @@ delay cells, macro clocks 60 ps early).
 
 CI (`bash .ci/run` in a fresh clone with an empty HOME) passed at commit
 b499738 in 9.5 minutes, beside a global route; it places without
-timing-driven net weights. The commits after it change documents and run
-records only.
+timing-driven net weights. The commits after it change documents, run
+records and signoff/pending only.
 
 ## Targets and results
 
