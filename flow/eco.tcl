@@ -132,6 +132,88 @@ for {set round 1} {$round <= 6 && $setup_failing > 0} {incr round} {
   if {!$swapped} break
 }
 
+# Slew: the slow library's limit is 320 ps on every pin, and route-24's
+# routed nets left 13 pins of six nets up to 389 ps there (eco-2 sign-off),
+# where the routing stage's repair had seen them within its margin on
+# global-route parasitics. The drivers of nets with a pin over the target
+# below, on the routed parasitics, go up one drive strength a round.
+set eco_slew_target 288
+
+# {pin limit slew} of every pin over its slew limit, from the timer's report
+proc slew_violators {} {
+  set text ""
+  tee -variable text "report_check_types -max_slew -violators"
+  set result {}
+  set seen [dict create]
+  foreach line [split $text "\n"] {
+    set line [string trim $line]
+    if {$line eq "" || $line eq "max slew" || [string match "Pin *" $line] || [regexp {^-+$} $line]} continue
+    if {![regexp {^(\S+)\s+([0-9.]+)\s+([0-9.]+)\s+(-[0-9.]+)\s+\(VIOLATED\)$} $line -> pin limit slew slack]} {
+      error "eco: slew report: unparsed line: $line"
+    }
+    if {[dict exists $seen $pin]} continue
+    dict set seen $pin 1
+    lappend result [list $pin $limit $slew]
+  }
+  return $result
+}
+
+# the master one drive strength up, with the same function and threshold
+# flavour (the same name up to the strength), or ""
+proc next_size {inst} {
+  set master [get_property $inst ref_name]
+  if {![regexp {^(.*)x([0-9p]+f?)_ASAP7_75t_([RL])$} $master -> base drive flavour]} { return "" }
+  set cell [lindex [get_lib_cells -quiet *_SS_*/$master] 0]
+  if {$cell eq ""} { return "" }
+  set area [get_property $cell area]
+  set best ""
+  set best_area 0
+  foreach other [get_lib_cells -quiet *_SS_*/${base}x*_ASAP7_75t_$flavour] {
+    if {![regexp "^[string map {. \\.} $base]x\[0-9p\]+f?_ASAP7_75t_$flavour\$" [get_name $other]]} continue
+    if {[get_property $other dont_use]} continue
+    set other_area [get_property $other area]
+    if {$other_area > $area && ($best eq "" || $other_area < $best_area)} {
+      set best $other
+      set best_area $other_area
+    }
+  }
+  return $best
+}
+
+# Upsizes the drivers of the nets with a pin over the session's slew limit,
+# one strength a round, until none is over or no driver can grow. Returns
+# the number of changes.
+proc slew_upsize {{rounds 6}} {
+  set changes 0
+  for {set round 1} {$round <= $rounds} {incr round} {
+    set drivers [dict create]
+    foreach violator [slew_violators] {
+      set pin [get_pins -quiet [lindex $violator 0]]
+      if {$pin eq ""} continue
+      foreach driver [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction == output"] {
+        dict set drivers [get_full_name [get_cells -of_objects $driver]] 1
+      }
+    }
+    set upsized 0
+    foreach name [dict keys $drivers] {
+      set inst [get_cells $name]
+      set twin [next_size $inst]
+      if {$twin eq ""} continue
+      replace_cell $inst $twin
+      incr upsized
+    }
+    incr changes $upsized
+    if {!$upsized} break
+  }
+  return $changes
+}
+
+set_max_transition $eco_slew_target [current_design]
+set slew_failing [llength [slew_violators]]
+set_max_transition 320 [current_design]
+puts $handle "slew: [llength [slew_violators]] pins over the limit at ss, $slew_failing over $eco_slew_target ps"
+
+
 # Sizing round
 # Setup paths that the swaps leave failing are repaired on the same
 # parasitics by threshold swaps, sizing and pin swaps, without buffering,
@@ -162,7 +244,7 @@ proc footprint {master} {
 set resized {}
 set moved {}
 set reroute [dict create]
-if {$setup_failing > 0} {
+if {$setup_failing > 0 || $slew_failing > 0} {
   set before_sizing [placed_cells]
   set frozen_cells $before_sizing
   set connections [net_connections]
@@ -181,6 +263,11 @@ if {$setup_failing > 0} {
   repair_timing -setup -setup_margin 0 -sequence "vt_swap,sizeup,swap" -max_iterations $eco_sizing_iterations
   set sta_crpr_enabled 1
   unset_dont_use $delay_cells
+
+  set_max_transition $eco_slew_target [current_design]
+  set slew_upsized [slew_upsize]
+  set_max_transition 320 [current_design]
+  puts $handle "slew: $slew_upsized drivers upsized, [llength [slew_violators]] pins over the limit at ss"
 
   legalize_added 0
 
@@ -323,6 +410,7 @@ puts $handle "setup: [llength [failing_ends max ss]] failing endpoints at ss aft
 puts $handle "hold: [llength [failing_ends min ff]] failing endpoints at ff after the stage"
 puts $handle "changed: $to_lvt cells to LVT and $to_rvt to RVT in the swap rounds, [llength $resized] resized,\
   [llength $moved] moved, [dict size $reroute] nets routed again"
+puts $handle "slew: [llength [slew_violators]] pins over the limit at ss after the stage"
 puts $handle "after: [join [slack_line] {; }]"
 close $handle
 
