@@ -219,6 +219,12 @@ puts $handle "slew: [llength [slew_violators]] pins over the limit at ss, $slew_
 # parasitics by threshold swaps, sizing and pin swaps, without buffering,
 # cloning or buffer removal, so that no net is added or split. Delay cells
 # stay out of the repair and CRPR is off for it, as in the routing stage.
+# Every net of a resized cell is routed again, and a resized load takes a
+# whole broadcast net with it. On route-25 (eco-3) the sizing took setup
+# from -89.2 ps after the swaps to -7.1 ps on the old wires, and the 2,833
+# nets routed again came back more resistive: -149.6 ps and 477 markers,
+# from 61, after routing. The round is off (1 turns it on).
+set eco_sizing 0
 set eco_sizing_iterations 1000
 
 # {net {instance/pin ...}} of every signal net
@@ -257,12 +263,14 @@ if {$setup_failing > 0 || $slew_failing > 0} {
   source flow/layer_adjustments.tcl
   global_route -start_incremental
 
-  set delay_cells [get_lib_cells */HB*]
-  set_dont_use $delay_cells
-  set sta_crpr_enabled 0
-  repair_timing -setup -setup_margin 0 -sequence "vt_swap,sizeup,swap" -max_iterations $eco_sizing_iterations
-  set sta_crpr_enabled 1
-  unset_dont_use $delay_cells
+  if {$eco_sizing} {
+    set delay_cells [get_lib_cells */HB*]
+    set_dont_use $delay_cells
+    set sta_crpr_enabled 0
+    repair_timing -setup -setup_margin 0 -sequence "vt_swap,sizeup,swap" -max_iterations $eco_sizing_iterations
+    set sta_crpr_enabled 1
+    unset_dont_use $delay_cells
+  }
 
   set_max_transition $eco_slew_target [current_design]
   set slew_upsized [slew_upsize]
